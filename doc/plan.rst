@@ -1,0 +1,252 @@
+Sheridan-ACL design plan
+========================
+
+Sheridan-ACL is the ACL lookup engine of one ingress pipe. It takes a 128-bit
+key every second cycle at 1.0 GHz and answers each key exactly 48 cycles later
+with the best matching rule of up to 2,048 ternary rules. The rules are split
+into eight groups of 256, and each group is searched by its own slice. The
+strip holds eight copies of one hardened slice in four pairs along a central
+spine, and a thin top level that distributes keys, merges results and loads
+the tables from APB. The block is built in ASAP7. What is seen at the ports is
+specified in the interface description; this page explains how the design
+meets it and derives its sizes and margins.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Planned size
+     - SRAMs
+   * - top
+     - ``acl_top``
+     - 1
+     - 10,000 cells
+     - none of its own
+   * - partition
+     - ``acl_slice``
+     - 8
+     - 25,000 cells
+     - 8 ``fakeram_256x64`` (node banks), 1 ``fakeram7_256x32`` (rule list)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Registers
+   * - ``clk``
+     - 1.0 ns
+     - 10.0 ns
+     - search, spine and slices
+   * - ``pclk``
+     - 5.0 ns
+     - 10.0 ns
+     - APB registers of the top, asynchronous to ``clk``
+
+The modes are ``func`` and ``shift``. In ``shift`` the scan enable is 1 and
+both clocks run at 100 MHz. Slices see only ``clk``. Setup is closed at SS
+(0.63 V, 100 C) and hold at SS and FF, with 30 ps of setup and 10 ps of hold
+uncertainty and 5% on-chip variation.
+
+Search
+------
+
+Each group is a ternary trie on 16-bit strides, so a key walks eight levels,
+one per 16-bit chunk, most significant chunk first. A slice has one stage per
+level and a leaf stage, each with its own bank. A search is a set of live
+paths. A path is a token (timestamp, node address, edge count, the parent
+edge's bound, and the best priority found so far) that waits in its stage's
+fan-out queue. A stage pops one visit, reads the node's edges on consecutive
+cycles, compares each with the key chunk, and pushes a child token into the
+next stage's queue for every edge that matches and can still beat the key's
+best. The leaf stage reads rule words, and a hit with a better priority
+updates the key's entry in the slot table.
+
+Pruning is what keeps a search short. Edges are stored in falling order of
+their bound, so a visit stops at the first edge that cannot beat the best so
+far. A leaf hit is broadcast to the whole slice in the next cycle, and every
+path holder (queue entries, readers and evaluate registers) raises its carried
+best from it, so the hit reaches every prune check on the next cycle. We took
+this arrangement from the broadcast and collect circuit of "Architecture of a
+massively parallel routing machine" (section 3, item 2), where one broadcast
+reaches every processor and one collect ORs a flag from all of them.
+
+The collect ends a search. At the key's collect edge (the search budget,
+38 edges after the slice took the key, unless software lowered it) every path
+holder compares its timestamp with the retiring one, and the hits are ORed
+across the slice over two pipelined cycles. The same compare kills those
+paths, so no path outlives its key and a timestamp can be reused 64 cycles
+later. A key with a path still alive, or one that lost a path, is answered as
+a timeout.
+
+Two further drops keep one bad key from hurting others. A child pushed into a
+full fan-out queue is lost, and its key times out. A path that can no longer
+reach the leaf before its collect edge is dropped by its stage in the same
+cycle, in parallel for all holders and without a bank read, so that a backlog
+left by one long visit clears within a few keys (DR-12 of the design review).
+
+Pipe schedule
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Register edge (key at edge 0)
+   * - West input register
+     - 1
+     - 0
+   * - Key stations to pair ``i``, one hop a pair
+     - 1 + ``i``
+     - 1 + ``i``
+   * - Slice, input register to output register
+     - 41
+     - 2 + ``i`` to 42 + ``i``
+   * - Pair merge at the spine centre of pair ``i``
+     - 1
+     - 43 + ``i``
+   * - Chain merges east to the last pair, then the east output register
+     - 4 - ``i``
+     - 44 + ``i`` to 47
+   * - Total, sampled by the receiver
+     - 48
+     - 48
+
+Keys and results both move east one pair an edge, so each chain merge sees
+the same key from both sides. The top's own share is 7 cycles (1 + 1 + ``i``
+for the key, 1 for the pair merge, 4 - ``i`` for the result), within the 8
+that the requirements allow for distribution, return and merging. With the
+budget at 30 the slice's result is final at slice edge 32, and the key is
+answered in 40 cycles, which is the requirement for a search without
+contention. The reset budget of 38 leaves 8 cycles of slack for contention.
+
+Floorplan
+---------
+
+The strip is a 5:1 rectangle between the match-action stages to the north and
+buffer admission to the south, with no pins on its long edges. Key, clock and
+APB enter on the west edge and results leave on the east edge. Four pairs stand
+from west to east. In each pair the north slice is placed at R0 and its south
+twin at MX across the spine. The west end holds the input registers, the APB
+block, the synchronizers and the tag store, the east end the output register
+and the alignment, and the stations sit in the spine at the centre of each
+pair.
+
+Slice size. The nine SRAMs take 5,970 um2 (eight of 702 um2 and one of
+351 um2). At the first synthesis the slice had about 5,000 um2 of cells after
+scan (see the run records). At 52% utilization of cells, taps and macros the
+core is about 21,000 um2, which gives a slice of about 235 by 91 um.
+
+Strip size. Two slices and a 20 um spine make the strip 2 x 91 + 20 = 202 um
+high. Four slices, three channels of 8 um and about 50 um of west and east ends
+make it 4 x 235 + 3 x 8 + 50 = 1,014 um wide, which is 5.0 times the height.
+
+Bank order. The nine banks stand in one row along the slice's outer edge,
+away from the spine, with their pins (all on the macro's left edge) toward a
+channel of their own stage's logic. We checked the order from west to east
+with the block cost of "Examination of block arrangement problem on 3D
+integrated microprocessor" (section 4.3): transfers times width times
+Manhattan distance, summed over all pairs of units. ``flow/block_cost.py``
+counts, per key, two child tokens of 46 bits between neighbouring levels, one
+broadcast of 19 bits and the collect and retire traffic from the leaf to every
+stage, and the 31-bit result to the pins at the middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order, west to east
+     - Block cost
+   * - L0 L1 L2 L3 L4 L5 L6 L7 leaf
+     - 53,476
+   * - L0 L1 L2 L3 leaf L4 L5 L6 L7 (chosen)
+     - 46,060
+   * - L0 L1 L2 L3 L4 leaf L5 L6 L7 (lowest of all orders)
+     - 45,329
+   * - L0 L2 L4 L6 leaf L7 L5 L3 L1
+     - 103,713
+
+We keep the leaf in the middle. It is within 2% of the lowest cost, and it
+puts the broadcast and the collect at most four stages from any stage in
+either direction and the result next to the result pins.
+
+Pins. All slice pins sit on the spine edge, in one order that serves both
+orientations, because MX keeps the x order. Each stage's 16 key chunk pins lie
+beneath that stage, the result pins and ``clk`` at the middle next to the
+leaf, the write bus beside them, and scan at the two ends.
+
+Spine buses
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - Direction
+     - Stations
+   * - Key (a valid for each slice, timestamp, data, reset)
+     - 143
+     - west to east
+     - one per pair, feeding both slices
+   * - Tag and search flags
+     - 14
+     - west to east end
+     - one per pair
+   * - Table write
+     - 76 plus 8 valids
+     - west to east
+     - one per pair
+   * - Result
+     - 31
+     - east
+     - pair merge, then one chain merge per pair
+   * - Scan
+     - 6
+     - west to east
+     - none
+
+The long runs use the horizontal layers M6 and M4 in the spine. M7 is vertical
+in ASAP7 and carries only drops to the slice pins, the clock and supply vias
+(DR-11). A 20 um spine gives about 310 M6 and 410 M4 tracks against about 370
+wires at its busiest point. Each station-to-station segment is about 255 um
+and gets repeaters placed by the flow. The bus plan report gives each
+segment's slack from extracted parasitics.
+
+Clocking
+--------
+
+The clock enters at the west edge and runs as a trunk to the middle of the
+strip, and from there along matched branches east and west with a tap at the
+centre of each pair. A trunk that ran east with the data would reach the east
+output register 300 to 500 ps after the west input register, and sign-off
+holds every port register within 50 ps (5% of the period) of the mean arrival of its
+clock's registers (DR-9). Each slice's clock pin is tapped early by the
+slice's own insertion delay, so that slice and top registers meet in flat
+timing. ``pclk`` stays at the west end and needs only a small local tree.
+
+Power
+-----
+
+Slices carry their grid on M1, M2, M4 and M5 with supply pins on M5. The top
+routes signals to M7 and puts its mesh on M8 and M9, dropping via stacks onto
+the slices' M5 straps. The static drop of 3% per rail is shared as 1% inside
+the slice and 2% at the top, because the drops of the two levels add. The
+drop is computed at 2.0 mW for each node bank and 1.5 mW for each leaf bank,
+on top of the cells' own power from the workload.
+
+Test
+----
+
+Full scan, with chains inside each partition and one clock domain each. A
+slice has four chains. At the top, chains 0 to 3 run through chain ``j`` of
+every slice in group order, chain 4 holds the top's ``clk`` registers and
+chain 5 its ``pclk`` registers. Clock gates (ICG cells with the scan enable on
+SE) serve the key chunk stores and the stations. SRAMs, clock gates and
+synchronizers sit behind wrappers. SLVT stays under 25% of cells.
