@@ -387,10 +387,11 @@ had just started. A master can therefore write back to back with no idle
 cycle. Reads are never held.
 
 On the ``clk`` side a write is sent east at edge ``w``, the first edge at
-which it is available. The key accepted at edge ``w``, or if there is none the
-key accepted at edge ``w+1``, is withheld from the target slice (from every
-slice when bit 15 is set) and answered as a timeout. At most one key is
-withheld for each write.
+which it is available. The searched key accepted at edge ``w``, or if there is
+none the searched key accepted at edge ``w+1``, is withheld from the target
+slice (from every slice when bit 15 is set) and answered as a timeout. At most
+one key is withheld for each write, and a key that is not searched is never
+counted as the withheld one.
 
 The slice in pair ``i`` takes the write into its input register at edge
 ``w+2+i`` (slice edge 0) and the bank stores it at slice edge 1. A search
@@ -428,7 +429,8 @@ every slice leaves reset in time for that key.
 
 A table write that is waiting on the ``clk`` side when ``rst_n`` is asserted is
 dropped, and the APB side ends it with ``apb_pslverr``. It is never sent
-later. A write sent before F lands. A ``WTARGET`` write is taken (not refused
+later. Every write that was sent lands, even one sent at edge F+1, before the
+synchronized reset has fallen. A ``WTARGET`` write is taken (not refused
 for ``clk_reset``) when its first access cycle comes after the ``pclk`` edge
 at which the synchronized ``clk_reset`` falls, which is the second rising
 ``pclk`` edge after clk edge E+1. ``STATUS.clk_reset`` reads 0 from then on.
