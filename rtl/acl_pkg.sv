@@ -59,4 +59,49 @@ package acl_pkg;
     logic [ACTION_BITS-1:0] action;
   } result_t;
 
+  // APB register map
+  localparam int APB_ADDR_BITS = 12;
+  localparam int APB_DATA_BITS = 32;
+  localparam logic [APB_ADDR_BITS-1:0] APB_ID = 12'h000;
+  localparam logic [APB_ADDR_BITS-1:0] APB_STATUS = 12'h004;
+  localparam logic [APB_ADDR_BITS-1:0] APB_WDATA_LO = 12'h008;
+  localparam logic [APB_ADDR_BITS-1:0] APB_WDATA_HI = 12'h00C;
+  localparam logic [APB_ADDR_BITS-1:0] APB_WTARGET = 12'h010;
+  localparam logic [APB_DATA_BITS-1:0] ID_VALUE = 32'h41434C01;
+
+  // WTARGET fields
+  localparam int TARGET_BITS = 16;
+  localparam int SLICE_INDEX_BITS = 3;
+  localparam int TARGET_BANK_LSB = 8;
+  localparam int TARGET_SLICE_LSB = 12;
+  localparam int TARGET_ALL_BIT = 15;
+
+  // tag store entry as it moves east
+  typedef struct packed {
+    logic valid;
+    logic searched;
+    logic [TAG_BITS-1:0] tag;
+  } tag_entry_t;
+
+  // slice search stages
+  localparam int STAGES = LEVELS + 1;
+  localparam int LEAF_STAGE = LEVELS;
+  localparam int RESULT_AGE = SLICE_LATENCY - 1;
+
+  // path token
+  typedef struct packed {
+    logic [TS_BITS-1:0] ts;
+    logic [ADDR_BITS-1:0] addr;
+    logic [COUNT_BITS-1:0] count;
+    logic [PRIO_BITS-1:0] bound;
+    logic [PRIO_BITS-1:0] best;
+  } token_t;
+
+  // leaf hit as seen by every path holder
+  typedef struct packed {
+    logic valid;
+    logic [TS_BITS-1:0] ts;
+    logic [PRIO_BITS-1:0] prio;
+  } broadcast_t;
+
 endpackage

@@ -1,0 +1,41 @@
+// Per-slot record of paths lost by one stage
+module acl_lost_flags
+  import acl_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 clear,
+  input  logic [SLOT_BITS-1:0] clear_slot,
+
+  input  logic                 stale,
+  input  logic [SLOT_BITS-1:0] stale_slot,
+  input  logic                 reader,
+  input  logic [SLOT_BITS-1:0] reader_slot,
+  input  logic                 overflow,
+  input  logic [SLOT_BITS-1:0] overflow_slot,
+
+  input  logic [SLOT_BITS-1:0] read_slot,
+  output logic                 lost
+);
+
+  logic [SLOTS-1:0] flags;
+  logic [SLOTS-1:0] set;
+  logic [SLOTS-1:0] cleared;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    assign set[slot] = (stale && stale_slot == slot) || (reader && reader_slot == slot) || (overflow && overflow_slot == slot);
+    assign cleared[slot] = clear && clear_slot == slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flags <= '0;
+    end else begin
+      flags <= (flags | set) & ~cleared;
+    end
+  end
+
+  assign lost = flags[read_slot];
+
+endmodule
