@@ -290,11 +290,15 @@ collect edge of a key is slice edge ``b``, where slice edge 0 is the edge at
 which the slice's input register takes the key. The result is final at the
 collect edge and leaves the slice at slice edge 40 whatever ``b`` is.
 
-A written budget is clamped to the range 2 to 38. It is held as pending and
-takes effect after 41 consecutive slice edges at which no key reached the
-slice, so that every key in flight is collected with the budget it started
-with. A later write replaces a pending value. Software must therefore pause the
-keys of that slice for 41 cycles after changing the budget.
+A written budget (bits 5:0 of the word) is clamped to the range 2 to 38 and
+held as pending. The pending value is copied into the budget at every slice
+edge ``n`` such that no key was taken at slice edges ``n-42`` to ``n-2``, so a
+key taken at edge ``n-1`` or later is collected with the new budget and every
+key taken before the gap is collected with the old one. A later write replaces
+a pending value. Software must therefore pause the keys of that slice for at
+least 42 cycles after changing the budget. For example, with the last key
+taken at slice edge 100 and the next at 142, the key at 142 uses the new
+budget; a key at 141 would still use the old one.
 
 APB registers
 -------------
@@ -374,7 +378,9 @@ Other addresses of bank 15 are ignored. Bank 15 is write-only, and so are the
 tables: software checks them by searching.
 
 A ``WTARGET`` write whose first access cycle finds the ``clk`` domain in reset
-(``clk_reset`` is 1) ends at once with ``apb_pslverr`` and starts nothing.
+(``clk_reset`` is 1) ends at once with ``apb_pslverr`` and starts nothing. A
+refused ``WTARGET`` write (for this reason or for its bank) keeps the register's
+old contents and sets ``dropped``.
 Otherwise its access phase is held (``apb_pready`` low) while it crosses to
 ``clk`` by a four-phase request and acknowledge, and ends when the acknowledge
 has returned, usually three to five ``pclk`` cycles. It ends with
@@ -391,14 +397,15 @@ which it is available. The searched key accepted at edge ``w``, or if there is
 none the searched key accepted at edge ``w+1``, is withheld from the target
 slice (from every slice when bit 15 is set) and answered as a timeout. At most
 one key is withheld for each write, and a key that is not searched is never
-counted as the withheld one.
+counted as the withheld one. A withheld key still counts as searched for the
+key spacing rule.
 
 The slice in pair ``i`` takes the write into its input register at edge
 ``w+2+i`` (slice edge 0) and the bank stores it at slice edge 1. A search
 read of that bank at the same edge waits one cycle. A search read taken at an
 earlier edge sees the old word and one at a later edge the new word, never a
 mix of the two. A write to ``ROOT_COUNT`` applies to keys whose slice edge 0
-comes after the write's slice edge 1.
+is at or after the write's slice edge 1.
 
 Resets
 ------

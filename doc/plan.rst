@@ -91,6 +91,73 @@ reach the leaf before its collect edge is dropped by its stage in the same
 cycle, in parallel for all holders and without a bank read, so that a backlog
 left by one long visit clears within a few keys (DR-12 of the design review).
 
+Slice pipeline
+--------------
+
+Slice edges count from the edge at which the slice's input register takes the
+key (slice edge 0). At edge 1 the key chunks are written into the eight
+32-slot chunk stores (slot = timestamp bits 5:1), the key's slot table entry
+and lost-path flags are cleared, and the root token enters the level-0 queue.
+A table write lands in its bank at the same edge 1, and a search read of that
+bank wanted in that cycle waits one cycle.
+
+Each stage is a two-cycle pipeline:
+
+* Issue. The stage's reader (when it is in the middle of a node) or else the
+  queue's pre-selected head is compared with max(carried best, broadcast of
+  the same cycle). Both compares run in parallel and the broadcast's
+  timestamp match selects one, to keep the path to the SRAM's enable short. A
+  token that can still win sends its address to the bank, and its key chunk
+  is read from the chunk store and registered.
+* Evaluate. The edge word arrives 218 ps after the clock (typical view). A
+  matching edge whose bound beats the best so far pushes its child straight
+  into the next stage's head register when that stage is idle, else into its
+  queue. A word that cannot win stops the visit and squashes the read already
+  issued for the next word.
+
+Without contention a path whose first edge matches at every level reaches the
+leaf at edge 17 and records its hit at edge 19. The worst case without
+contention (the second edge matches at every level, two rule words) reaches
+the leaf at edge 25 and records its hit at edge 28. A budget of 29 is the
+lowest that answers that case, and 30 is what the specification promises.
+
+The collect runs over three edges. At edge b every holder of the retiring
+timestamp is killed and each stage registers whether it held one alive or
+had lost one, at b+1 the flags are ORed across the slice, and at b+2 the
+timeout flag enters the slot table. The output register at edge 40 takes the
+slot table's entry, and at b = 38 it takes the OR register directly.
+
+A path at stage L (the leaf is stage 8) is dropped as stale once its age
+reaches b - 3(9 - L), the reader one edge later. At the reset budget that is
+age 11 at L0, 14 at L1 and so on up to 32 at L7 and 35 at the leaf. A limit of
+two edges a level, which is what a path needs without contention, proved too
+tight: behind a long visit every later key then aged past its limit at the
+next level, and one long visit made nearly every following key time out.
+Three edges a level keeps the damage to a few keys (DR-12).
+
+Queue depth. The first synthesis (SS, RVT and LVT) gave these counts. We set
+the depth to 6, the count nearest 25,000 cells. All smoke tests pass at each
+depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue depth
+     - Cells
+     - Registers
+   * - 4
+     - 22,445
+     - 8,756
+   * - 6 (chosen)
+     - 25,010
+     - 9,638
+   * - 8
+     - 28,062
+     - 10,520
+   * - 12
+     - 34,352
+     - 12,284
+
 Pipe schedule
 -------------
 

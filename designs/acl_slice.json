@@ -1,0 +1,68 @@
+{
+  "top": "acl_slice",
+  "files": [
+    "rtl/acl_pkg.sv",
+    "rtl/common/acl_clock_gate.sv",
+    "rtl/common/acl_node_bank.sv",
+    "rtl/common/acl_rule_bank.sv",
+    "rtl/common/acl_sync.sv",
+    "rtl/slice/acl_chunk_store.sv",
+    "rtl/slice/acl_fanout_queue.sv",
+    "rtl/slice/acl_leaf_stage.sv",
+    "rtl/slice/acl_level_stage.sv",
+    "rtl/slice/acl_lost_flags.sv",
+    "rtl/slice/acl_result_collect.sv",
+    "rtl/slice/acl_slice.sv",
+    "rtl/slice/acl_slice_registers.sv",
+    "rtl/slice/acl_slot_table.sv",
+    "rtl/slice/acl_visit_control.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "acl_slice_tb",
+    "files": [
+      "tb/acl_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/acl_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/acl_slice/config.mk",
+    "sdc": [
+      "constraints/acl_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

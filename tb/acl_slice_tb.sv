@@ -1,0 +1,396 @@
+// Self-checking testbench of acl_slice alone; expected results come from the reference model
+module acl_slice_tb;
+
+  localparam int LATENCY = 41;
+  localparam int MAX_KEYS = 8192;
+  localparam int MAX_CASE_KEYS = 256;
+  localparam int MAX_VERSIONS = 8;
+  localparam logic [31:0] MAY_TIMEOUT = 32'h4000_0000;
+  localparam logic [31:0] MUST_TIMEOUT = 32'h2000_0000;
+  localparam logic [31:0] NO_EXPECT = 32'hFFFF_FFFF;
+
+  real period_ns = 1.0;
+  string test_name;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic key_valid = 1'b0;
+  logic [5:0] key_ts = '0;
+  logic [127:0] key_data = '0;
+  logic wr_valid = 1'b0;
+  logic [3:0] wr_bank = '0;
+  logic [7:0] wr_addr = '0;
+  logic [63:0] wr_data = '0;
+  logic res_valid;
+  logic res_hit;
+  logic res_timeout;
+  logic [11:0] res_priority;
+  logic [15:0] res_action;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_in = '0;
+  logic [3:0] scan_out;
+
+  acl_slice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .key_valid(key_valid),
+    .key_ts(key_ts),
+    .key_data(key_data),
+    .wr_valid(wr_valid),
+    .wr_bank(wr_bank),
+    .wr_addr(wr_addr),
+    .wr_data(wr_data),
+    .res_valid(res_valid),
+    .res_hit(res_hit),
+    .res_timeout(res_timeout),
+    .res_priority(res_priority),
+    .res_action(res_action),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // slice edge index; other always blocks see the index of the current edge
+  longint edge_now = 0;
+  always @(posedge clk) edge_now <= edge_now + 1;
+
+  int errors = 0;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s (slice edge %0d)", message, edge_now);
+    errors++;
+  endfunction
+
+  // case file
+  int case_versions = 1;
+  int load_count = 0;
+  int load_bank[1024];
+  int load_addr[1024];
+  logic [63:0] load_word[1024];
+  int update_count = 0;
+  int update_version[1024];
+  int update_bank[1024];
+  int update_addr[1024];
+  logic [63:0] update_word[1024];
+  int set_size[8];
+  logic [127:0] case_key[8][MAX_CASE_KEYS];
+  logic [31:0] case_code[8][MAX_CASE_KEYS][MAX_VERSIONS];
+
+  task automatic read_case(input string name);
+    int fd;
+    string token;
+    string line;
+    int target;
+    int value;
+    int key_set;
+    int index;
+    logic [127:0] key;
+    logic [63:0] word;
+    fd = $fopen(name, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", name));
+      $finish;
+    end
+    while (!$feof(fd)) begin
+      if ($fscanf(fd, "%s", token) != 1) break;
+      if (token == "#") begin
+        void'($fgets(line, fd));
+      end else if (token == "V") begin
+        void'($fscanf(fd, "%d", case_versions));
+      end else if (token == "L") begin
+        void'($fscanf(fd, "%d %d %d %h", target, load_bank[load_count], load_addr[load_count], word));
+        load_word[load_count] = word;
+        load_count++;
+      end else if (token == "U") begin
+        void'($fscanf(fd, "%d %d %d %d %h", update_version[update_count], target,
+                      update_bank[update_count], update_addr[update_count], word));
+        update_word[update_count] = word;
+        update_count++;
+      end else if (token == "K") begin
+        void'($fscanf(fd, "%d %h", key_set, key));
+        index = set_size[key_set];
+        case_key[key_set][index] = key;
+        for (int version = 0; version < case_versions; version++) begin
+          void'($fscanf(fd, "%h", value));
+          case_code[key_set][index][version] = value;
+        end
+        set_size[key_set]++;
+      end else begin
+        fail($sformatf("bad token %s in %s", token, name));
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  // drive for the next edge; the caller is between edges
+  task automatic step();
+    @(posedge clk);
+    #(0.2 * period_ns);
+    key_valid = 1'b0;
+    wr_valid = 1'b0;
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) step();
+  endtask
+
+  task automatic write_word(input int bank, input int addr, input logic [63:0] word);
+    wr_valid = 1'b1;
+    wr_bank = bank[3:0];
+    wr_addr = addr[7:0];
+    wr_data = word;
+    step();
+  endtask
+
+  task automatic load_tables();
+    for (int index = 0; index < load_count; index++) write_word(load_bank[index], load_addr[index], load_word[index]);
+  endtask
+
+  task automatic apply_version(input int version);
+    for (int index = 0; index < update_count; index++) begin
+      if (update_version[index] == version) write_word(update_bank[index], update_addr[index], update_word[index]);
+    end
+  endtask
+
+  // key records
+  int key_count = 0;
+  int key_head = 0;
+  longint key_edge[MAX_KEYS];
+  logic [31:0] key_expect[MAX_KEYS];
+  logic [31:0] key_other[MAX_KEYS];
+  bit key_may_timeout[MAX_KEYS];
+  bit key_seen_timeout[MAX_KEYS];
+  bit key_check[MAX_KEYS];
+  bit monitor_on = 0;
+  bit allow_timeouts = 0;
+  int results_total = 0;
+  int results_timeout = 0;
+
+  // a key for the next edge; other is a second allowed result (NO_EXPECT for none)
+  task automatic offer(input int set, input int index, input int version, input logic [31:0] fixed,
+                       input logic [31:0] other);
+    key_valid = 1'b1;
+    key_data = case_key[set][index];
+    key_ts = edge_now[5:0];
+    key_edge[key_count] = edge_now;
+    key_expect[key_count] = (fixed == NO_EXPECT) ? case_code[set][index][version] : fixed;
+    key_other[key_count] = other;
+    key_may_timeout[key_count] = allow_timeouts;
+    key_seen_timeout[key_count] = 0;
+    key_check[key_count] = 1;
+    key_count++;
+  endtask
+
+  function automatic bool_match(input logic [31:0] expected, input logic [31:0] seen, input bit timeout);
+    if (expected == NO_EXPECT) return 0;
+    if (timeout) return (expected & (MAY_TIMEOUT | MUST_TIMEOUT)) != 0;
+    if (expected & MUST_TIMEOUT) return 0;
+    return (expected & ~MAY_TIMEOUT) == seen;
+  endfunction
+
+  always @(posedge clk) begin
+    if (monitor_on) begin
+      while (key_head < key_count && key_edge[key_head] + LATENCY < edge_now) begin
+        if (key_check[key_head]) fail($sformatf("key %0d got no result", key_head));
+        key_head++;
+      end
+      if (key_head < key_count && key_edge[key_head] + LATENCY == edge_now) begin
+        if (!key_check[key_head]) begin
+          if (res_valid) fail($sformatf("result for dropped key %0d", key_head));
+        end else if (!res_valid) begin
+          fail($sformatf("key %0d got no result at slice edge 40", key_head));
+        end else begin
+          results_total++;
+          results_timeout += res_timeout;
+          key_seen_timeout[key_head] = res_timeout;
+          if (res_timeout && (res_hit || res_priority != 0 || res_action != 0)) fail("timeout with fields");
+          if (!res_hit && (res_priority != 0 || res_action != 0)) fail("miss with fields");
+          if (!(bool_match(key_expect[key_head], {3'b000, res_hit, res_priority, res_action}, res_timeout) ||
+                bool_match(key_other[key_head], {3'b000, res_hit, res_priority, res_action}, res_timeout) ||
+                (res_timeout && key_may_timeout[key_head]))) begin
+            fail($sformatf("key %0d: seen %h timeout %0d, expected %08h", key_head,
+                           {res_hit, res_priority, res_action}, res_timeout, key_expect[key_head]));
+          end
+        end
+        key_head++;
+      end else if (res_valid) begin
+        fail("result with no key 40 edges before");
+      end
+    end
+  end
+
+  initial begin
+    #(200_000.0);
+    fail("watchdog");
+    $finish;
+  end
+
+  task automatic start_up();
+    read_case("tests/cases/slice.txt");
+    rst_n = 1'b0;
+    idle(20);
+    rst_n = 1'b1;
+    idle(2);
+    monitor_on = 1;
+    load_tables();
+    idle(4);
+  endtask
+
+  task automatic traffic(input int count, input int start, input int version);
+    for (int number = 0; number < count; number++) begin
+      offer(0, (start + number * 7) % set_size[0], version, NO_EXPECT, NO_EXPECT);
+      idle(2);
+    end
+  endtask
+
+  task automatic alone(input int set, input int index, input int version);
+    offer(set, index, version, NO_EXPECT, NO_EXPECT);
+    idle(50);
+  endtask
+
+  task automatic finish_run();
+    idle(LATENCY + 4);
+    $display("FIGURE latency_cycles 40");
+    $display("results %0d, timeouts %0d", results_total, results_timeout);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  task automatic budget(input logic [31:0] value);
+    write_word(15, 1, {32'h0, value});
+  endtask
+
+  initial begin
+    int first;
+    int late;
+    #(0.01);
+    start_up();
+    case (test_name)
+      "workload": begin
+        for (int number = 0; number < 4 * set_size[0]; number++) begin
+          offer(0, (number * 41) % set_size[0], 0, NO_EXPECT, NO_EXPECT);
+          idle(2);
+        end
+      end
+      "visit": begin
+        // long visits and the overflow key in two-edge traffic
+        for (int index = 0; index < set_size[1]; index++) begin
+          traffic(20, index, 0);
+          offer(1, index, 0, NO_EXPECT, NO_EXPECT);
+          idle(2);
+          first = key_count;
+          allow_timeouts = 1;
+          traffic(index == 0 ? 10 : 22, index, 0);
+          allow_timeouts = 0;
+          traffic(30, index + 3, 0);
+          idle(LATENCY + 2);
+          late = 0;
+          for (int number = first; number < key_count; number++) late += key_seen_timeout[number];
+          $display("long key %0d: %0d later keys timed out", index, late);
+        end
+      end
+      "writes": begin
+        // a rule word changed under traffic: old or new before, new once past its store edge
+        traffic(20, 0, 0);
+        idle(LATENCY + 4);
+        for (int number = 0; number < set_size[2]; number++) begin
+          offer(2, number, 0, NO_EXPECT, case_code[2][number][1]);
+          idle(2);
+        end
+        apply_version(1);
+        idle(1);
+        for (int number = 0; number < set_size[2]; number++) begin
+          offer(2, number, 1, NO_EXPECT, NO_EXPECT);
+          idle(2);
+        end
+        traffic(40, 1, 1);
+
+        // ROOT_COUNT applies to keys whose slice edge 0 comes after the write's slice edge 1
+        idle(LATENCY + 4);
+        apply_version(2);
+        offer(0, 1, 1, NO_EXPECT, NO_EXPECT);
+        idle(LATENCY + 4);
+        write_word(15, 0, 64'd2);
+        idle(1);
+        offer(0, 2, 1, NO_EXPECT, NO_EXPECT);
+        idle(LATENCY + 4);
+        apply_version(2);
+        idle(1);
+        offer(0, 3, 2, NO_EXPECT, NO_EXPECT);
+        idle(2);
+        traffic(40, 3, 2);
+      end
+      "wide": begin
+        apply_version(1);
+        apply_version(2);
+        apply_version(3);
+        idle(4);
+        for (int number = 0; number < set_size[3]; number++) alone(3, number, 3);
+        apply_version(4);
+        idle(4);
+        for (int number = 0; number < set_size[4]; number++) alone(4, number, 4);
+      end
+      "budget": begin
+        // budget 0 is held while keys flow, then clamps to 2
+        for (int number = 0; number < 10; number++) begin
+          if (number == 3) budget(32'h0);
+          offer(0, number, 0, NO_EXPECT, NO_EXPECT);
+          idle(20);
+        end
+        // gaps of 41, 42 and 43 edges: 40 idle edges keep the old budget, 42 apply the new one
+        idle(21);
+        offer(0, 10, 0, NO_EXPECT, NO_EXPECT);
+        idle(42);
+        offer(0, 11, 0, NO_EXPECT, MUST_TIMEOUT);
+        idle(43);
+        offer(0, 12, 0, MUST_TIMEOUT, NO_EXPECT);
+        idle(43);
+        for (int number = 0; number < 6; number++) begin
+          offer(0, number, 0, MUST_TIMEOUT, NO_EXPECT);
+          idle(20);
+        end
+
+        // largest value clamps to 38
+        budget(32'hFFFF_FFFF);
+        idle(60);
+        traffic(60, 0, 0);
+        idle(60);
+
+        // 30: keys alone are answered
+        budget(32'd30);
+        idle(60);
+        for (int number = 0; number < 16; number++) alone(0, number, 0);
+        budget(32'd38);
+        idle(60);
+        traffic(40, 2, 0);
+      end
+      "reset": begin
+        traffic(30, 0, 0);
+        rst_n = 1'b0;
+        for (int number = key_head; number < key_count; number++) key_check[number] = 0;
+        idle(16);
+        rst_n = 1'b1;
+        idle(LATENCY + 2);
+        for (int number = 0; number < 10; number++) begin
+          offer(0, number, 0, 32'h0, NO_EXPECT);
+          idle(2);
+        end
+        write_word(15, 0, 64'd2);
+        idle(2);
+        traffic(60, 1, 0);
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

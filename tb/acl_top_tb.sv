@@ -1,0 +1,1393 @@
+// Self-checking testbench of acl_top; expected results come from the reference model's case files
+module acl_top_tb;
+
+  localparam int LATENCY = 48;
+  localparam int MAX_KEYS = 16384;
+  localparam int MAX_CASE_KEYS = 1024;
+  localparam int MAX_VERSIONS = 20;
+  localparam int MAX_WRITES = 2048;
+  localparam logic [31:0] MAY_TIMEOUT = 32'h4000_0000;
+  localparam logic [31:0] MUST_TIMEOUT = 32'h2000_0000;
+  localparam logic [31:0] NO_EXPECT = 32'hFFFF_FFFF;
+
+  // register addresses
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_WDATA_LO = 12'h008;
+  localparam logic [11:0] ADDR_WDATA_HI = 12'h00C;
+  localparam logic [11:0] ADDR_WTARGET = 12'h010;
+
+  // key record modes
+  localparam int MODE_CHECK = 0;
+  localparam int MODE_NONE = 1;
+  localparam int MODE_PROBE = 2;
+
+  real period_ns = 1.0;
+  real pclk_period_ns = 5.0;
+  real pclk_phase_ns = 0.3;
+  string test_name;
+  string case_file;
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic key_valid = 1'b0;
+  logic [127:0] key_data = '0;
+  logic [11:0] key_tag = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic res_valid;
+  logic [11:0] res_tag;
+  logic res_hit;
+  logic [11:0] res_priority;
+  logic [15:0] res_action;
+  logic res_timeout;
+  logic scan_en = 1'b0;
+  logic [5:0] scan_in = '0;
+  logic [5:0] scan_out;
+
+  acl_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .key_valid(key_valid),
+    .key_data(key_data),
+    .key_tag(key_tag),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .res_valid(res_valid),
+    .res_tag(res_tag),
+    .res_hit(res_hit),
+    .res_priority(res_priority),
+    .res_action(res_action),
+    .res_timeout(res_timeout),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(pclk_phase_ns);
+    forever begin
+      #(pclk_period_ns / 2.0) pclk = ~pclk;
+    end
+  end
+
+  // edge counters; readers in other always blocks see the index of the current edge
+  longint edge_now = 0;
+  longint pedge_now = 0;
+  always @(posedge clk) edge_now <= edge_now + 1;
+  always @(posedge pclk) pedge_now <= pedge_now + 1;
+
+  int errors = 0;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %s (clk edge %0d, %0t)", message, edge_now, $realtime);
+    errors++;
+  endfunction
+
+  // case file
+  int case_versions = 1;
+  int load_count = 0;
+  int load_target[4096];
+  int load_bank[4096];
+  int load_addr[4096];
+  logic [63:0] load_word[4096];
+  int update_count = 0;
+  int update_version[1024];
+  int update_target[1024];
+  int update_bank[1024];
+  int update_addr[1024];
+  logic [63:0] update_word[1024];
+  int pattern_count = 0;
+  int pattern_offset[64];
+  int pattern_searched[64];
+  int set_size[8];
+  logic [127:0] case_key[8][MAX_CASE_KEYS];
+  logic [31:0] case_code[8][MAX_CASE_KEYS][MAX_VERSIONS];
+
+  task automatic read_case(input string name);
+    int fd;
+    string token;
+    string line;
+    int code;
+    int value;
+    int key_set;
+    int index;
+    logic [127:0] key;
+    logic [63:0] word;
+    fd = $fopen(name, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", name));
+      $finish;
+    end
+    while (!$feof(fd)) begin
+      code = $fscanf(fd, "%s", token);
+      if (code != 1) break;
+      if (token == "#") begin
+        void'($fgets(line, fd));
+      end else if (token == "V") begin
+        void'($fscanf(fd, "%d", case_versions));
+      end else if (token == "L") begin
+        void'($fscanf(fd, "%d %d %d %h", load_target[load_count], load_bank[load_count],
+                      load_addr[load_count], word));
+        load_word[load_count] = word;
+        load_count++;
+      end else if (token == "U") begin
+        void'($fscanf(fd, "%d %d %d %d %h", update_version[update_count], update_target[update_count],
+                      update_bank[update_count], update_addr[update_count], word));
+        update_word[update_count] = word;
+        update_count++;
+      end else if (token == "P") begin
+        void'($fscanf(fd, "%d %d", pattern_offset[pattern_count], pattern_searched[pattern_count]));
+        pattern_count++;
+      end else if (token == "K") begin
+        void'($fscanf(fd, "%d %h", key_set, key));
+        index = set_size[key_set];
+        case_key[key_set][index] = key;
+        for (int version = 0; version < case_versions; version++) begin
+          void'($fscanf(fd, "%h", value));
+          case_code[key_set][index][version] = value;
+        end
+        set_size[key_set]++;
+      end else begin
+        fail($sformatf("bad token %s in %s", token, name));
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  // APB sampling at the rising pclk edge
+  logic apb_ready_seen;
+  logic apb_error_seen;
+  logic [31:0] apb_data_seen;
+  always @(posedge pclk) begin
+    apb_ready_seen = apb_pready;
+    apb_error_seen = apb_pslverr;
+    apb_data_seen = apb_prdata;
+  end
+
+  bit apb_abort = 0;
+  longint apb_access_edge;
+  longint apb_done_edge;
+  int apb_wait_cycles;
+
+  task automatic pclk_step();
+    @(posedge pclk);
+    #(0.2 * pclk_period_ns);
+  endtask
+
+  // One transfer from the setup phase; returns 0 done, 1 error, 2 aborted by presetn
+  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                              output logic [31:0] read_data, output int status);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = data;
+    pclk_step();
+    apb_penable = 1'b1;
+    apb_access_edge = edge_now;
+    apb_wait_cycles = 0;
+    status = 2;
+    read_data = '0;
+    while (!apb_abort) begin
+      // the sampler runs at the edge, so read its values just after it
+      @(posedge pclk);
+      #(0.1);
+      if (apb_abort) break;
+      if (apb_ready_seen) begin
+        status = apb_error_seen ? 1 : 0;
+        read_data = apb_data_seen;
+        break;
+      end
+      apb_wait_cycles++;
+      if (apb_wait_cycles > 400) begin
+        fail($sformatf("APB access to %03h never ended", addr));
+        status = 1;
+        break;
+      end
+    end
+    apb_done_edge = edge_now;
+    #(0.2 * pclk_period_ns - 0.1);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, output int status);
+    logic [31:0] ignored;
+    apb_transfer(1'b1, addr, data, ignored, status);
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, output int status);
+    apb_transfer(1'b0, addr, '0, data, status);
+    if (status != 2 && apb_wait_cycles != 0) fail($sformatf("read of %03h was held", addr));
+  endtask
+
+  // table writes; a window per WTARGET write for the withheld key
+  int write_count = 0;
+  longint write_start[MAX_WRITES];
+  longint write_end[MAX_WRITES];
+  int write_version[MAX_WRITES];
+  int write_status[MAX_WRITES];
+  longint write_withheld[MAX_WRITES];
+  int write_timeouts[MAX_WRITES];
+  int base_version = 0;
+  logic [31:0] staged_high = 'x;
+  bit staged_known = 0;
+
+  function automatic logic [31:0] target_word(input int target, input int bank, input int addr);
+    logic [31:0] word;
+    word = '0;
+    word[7:0] = addr[7:0];
+    word[11:8] = bank[3:0];
+    if (target >= 8) word[15] = 1'b1;
+    else word[14:12] = target[2:0];
+    return word;
+  endfunction
+
+  task automatic table_write(input int target, input int bank, input int addr, input logic [63:0] word,
+                             input int version, output int status);
+    int part;
+    apb_write(ADDR_WDATA_LO, word[31:0], part);
+    if (part == 2) begin
+      status = 2;
+      staged_known = 0;
+      return;
+    end
+    if (part != 0) fail("WDATA_LO write failed");
+    if (bank < 8 && (!staged_known || staged_high != word[63:32])) begin
+      apb_write(ADDR_WDATA_HI, word[63:32], part);
+      if (part == 2) begin
+        status = 2;
+        staged_known = 0;
+        return;
+      end
+      if (part != 0) fail("WDATA_HI write failed");
+      staged_high = word[63:32];
+      staged_known = 1;
+    end
+    write_start[write_count] = edge_now + 1;
+    write_end[write_count] = 64'h7FFF_FFFF_FFFF;
+    write_version[write_count] = version;
+    write_withheld[write_count] = -1;
+    write_timeouts[write_count] = 0;
+    write_count++;
+    apb_write(ADDR_WTARGET, target_word(target, bank, addr), status);
+    write_end[write_count - 1] = apb_done_edge;
+    write_status[write_count - 1] = status;
+  endtask
+
+  task automatic load_tables();
+    int status;
+    for (int index = 0; index < load_count; index++) begin
+      table_write(load_target[index], load_bank[index], load_addr[index], load_word[index], -1, status);
+      if (status != 0) fail($sformatf("load write %0d ended with status %0d", index, status));
+    end
+  endtask
+
+  task automatic apply_version(input int version, input bit linking);
+    int status;
+    int last;
+    last = -1;
+    for (int index = 0; index < update_count; index++) begin
+      if (update_version[index] == version) last = index;
+    end
+    for (int index = 0; index < update_count; index++) begin
+      if (update_version[index] == version) begin
+        table_write(update_target[index], update_bank[index], update_addr[index], update_word[index],
+                    (linking && index == last) ? version : -1, status);
+        if (status != 0) fail($sformatf("update write %0d ended with status %0d", index, status));
+      end
+    end
+  endtask
+
+  // key records
+  int key_count = 0;
+  int key_head = 0;
+  longint key_edge[MAX_KEYS];
+  int key_set[MAX_KEYS];
+  int key_index[MAX_KEYS];
+  int key_mode[MAX_KEYS];
+  logic [31:0] key_fixed[MAX_KEYS];
+  bit key_may_timeout[MAX_KEYS];
+  bit key_searched[MAX_KEYS];
+  bit key_seen_timeout[MAX_KEYS];
+  bit key_seen[MAX_KEYS];
+  bit key_dynamic[MAX_KEYS];
+  logic [31:0] key_code_seen[MAX_KEYS];
+  bit allow_timeouts = 0;
+  longint last_accepted = -10;
+  longint last_searched = -10;
+  bit accepting = 0;
+  bit monitor_on = 0;
+  int results_total = 0;
+  int results_timeout = 0;
+  int latency_min = 1000;
+  int latency_max = 0;
+  real first_result_ns = 0.0;
+  real last_result_ns = 0.0;
+  int window_good = 0;
+  bit window_open = 0;
+
+  // Offer a key for the next clk edge; the caller is between edges
+  task automatic offer_key(input int set, input int index, input int version, input logic [31:0] fixed);
+    int number;
+    longint edge_offered;
+    bit searched;
+    number = key_count;
+    edge_offered = edge_now;
+    key_valid = 1'b1;
+    key_data = case_key[set][index];
+    key_tag = number[11:0];
+    key_edge[number] = edge_offered;
+    key_set[number] = set;
+    key_index[number] = index;
+    key_fixed[number] = fixed;
+    key_seen[number] = 0;
+    key_seen_timeout[number] = 0;
+    key_dynamic[number] = (version < 0);
+    key_may_timeout[number] = allow_timeouts;
+    if (accepting) begin
+      searched = !(last_accepted == edge_offered - 1 && last_searched == edge_offered - 1);
+      last_accepted = edge_offered;
+      if (searched) last_searched = edge_offered;
+      key_mode[number] = MODE_CHECK;
+      key_searched[number] = searched;
+      if (!searched) key_fixed[number] = MUST_TIMEOUT;
+      else if (fixed == NO_EXPECT) key_fixed[number] = case_code[set][index][version < 0 ? 0 : version];
+    end else begin
+      key_mode[number] = MODE_NONE;
+      key_searched[number] = 0;
+    end
+    key_count++;
+  endtask
+
+  task automatic clk_step();
+    @(posedge clk);
+    #(0.2 * period_ns);
+    key_valid = 1'b0;
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) clk_step();
+  endtask
+
+  // waits in clk cycles for processes that run beside the key driver
+  task automatic tick(input int cycles);
+    repeat (cycles) begin
+      @(posedge clk);
+      #(0.2 * period_ns);
+    end
+  endtask
+
+  // versions a key may see, from the writes around it
+  task automatic key_versions(input int number, output int low, output int high, output bit may_timeout);
+    longint edge_key;
+    edge_key = key_edge[number];
+    low = base_version;
+    high = base_version;
+    may_timeout = 0;
+    for (int write = 0; write < write_count; write++) begin
+      if (edge_key >= write_start[write] && edge_key <= write_end[write]) may_timeout = 1;
+      if (write_version[write] < 0) continue;
+      if (edge_key + LATENCY < write_start[write]) continue;
+      if ((write_withheld[write] >= 0 && edge_key >= write_withheld[write] + 2) ||
+          (write_end[write] < 64'h7FFF_FFFF_FFFF && edge_key > write_end[write] + 2)) begin
+        low = write_version[write];
+        high = write_version[write];
+      end else begin
+        high = write_version[write];
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] result_code();
+    return {3'b000, res_hit, res_priority, res_action};
+  endfunction
+
+  task automatic check_result(input int number);
+    logic [31:0] expected;
+    logic [31:0] seen;
+    int low;
+    int high;
+    bit may_timeout;
+    bit matched;
+    seen = result_code();
+    if (res_tag != number[11:0]) begin
+      fail($sformatf("key %0d: tag %03h, expected %03h", number, res_tag, number[11:0]));
+    end
+    if (res_timeout && (res_hit || res_priority != 0 || res_action != 0)) begin
+      fail($sformatf("key %0d: timeout with fields %08h", number, seen));
+    end
+    if (!res_hit && (res_priority != 0 || res_action != 0)) begin
+      fail($sformatf("key %0d: miss with fields %08h", number, seen));
+    end
+    key_seen[number] = 1;
+    key_seen_timeout[number] = res_timeout;
+    key_code_seen[number] = seen;
+
+    // timeouts inside a write window are the withheld keys
+    for (int write = 0; write < write_count; write++) begin
+      if (res_timeout && key_edge[number] >= write_start[write] && key_edge[number] <= write_end[write]) begin
+        write_timeouts[write]++;
+        if (write_withheld[write] < 0) write_withheld[write] = key_edge[number];
+      end
+    end
+
+    if (key_dynamic[number] && key_searched[number] && key_fixed[number] != MUST_TIMEOUT) begin
+      key_versions(number, low, high, may_timeout);
+      may_timeout = may_timeout || key_may_timeout[number];
+      if (res_timeout) begin
+        matched = may_timeout;
+        for (int version = low; version <= high; version++) begin
+          if (case_code[key_set[number]][key_index[number]][version] & (MAY_TIMEOUT | MUST_TIMEOUT)) matched = 1;
+        end
+      end else begin
+        matched = 0;
+        for (int version = low; version <= high; version++) begin
+          expected = case_code[key_set[number]][key_index[number]][version];
+          if (!(expected & MUST_TIMEOUT) && (expected & ~MAY_TIMEOUT) == seen) matched = 1;
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("key %0d (set %0d index %0d, edge %0d): seen %08h timeout %0d, versions %0d to %0d allow %08h / %08h",
+                       number, key_set[number], key_index[number], key_edge[number], seen, res_timeout,
+                       low, high, case_code[key_set[number]][key_index[number]][low],
+                       case_code[key_set[number]][key_index[number]][high]));
+      end
+      return;
+    end
+
+    expected = key_fixed[number];
+    if (res_timeout) begin
+      if (!(expected & (MAY_TIMEOUT | MUST_TIMEOUT)) && !key_may_timeout[number]) begin
+        fail($sformatf("key %0d (set %0d index %0d): timeout, expected %08h", number, key_set[number],
+                       key_index[number], expected));
+      end
+    end else if (expected & MUST_TIMEOUT) begin
+      fail($sformatf("key %0d (set %0d index %0d): %08h, expected a timeout", number, key_set[number],
+                     key_index[number], seen));
+    end else if ((expected & ~MAY_TIMEOUT) != seen) begin
+      fail($sformatf("key %0d (set %0d index %0d): %08h, expected %08h", number, key_set[number],
+                     key_index[number], seen, expected & ~MAY_TIMEOUT));
+    end
+  endtask
+
+  // result monitor
+  always @(posedge clk) begin
+    if (monitor_on) begin
+      while (key_head < key_count && key_edge[key_head] + LATENCY < edge_now) begin
+        if (key_mode[key_head] == MODE_CHECK) fail($sformatf("key %0d got no result", key_head));
+        key_head++;
+      end
+      if (key_head < key_count && key_edge[key_head] + LATENCY == edge_now) begin
+        if (key_mode[key_head] == MODE_NONE) begin
+          if (res_valid) fail($sformatf("result for ignored or dropped key %0d", key_head));
+        end else if (!res_valid) begin
+          fail($sformatf("key %0d got no result at edge 48", key_head));
+        end else if (key_mode[key_head] == MODE_PROBE) begin
+          if (res_tag != key_head[11:0]) fail($sformatf("probe key %0d: tag %03h", key_head, res_tag));
+          key_seen[key_head] = 1;
+          key_seen_timeout[key_head] = res_timeout;
+          key_code_seen[key_head] = result_code();
+        end else begin
+          check_result(key_head);
+          results_total++;
+          if (res_timeout) results_timeout++;
+          latency_min = (LATENCY < latency_min) ? LATENCY : latency_min;
+          latency_max = (LATENCY > latency_max) ? LATENCY : latency_max;
+          if (window_open) begin
+            if (window_good == 0 && !res_timeout) first_result_ns = $realtime;
+            if (!res_timeout) begin
+              window_good++;
+              last_result_ns = $realtime;
+            end
+          end
+        end
+        key_head++;
+      end else if (res_valid) begin
+        fail("result with no key 48 edges before");
+      end
+    end
+  end
+
+  // watchdog
+  initial begin
+    #(400_000.0);
+    fail("watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // resets
+  task automatic start_up();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    idle(20);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    idle(4);
+    accepting = 1;
+    last_accepted = -10;
+    last_searched = -10;
+    repeat (4) pclk_step();
+    wait_clk_out_of_reset();
+    monitor_on = 1;
+  endtask
+
+  task automatic wait_clk_out_of_reset();
+    logic [31:0] status_word;
+    int status;
+    for (int tries = 0; tries < 40; tries++) begin
+      apb_read(ADDR_STATUS, status_word, status);
+      if (status == 0 && !status_word[0]) return;
+    end
+    fail("STATUS.clk_reset never fell");
+  endtask
+
+  task automatic wait_not_busy();
+    logic [31:0] status_word;
+    int status;
+    for (int tries = 0; tries < 40; tries++) begin
+      apb_read(ADDR_STATUS, status_word, status);
+      if (status == 0 && !status_word[1]) return;
+    end
+    fail("STATUS.busy never fell");
+  endtask
+
+  task automatic drain();
+    idle(LATENCY + 4);
+  endtask
+
+  // keys spaced so that no other key is in flight
+  task automatic alone(input int set, input int index, input int version);
+    offer_key(set, index, version, NO_EXPECT);
+    idle(60);
+  endtask
+
+  task automatic traffic(input int set, input int count, input int start, input int version);
+    for (int number = 0; number < count; number++) begin
+      offer_key(set, (start + number * 7) % set_size[set], version, NO_EXPECT);
+      idle(2);
+    end
+  endtask
+
+  task automatic print_figures();
+    if (latency_min == LATENCY && latency_max == LATENCY) $display("FIGURE latency_cycles %0d", LATENCY);
+    else $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  task automatic finish_run();
+    drain();
+    for (int number = 0; number < key_count; number++) begin
+      if (key_mode[number] == MODE_CHECK && !key_seen[number]) fail($sformatf("key %0d never answered", number));
+    end
+    print_figures();
+    $display("results %0d, timeouts %0d, table writes %0d", results_total, results_timeout, write_count);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // every WTARGET write in full-rate traffic withholds exactly one key
+  task automatic check_withheld(input int first, input int last);
+    for (int write = first; write < last; write++) begin
+      if (write_timeouts[write] != 1) begin
+        fail($sformatf("write %0d (edges %0d to %0d): %0d timeouts, expected one", write, write_start[write],
+                       write_end[write], write_timeouts[write]));
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // workload: one key every two cycles, all groups loaded
+
+  task automatic run_workload();
+    int passes;
+    if (!$value$plusargs("case=%s", case_file)) case_file = "tests/cases/workload.txt";
+    read_case(case_file);
+    start_up();
+    load_tables();
+    wait_not_busy();
+    idle(60);
+    passes = set_size[0] < 64 ? 1 : 4;
+    window_open = 1;
+    for (int number = 0; number < passes * set_size[0]; number++) begin
+      offer_key(0, (number * 263) % set_size[0], 0, NO_EXPECT);
+      idle(2);
+    end
+    drain();
+    window_open = 0;
+    if (window_good > 0) begin
+      $display("FIGURE lookups_per_us %0.1f",
+               window_good * 1000.0 / (last_result_ns - first_result_ns + 2.0 * period_ns));
+    end else begin
+      fail("no result in the steady window");
+    end
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // merge: key spacing, ties between groups, misses, one slice overflowing
+
+  task automatic run_merge();
+    longint base;
+    int index;
+    read_case("tests/cases/merge.txt");
+    start_up();
+    load_tables();
+    wait_not_busy();
+    idle(60);
+
+    // spacing patterns against the model's verdicts
+    for (int round = 0; round < 3; round++) begin
+      base = edge_now;
+      index = round * 5;
+      for (int position = 0; position < pattern_count; position++) begin
+        while (edge_now < base + pattern_offset[position]) idle(1);
+        offer_key(0, (index + position) % set_size[0], 0, NO_EXPECT);
+        if (key_searched[key_count - 1] != pattern_searched[position][0]) begin
+          fail($sformatf("bench spacing disagrees with the model at offset %0d", pattern_offset[position]));
+        end
+        idle(1);
+      end
+      idle(10);
+    end
+
+    // a long run of back-to-back keys
+    for (int number = 0; number < 24; number++) begin
+      offer_key(0, number % set_size[0], 0, NO_EXPECT);
+      idle(1);
+    end
+    idle(8);
+
+    // full rate over the spacing keys
+    traffic(0, 96, 0, 0);
+    idle(60);
+
+    // ties and the overflow keys, alone
+    for (int number = 0; number < set_size[1]; number++) alone(1, number, 0);
+    for (int number = 0; number < set_size[2]; number++) alone(2, number, 0);
+
+    // each overflow key in full-rate traffic; its long visit (40 words) may take
+    // ceil(40/2)+2 later keys with it, and the keys after those are answered
+    for (int number = 0; number < set_size[2]; number++) begin
+      traffic(0, 4, number, 0);
+      offer_key(2, number, 0, NO_EXPECT);
+      idle(2);
+      allow_timeouts = 1;
+      traffic(0, 22, number + 1, 0);
+      allow_timeouts = 0;
+      traffic(0, 6, number + 2, 0);
+    end
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // trie: roots of 256 and three edges, a hit pruning queued paths, long visits
+
+  task automatic long_visit(input int index, input int words);
+    int limit;
+    int first;
+    int late;
+    limit = (words + 1) / 2 + 2;
+    traffic(3, 30, index * 11, 2);
+    offer_key(2, index, 2, NO_EXPECT);
+    idle(2);
+    first = key_count;
+    traffic(3, limit, index * 13, 2);
+    for (int number = first; number < key_count; number++) key_may_timeout[number] = 1;
+    late = key_count;
+    traffic(3, 40, index * 17, 2);
+    drain();
+    late = 0;
+    for (int number = first; number < first + limit; number++) late += key_seen_timeout[number];
+    $display("long visit of %0d words: %0d of the next %0d keys timed out", words, late, limit);
+  endtask
+
+  task automatic run_trie();
+    read_case("tests/cases/trie.txt");
+    start_up();
+    load_tables();
+    wait_not_busy();
+    idle(60);
+
+    // root of 256 edges
+    for (int number = 0; number < set_size[0]; number++) alone(0, number, 0);
+
+    // root of three edges
+    apply_version(1, 0);
+    wait_not_busy();
+    idle(10);
+    for (int number = 0; number < set_size[0]; number++) alone(0, number, 1);
+
+    // slice 1 empty; the hit prunes the queued paths of its own key
+    apply_version(2, 0);
+    wait_not_busy();
+    idle(10);
+    for (int number = 0; number < set_size[1]; number++) alone(1, number, 2);
+    for (int number = 0; number < set_size[2]; number++) alone(2, number, 2);
+
+    // long visits under full-rate traffic
+    long_visit(0, 16);
+    long_visit(1, 32);
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // writes: table updates during full-rate traffic
+
+  bit traffic_run = 0;
+
+  task automatic background_traffic(input int set);
+    int number;
+    number = 0;
+    while (traffic_run) begin
+      offer_key(set, (number * 7) % set_size[set], -1, NO_EXPECT);
+      number++;
+      idle(2);
+    end
+  endtask
+
+  task automatic run_writes();
+    int first;
+    read_case("tests/cases/writes.txt");
+    start_up();
+    load_tables();
+    wait_not_busy();
+    idle(60);
+    traffic_run = 1;
+    first = write_count;
+    fork
+      background_traffic(0);
+      begin
+        repeat (20) pclk_step();
+        for (int version = 1; version < case_versions; version++) begin
+          apply_version(version, 1);
+          repeat (24) pclk_step();
+        end
+        traffic_run = 0;
+      end
+    join
+    drain();
+    check_withheld(first, write_count);
+    base_version = case_versions - 1;
+
+    // every key alone on the final tables
+    for (int number = 0; number < set_size[0]; number += 5) alone(0, number, base_version);
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // budget: writes in traffic, clamping, the 41-edge rule and budget 30
+
+  task automatic budget_write(input int target, input logic [31:0] value);
+    int status;
+    table_write(target, 15, 1, {32'h0, value}, -1, status);
+    if (status != 0) fail("budget write failed");
+  endtask
+
+  task automatic traffic_expect(input int count, input logic [31:0] fixed);
+    for (int number = 0; number < count; number++) begin
+      offer_key(1, (number * 5) % set_size[1], 0, fixed);
+      idle(2);
+    end
+  endtask
+
+  task automatic run_budget();
+    int first;
+    read_case("tests/cases/reset.txt");
+    start_up();
+    load_tables();
+    wait_not_busy();
+    idle(60);
+
+    // budget 0 (clamped to 2) written in traffic stays pending
+    traffic_run = 1;
+    first = write_count;
+    fork
+      background_traffic(1);
+      begin
+        repeat (10) pclk_step();
+        budget_write(3, 32'h0);
+        repeat (30) pclk_step();
+        traffic_run = 0;
+      end
+    join
+    check_withheld(first, write_count);
+    idle(60);
+
+    // now in force: every search of slice 3 times out
+    for (int number = 0; number < 4; number++) begin
+      offer_key(1, number, 0, MUST_TIMEOUT);
+      idle(50);
+    end
+    traffic_expect(30, MUST_TIMEOUT);
+
+    // largest value (clamped to 38) written while keys still time out
+    traffic_run = 1;
+    fork
+      begin
+        for (int number = 0; traffic_run; number++) begin
+          offer_key(1, number % set_size[1], 0, MUST_TIMEOUT);
+          idle(2);
+        end
+      end
+      begin
+        repeat (6) pclk_step();
+        budget_write(3, 32'hFFFF_FFFF);
+        repeat (20) pclk_step();
+        traffic_run = 0;
+      end
+    join
+    idle(60);
+    traffic(1, 60, 0, 0);
+    idle(60);
+
+    // 41 edges without a key: 40 keep the old budget, 41 apply the new one
+    for (int number = 0; number < 3; number++) begin
+      offer_key(1, number, 0, NO_EXPECT);
+      idle(12);
+    end
+    fork
+      begin
+        for (int number = 0; number < 8; number++) begin
+          offer_key(1, number, 0, NO_EXPECT);
+          idle(12);
+        end
+      end
+      budget_write(3, 32'd2);
+    join
+    if (write_end[write_count - 1] + 4 > edge_now) idle(4);
+    offer_key(1, 3, 0, NO_EXPECT);
+    idle(41);
+    offer_key(1, 4, 0, NO_EXPECT);
+    idle(42);
+    offer_key(1, 5, 0, NO_EXPECT);
+    key_may_timeout[key_count - 1] = 1;
+    idle(43);
+    offer_key(1, 7, 0, MUST_TIMEOUT);
+    idle(60);
+    offer_key(1, 6, 0, MUST_TIMEOUT);
+    idle(60);
+
+    // a later write replaces a pending value
+    fork
+      begin
+        for (int number = 0; number < 12; number++) begin
+          offer_key(1, number, 0, MUST_TIMEOUT);
+          idle(12);
+        end
+      end
+      begin
+        budget_write(3, 32'd5);
+        budget_write(3, 32'd38);
+      end
+    join
+    idle(60);
+    traffic(1, 40, 0, 0);
+    idle(60);
+
+    // budget 30 everywhere: keys alone are answered
+    budget_write(8, 32'd30);
+    wait_not_busy();
+    idle(60);
+    for (int number = 0; number < 12; number++) alone(1, number, 0);
+    for (int number = 0; number < 4; number++) alone(0, number, 0);
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // flip the toggled root edge of slice 6 and read its state back by searches
+
+  int toggle_state = 0;
+
+  // results of the four toggle keys are collected here rather than by the monitor
+  logic [31:0] probe_code[4];
+  bit probe_timeout[4];
+
+  task automatic probe_toggle(output int state);
+    bit match_a;
+    bit match_b;
+    int first;
+    first = key_count;
+    for (int number = 0; number < 4; number++) begin
+      offer_key(0, number, 0, NO_EXPECT);
+      key_mode[key_count - 1] = MODE_PROBE;
+      idle(LATENCY + 8);
+    end
+    for (int number = 0; number < 4; number++) begin
+      probe_code[number] = key_code_seen[first + number];
+      probe_timeout[number] = key_seen_timeout[first + number];
+      if (!key_seen[first + number]) fail($sformatf("probe key %0d got no result", number));
+    end
+    match_a = 1;
+    match_b = 1;
+    for (int number = 0; number < 4; number++) begin
+      if (probe_timeout[number] || probe_code[number] != case_code[0][number][0]) match_a = 0;
+      if (probe_timeout[number] || probe_code[number] != case_code[0][number][1]) match_b = 0;
+    end
+    state = match_a ? 0 : (match_b ? 1 : -1);
+    if (state < 0) begin
+      fail($sformatf("root edge of slice 6 is neither old nor new: %08h %08h %08h %08h",
+                     probe_code[0], probe_code[1], probe_code[2], probe_code[3]));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // presetn alone in each phase of a write
+
+  task automatic run_preset();
+    int status;
+    int state;
+    int target;
+    int outcome;
+    int first;
+    int timeouts;
+    logic [31:0] status_word;
+    read_case("tests/cases/reset.txt");
+    start_up();
+    load_tables();
+    wait_not_busy();
+    idle(60);
+    probe_toggle(toggle_state);
+
+    for (int offset = -3; offset <= 9; offset++) begin
+      target = 1 - toggle_state;
+      outcome = 0;
+      first = key_count;
+      allow_timeouts = 1;
+      traffic_run = 1;
+      fork
+        background_traffic(1);
+        begin
+          fork
+            begin
+              apply_version_abortable(target, status);
+              outcome = status;
+            end
+            begin
+              // presetn at a point of the write, counted in pclk cycles from its start
+              repeat (offset + 4) @(posedge pclk);
+              #(1.3);
+              presetn = 1'b0;
+              apb_abort = 1;
+            end
+          join
+          repeat (18) @(posedge pclk);
+          #(1.1);
+          presetn = 1'b1;
+          apb_abort = 0;
+          // P is the next rising edge; the first transfer has its setup sampled at P+2
+          pclk_step();
+          pclk_step();
+          apb_read(ADDR_STATUS, status_word, status);
+          if (status != 0 || status_word[2]) fail($sformatf("STATUS %08h after presetn", status_word));
+          staged_known = 0;
+          table_write(8, 15, 0, 64'd2, -1, status);
+          if (status != 0) fail("first table write after presetn failed");
+          wait_not_busy();
+          repeat (6) pclk_step();
+          traffic_run = 0;
+        end
+      join
+      allow_timeouts = 0;
+      drain();
+
+      // lookups go on; only the two writes may withhold a key
+      timeouts = 0;
+      for (int number = first; number < key_count; number++) timeouts += key_seen_timeout[number];
+      if (timeouts > 2) fail($sformatf("%0d timeouts in traffic around presetn", timeouts));
+      probe_toggle(state);
+      if (outcome == 0 && state != target) fail($sformatf("write acknowledged before presetn did not land (offset %0d)", offset));
+      $display("presetn at offset %0d: write %s, table %s, %0d timeouts", offset,
+               outcome == 0 ? "done" : "cut", state == target ? "new" : "old", timeouts);
+      toggle_state = state;
+    end
+    traffic(1, 60, 0, 0);
+    finish_run();
+  endtask
+
+  // as apply_version, but a reset may cut it
+  task automatic apply_version_abortable(input int version, output int status);
+    status = 0;
+    for (int index = 0; index < update_count; index++) begin
+      if (update_version[index] == version) begin
+        staged_known = 0;
+        table_write(update_target[index], update_bank[index], update_addr[index], update_word[index], -1, status);
+        if (status == 2) return;
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // rst_n alone: in each phase of a write, in traffic, and the first cycles after it
+
+  longint reset_first_low;
+  longint reset_first_high;
+
+  function automatic real clk_edge_time(input longint edge_index);
+    return period_ns / 2.0 + edge_index * period_ns;
+  endfunction
+
+  // index of the first rising pclk edge strictly after a time
+  function automatic longint pclk_edge_after(input real time_ns);
+    longint index;
+    index = 0;
+    while (pclk_phase_ns + pclk_period_ns / 2.0 + index * pclk_period_ns <= time_ns) index++;
+    return index;
+  endfunction
+
+  // assert rst_n between edges, drop what the specification drops, release it
+  task automatic pulse_rst(input int low_cycles);
+    longint first_low;
+    first_low = edge_now;
+    rst_n = 1'b0;
+    accepting = 0;
+    // results sampled up to F+2 leave; later ones never do
+    for (int number = key_head; number < key_count; number++) begin
+      if (key_edge[number] + LATENCY > first_low + 2) key_mode[number] = MODE_NONE;
+    end
+    reset_first_low = first_low;
+    tick(low_cycles);
+    #(0.1 * period_ns);
+    rst_n = 1'b1;
+    reset_first_high = edge_now;
+    last_accepted = -10;
+    last_searched = -10;
+  endtask
+
+  task automatic restore_root_count();
+    int status;
+    wait_clk_out_of_reset();
+    accepting = 1;
+    staged_known = 0;
+    table_write(8, 15, 0, 64'd2, -1, status);
+    if (status != 0) fail("ROOT_COUNT write after rst_n failed");
+    wait_not_busy();
+    idle(8);
+  endtask
+
+  // one APB access whose setup is sampled at Q-1 or at Q, Q being the fall of clk_reset
+  task automatic access_at_clk_reset_fall(input bit at_fall, input bit write, output int status,
+                                          output logic [31:0] data);
+    longint edge_q;
+    fork
+      begin
+        tick(5);
+        #(0.3 * period_ns);
+        pulse_rst(20);
+      end
+      begin
+        wait (rst_n == 1'b0);
+        wait (rst_n == 1'b1);
+        edge_q = pclk_edge_after(clk_edge_time(reset_first_high + 1)) + 1;
+        while (pedge_now < edge_q - (at_fall ? 0 : 1)) pclk_step();
+        if (pedge_now != edge_q - (at_fall ? 0 : 1)) fail("bench missed the pclk edge of the clk_reset fall");
+        if (write) apb_write(ADDR_WTARGET, target_word(8, 15, 0), status);
+        else apb_read(ADDR_STATUS, data, status);
+      end
+    join
+  endtask
+
+  task automatic run_reset();
+    int status;
+    int state;
+    int target;
+    int outcome;
+    logic [31:0] status_word;
+    longint edge_e;
+    read_case("tests/cases/reset.txt");
+    start_up();
+    load_tables();
+    wait_not_busy();
+    idle(60);
+    probe_toggle(toggle_state);
+
+    // rst_n at points of a write, counted in clk cycles from its second pclk edge
+    for (int offset = 0; offset <= 60; offset += 4) begin
+      target = 1 - toggle_state;
+      fork
+        apply_version_abortable(target, outcome);
+        begin
+          repeat (2) @(posedge pclk);
+          repeat (offset) @(posedge clk);
+          #(0.4 * period_ns);
+          pulse_rst(20);
+        end
+      join
+      wait_clk_out_of_reset();
+      accepting = 1;
+      apb_read(ADDR_STATUS, status_word, status);
+      if (outcome == 1 && !status_word[2]) fail("STATUS.dropped is 0 after a write that ended with an error");
+
+      // ROOT_COUNT is 0 after rst_n, so keys miss until it is written
+      offer_key(1, 0, 0, 32'h0);
+      idle(4);
+      restore_root_count();
+      apb_read(ADDR_STATUS, status_word, status);
+      if (status_word[2]) fail("STATUS.dropped not cleared by the next WTARGET write");
+      probe_toggle(state);
+      if (outcome == 0 && state != target) fail($sformatf("write acknowledged without error was lost (offset %0d)", offset));
+      if (outcome == 1 && state == target) fail($sformatf("write ended with an error but landed (offset %0d)", offset));
+      $display("rst_n at offset %0d: write %s, table %s", offset, outcome == 0 ? "done" : "dropped",
+               state == target ? "new" : "old");
+      toggle_state = state;
+    end
+
+    // rst_n in mid-traffic
+    traffic(1, 40, 0, 0);
+    fork
+      begin
+        for (int number = 0; number < 25; number++) begin
+          offer_key(1, number, 0, NO_EXPECT);
+          idle(2);
+        end
+      end
+      begin
+        tick(35);
+        #(0.3 * period_ns);
+        pulse_rst(20);
+      end
+    join
+
+    // keys up to E+1 are ignored, the key at E+2 is taken and misses, E+3 is spaced
+    edge_e = reset_first_high;
+    while (edge_now < edge_e + 2) begin
+      offer_key(1, 1, 0, NO_EXPECT);
+      idle(1);
+    end
+    accepting = 1;
+    offer_key(1, 2, 0, 32'h0);
+    idle(1);
+    offer_key(1, 3, 0, MUST_TIMEOUT);
+    idle(1);
+    for (int number = 0; number < 20; number++) begin
+      offer_key(1, number, 0, 32'h0);
+      idle(2);
+    end
+    drain();
+    restore_root_count();
+    traffic(1, 40, 0, toggle_state);
+    drain();
+
+    // STATUS and WTARGET just before and just at the fall of clk_reset
+    access_at_clk_reset_fall(0, 0, status, status_word);
+    if (status != 0 || !status_word[0]) fail($sformatf("STATUS %08h in the cycle before clk_reset falls", status_word));
+    accepting = 1;
+    access_at_clk_reset_fall(1, 0, status, status_word);
+    if (status != 0 || status_word[0]) fail($sformatf("STATUS %08h in the cycle after clk_reset falls", status_word));
+    accepting = 1;
+    apb_write(ADDR_WDATA_LO, 32'd2, status);
+    access_at_clk_reset_fall(0, 1, status, status_word);
+    if (status != 1) fail("WTARGET taken before clk_reset fell");
+    accepting = 1;
+    wait_not_busy();
+    offer_key(1, 4, 0, 32'h0);
+    idle(60);
+    access_at_clk_reset_fall(1, 1, status, status_word);
+    if (status != 0) fail("WTARGET refused after clk_reset fell");
+    accepting = 1;
+    wait_not_busy();
+    idle(8);
+    traffic(1, 20, 3, toggle_state);
+    drain();
+
+    // WTARGET while clk is in reset is refused and changes nothing
+    fork
+      pulse_rst(60);
+      begin
+        repeat (4) pclk_step();
+        apb_read(ADDR_STATUS, status_word, status);
+        if (!status_word[0]) fail("STATUS.clk_reset is 0 while rst_n is low");
+        apb_write(ADDR_WDATA_LO, 32'h0, status);
+        apb_write(ADDR_WDATA_HI, 32'h0, status);
+        staged_known = 0;
+        apb_write(ADDR_WTARGET, target_word(6, 0, 0), status);
+        if (status != 1) fail("WTARGET while clk is in reset did not end with an error");
+        apb_read(ADDR_STATUS, status_word, status);
+        if (status_word[1]) fail("STATUS.busy after a refused WTARGET");
+        $display("note: STATUS after a WTARGET refused for clk_reset reads %08h", status_word);
+      end
+    join
+    restore_root_count();
+    probe_toggle(state);
+    if (state != toggle_state) fail("a refused WTARGET changed the table");
+
+    // a write acknowledged without error survives a later rst_n
+    target = 1 - toggle_state;
+    apply_version_abortable(target, outcome);
+    if (outcome != 0) fail("write before rst_n failed");
+    wait_not_busy();
+    idle(5);
+    pulse_rst(20);
+    restore_root_count();
+    probe_toggle(state);
+    if (state != target) fail("word written before rst_n was not kept");
+    toggle_state = state;
+    traffic(1, 40, 5, toggle_state);
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // APB: registers, errors and back-to-back writes
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask,
+                             input int error);
+    logic [31:0] data;
+    int status;
+    apb_read(addr, data, status);
+    if (status != error) fail($sformatf("read of %03h ended with status %0d, expected %0d", addr, status, error));
+    if (((data ^ value) & mask) != 0) fail($sformatf("read of %03h gave %08h, expected %08h", addr, data, value));
+  endtask
+
+  int state_after_reset;
+
+  task automatic run_apb();
+    int status;
+    int outcome;
+    int target;
+    logic [31:0] data;
+    logic [11:0] unmapped[8] = '{12'h014, 12'h018, 12'h020, 12'h100, 12'h400, 12'h800, 12'hFFC, 12'h00A};
+    read_case("tests/cases/reset.txt");
+    start_up();
+    expect_read(ADDR_ID, 32'h41434C01, 32'hFFFF_FFFF, 0);
+    expect_read(ADDR_STATUS, 32'h0, 32'h7, 0);
+    load_tables();
+    wait_not_busy();
+    idle(40);
+    probe_toggle(toggle_state);
+
+    // staging registers read back
+    apb_write(ADDR_WDATA_LO, 32'hA5A5_0F0F, status);
+    apb_write(ADDR_WDATA_HI, 32'h5A5A_F0F0, status);
+    expect_read(ADDR_WDATA_LO, 32'hA5A5_0F0F, 32'hFFFF_FFFF, 0);
+    expect_read(ADDR_WDATA_HI, 32'h5A5A_F0F0, 32'hFFFF_FFFF, 0);
+    staged_known = 0;
+
+    // other addresses: error, no change, reads give 0
+    foreach (unmapped[index]) begin
+      expect_read(unmapped[index], 32'h0, 32'hFFFF_FFFF, 1);
+      apb_write(unmapped[index], 32'h1234_5678, status);
+      if (status != 1) fail($sformatf("write of unmapped %03h ended with status %0d", unmapped[index], status));
+      if (apb_wait_cycles != 0) fail($sformatf("write of unmapped %03h was held", unmapped[index]));
+    end
+    expect_read(ADDR_WDATA_LO, 32'hA5A5_0F0F, 32'hFFFF_FFFF, 0);
+    expect_read(ADDR_WDATA_HI, 32'h5A5A_F0F0, 32'hFFFF_FFFF, 0);
+
+    // banks 9 to 14 start nothing, even with a word that would break every table
+    apb_write(ADDR_WDATA_LO, 32'h0, status);
+    apb_write(ADDR_WDATA_HI, 32'h0, status);
+    for (int bank = 9; bank <= 14; bank++) begin
+      for (int addr = 0; addr < 2; addr++) begin
+        apb_write(ADDR_WTARGET, target_word(8, bank, addr), status);
+        if (status != 1) fail($sformatf("WTARGET to bank %0d ended with status %0d", bank, status));
+        apb_read(ADDR_STATUS, data, status);
+        if (data[1]) fail($sformatf("STATUS.busy after a WTARGET to bank %0d", bank));
+      end
+    end
+    $display("note: STATUS after a WTARGET to bank 14 reads %08h", data);
+    apb_read(ADDR_WTARGET, data, status);
+    $display("note: WTARGET reads %08h after refused writes", data);
+    staged_known = 0;
+    probe_toggle(state_after_reset);
+    if (state_after_reset != toggle_state) fail("table changed by a WTARGET to banks 9 to 14");
+    traffic(1, 96, 0, toggle_state);
+    drain();
+
+    // ignored bank 15 addresses
+    apb_write(ADDR_WDATA_LO, 32'h0, status);
+    for (int addr = 2; addr < 256; addr += 85) begin
+      apb_write(ADDR_WTARGET, target_word(8, 15, addr), status);
+      if (status != 0) fail($sformatf("WTARGET to bank 15 address %0d failed", addr));
+    end
+    wait_not_busy();
+    traffic(1, 96, 1, toggle_state);
+    drain();
+
+    // back-to-back table writes with no idle cycle, then every word searched
+    staged_known = 0;
+    load_tables();
+    wait_not_busy();
+    idle(20);
+    probe_toggle(toggle_state);
+    traffic(1, 96, 2, toggle_state);
+    drain();
+
+    // a write cut by rst_n sets dropped, and presetn clears it
+    outcome = 0;
+    for (int offset = 0; offset <= 40 && outcome != 1; offset += 2) begin
+      target = 1 - toggle_state;
+      fork
+        apply_version_abortable(target, outcome);
+        begin
+          repeat (4) @(posedge pclk);
+          repeat (offset) @(posedge clk);
+          #(0.4 * period_ns);
+          pulse_rst(20);
+        end
+      join
+      wait_clk_out_of_reset();
+      accepting = 1;
+      if (outcome == 0) toggle_state = target;
+    end
+    if (outcome != 1) fail("no write was cut by rst_n");
+    expect_read(ADDR_STATUS, 32'h4, 32'h4, 0);
+    presetn = 1'b0;
+    repeat (18) @(posedge pclk);
+    #(1.1);
+    presetn = 1'b1;
+    pclk_step();
+    pclk_step();
+    expect_read(ADDR_STATUS, 32'h0, 32'h6, 0);
+    restore_root_count();
+    probe_toggle(state_after_reset);
+    if (state_after_reset != toggle_state) fail("table changed by a write cut by rst_n");
+    finish_run();
+  endtask
+
+  initial begin
+    #(0.01);
+    case (test_name)
+      "workload": run_workload();
+      "merge": run_merge();
+      "trie": run_trie();
+      "writes": run_writes();
+      "budget": run_budget();
+      "preset": run_preset();
+      "reset": run_reset();
+      "apb": run_apb();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule

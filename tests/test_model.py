@@ -1,0 +1,126 @@
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+
+from acl_compile import (CompileError, Rule, Tables, compile_rules, decode_edge, edge_word)
+from acl_gen import key_of, narrow_group, keys_for, pattern
+from acl_model import (MAY_TIMEOUT, MISS, MUST_TIMEOUT, TIMEOUT, Result, TopModel, allowed,
+                       best_match, best_of_rules, expect, merge, walk)
+
+
+def random_rules(rng, count):
+    rules = []
+    for priority in rng.sample(range(1, 4096), count):
+        chunks = []
+        for _ in range(8):
+            kind = rng.random()
+            if kind < 0.3:
+                chunks.append((0, 0))
+            elif kind < 0.6:
+                chunks.append((rng.getrandbits(16), 0xFFFF))
+            else:
+                chunks.append((rng.getrandbits(4) << 12, 0xF000))
+        value, mask = pattern(chunks)
+        rules.append(Rule(value, mask, priority, rng.getrandbits(16)))
+    return rules
+
+
+def test_walk_equals_brute_force():
+    rng = random.Random(7)
+    for _ in range(20):
+        rules = random_rules(rng, rng.randint(1, 25))
+        tables = compile_rules(rules)
+        for key in keys_for(rng, [rules], 40, miss_share=0.3):
+            rule = best_of_rules(rules, key)
+            expected = Result(1, rule.priority, rule.action) if rule else MISS
+            assert walk(tables, key).result == expected
+
+
+def test_edges_fall_by_bound_and_nodes_fit():
+    rng = random.Random(3)
+    tables = compile_rules(random_rules(rng, 60))
+    assert tables.root_count == len([addr for addr in tables.banks[0]])
+    for level in range(8):
+        for word in tables.banks[level].values():
+            edge = decode_edge(word)
+            assert edge["valid"] and edge["child_count"] + 1 <= 256
+    root = [decode_edge(tables.banks[0][addr])["bound"] for addr in range(tables.root_count)]
+    assert root == sorted(root, reverse=True)
+
+
+def test_three_exact_first_chunks_need_three_root_edges():
+    rules = []
+    for index, first in enumerate((0x0A01, 0x0A02, 0x0A04)):
+        value, mask = pattern([(first, 0xFFFF)] + [(0, 0)] * 7)
+        rules.append(Rule(value, mask, 100 + index, index))
+    tables = compile_rules(rules)
+    assert tables.root_count == 3
+    assert walk(tables, key_of([0x0A02] + [0] * 7)).result == Result(1, 101, 1)
+
+
+def test_duplicate_priority_rejected():
+    value, mask = pattern([(1, 0xFFFF)] + [(0, 0)] * 7)
+    with pytest.raises(CompileError):
+        compile_rules([Rule(value, mask, 5, 0), Rule(0, 0, 5, 1)])
+
+
+def test_tie_goes_to_lower_group():
+    groups = [[] for _ in range(8)]
+    groups[2] = [Rule(0, 0, 700, 0x22)]
+    groups[5] = [Rule(0, 0, 700, 0x55)]
+    assert best_match(groups, 0) == Result(1, 700, 0x22)
+    groups[6] = [Rule(0, 0, 701, 0x66)]
+    assert best_match(groups, 0) == Result(1, 701, 0x66)
+
+
+def test_timeout_in_any_group_wins_the_merge():
+    assert merge([Result(1, 4000, 1), TIMEOUT, MISS]) == TIMEOUT
+
+
+def test_spacing_rule():
+    model = TopModel()
+    assert [model.searched(edge) for edge in (0, 1, 2)] == [True, False, True]
+    model = TopModel()
+    assert [model.searched(edge) for edge in (0, 1, 2, 3, 5, 6)] == [True, False, True, False, True, False]
+
+
+def test_withheld_key():
+    model = TopModel()
+    status = model.schedule([10, 12, 14], write_edges=[11])
+    assert status == {10: "searched", 12: "withheld", 14: "searched"}
+    status = TopModel().schedule([10, 12], write_edges=[10])
+    assert status[10] == "withheld" and status[12] == "searched"
+
+
+def test_budget_clamp():
+    assert [TopModel.clamp_budget(value) for value in (0, 1, 2, 30, 38, 39, 63, 0x41)] == \
+        [2, 2, 2, 30, 38, 38, 38, 2]
+
+
+def test_long_node_is_certain_timeout():
+    tables = Tables()
+    tables.allocate(0, 64, at=0)
+    for index in range(64):
+        tables.put(0, index, edge_word(index, 0xFFFF, 0, 0, 4000 - index))
+    tables.root_count = 64
+    assert walk(tables, key_of([0x0063] + [0] * 7)).certain_timeout()
+
+
+def test_narrow_groups_stay_within_limit():
+    rng = random.Random(11)
+    rules = narrow_group(rng)
+    tables = compile_rules(rules)
+    for key in keys_for(rng, [rules], 100):
+        assert walk(tables, key).within_limit()
+
+
+def test_expectation_codes():
+    tables = compile_rules([Rule(0, 0, 9, 3)])
+    code = expect([tables], 0)
+    assert allowed(code, Result(1, 9, 3)) and not allowed(code, TIMEOUT)
+    assert allowed(code | MAY_TIMEOUT, TIMEOUT)
+    assert allowed(MUST_TIMEOUT, TIMEOUT) and not allowed(MUST_TIMEOUT, MISS)
