@@ -41,7 +41,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=visit",
+      "+test=writes",
+      "+test=wide",
+      "+test=budget",
+      "+test=reset"
     ]
   },
   "spec": "doc/interface.rst",

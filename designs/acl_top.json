@@ -54,7 +54,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=merge",
+      "+test=trie",
+      "+test=writes",
+      "+test=budget",
+      "+test=preset",
+      "+test=reset",
+      "+test=apb"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,56 @@
+# acl_slice settings
+
+export DESIGN := acl_slice
+export RTL_FILES := rtl/acl_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+export SDC_FILE := constraints/acl_slice.sdc
+MACROS := fakeram_256x64 fakeram7_256x32
+VT_LIST := RVT LVT
+
+# Floorplan
+# The width gives 49% at placement for 11,560 um2 of cells, taps and banks.
+export DIE_WIDTH := 273.942
+export DIE_HEIGHT := 91.8
+export CORE_MARGIN := 2.16
+export MACRO_HALO := 1.0
+
+# Banks from west to east, each found by instance name, with pin edges
+# toward the middle
+export MACRO_ORDER := \
+  {L0 *g_level*0*u_bank* MY} {L1 *g_level*1*u_bank* MY} \
+  {L2 *g_level*2*u_bank* MY} {L3 *g_level*3*u_bank* MY} \
+  {leaf *u_leaf*u_bank* R0} \
+  {L4 *g_level*4*u_bank* R0} {L5 *g_level*5*u_bank* R0} \
+  {L6 *g_level*6*u_bank* R0} {L7 *g_level*7*u_bank* R0}
+
+# Pins on the spine edge, by anchor from west to east. A group is centred on
+# its anchor, ends at it (<) or starts at it (>).
+export PIN_LAYER := M5
+export PIN_PITCH := 0.192
+export PIN_ORDER := \
+  {west> {scan_en scan_in[3:0]}} \
+  {L0 {key_data[127:112]}} {L1 {key_data[111:96]}} \
+  {L2 {key_data[95:80]}} {L3 {key_data[79:64]}} \
+  {leaf< {wr_valid wr_bank[3:0] wr_addr[7:0] wr_data[63:0] rst_n key_valid key_ts[5:0]}} \
+  {leaf {clk}} \
+  {leaf> {res_valid res_hit res_timeout res_priority[11:0] res_action[15:0]}} \
+  {L4 {key_data[63:48]}} {L5 {key_data[47:32]}} \
+  {L6 {key_data[31:16]}} {L7 {key_data[15:0]}} \
+  {east< {scan_out[3:0]}}
+
+# Power grid
+export PDN_PIN_LAYER := M5
+export PDN_M5_WIDTH := 0.12
+export PDN_M5_SPACING := 0.072
+export PDN_M5_PITCH := 5.4
+
+# Placement
+export TARGET_UTILIZATION := 52
+export PLACE_DENSITY := 0.50
+
+# Routing
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M5
+
+# Scan
+export SCAN_CHAINS := 4
+export SCAN_NOT_LAST :=
