@@ -7,9 +7,12 @@ MACROS := fakeram_256x64 fakeram7_256x32
 VT_LIST := RVT LVT
 
 # Floorplan
-# The width gives 49% at placement for 11,560 um2 of cells, taps and banks.
-export DIE_WIDTH := 273.942
-export DIE_HEIGHT := 91.8
+# Two slices and the spine must stand 1/5 as high as four slices, three
+# channels and the two ends are wide (doc/plan.rst), and the core must hold
+# about 12,100 um2 of cells, taps and banks at 52% after the clock tree and
+# hold repair. Both together give 251 x 97.2 um.
+export DIE_WIDTH := 250.992
+export DIE_HEIGHT := 97.2
 export CORE_MARGIN := 2.16
 export MACRO_HALO := 1.0
 

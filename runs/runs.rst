@@ -1,0 +1,53 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at SS (0.63 V,
+100 C) with 5% OCV, 30 ps uncertainty and 10% derate on the SRAMs, whose
+timing views are typical only, so every slack that involves an SRAM pin is an
+estimate. Hold before the clock tree is with ideal clocks. Overflow is the
+count of global-route edges over their adjusted capacity in the congestion
+estimate after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - a07c7c4
+     - slice
+     - synthesis at depths 4, 6, 8, 12
+     - 0 to 2 (estimate)
+     -
+     -
+     -
+     -
+     - 22,445 to 34,352 cells
+   * - r02
+     - b1b3e0d
+     - slice
+     - detailed placement, die 273.9 x 91.8 um
+     - +63.1
+     - 0
+     - -2.4
+     - 19
+     -
+     - 49.0%, 27,370 cells
+   * - r03
+     - see record
+     - slice
+     - detailed placement, die 251.0 x 97.2 um
+     - +46.6
+     - 0
+     - -2.4
+     - 19
+     -
+     - 50.5%, 27,266 cells
