@@ -207,13 +207,21 @@ and the alignment, and the stations sit in the spine at the centre of each
 pair.
 
 Slice size. The nine SRAMs take 5,970 um2 (eight of 702 um2 and one of
-351 um2). At the first synthesis the slice had about 5,000 um2 of cells after
-scan (see the run records). At 52% utilization of cells, taps and macros the
-core is about 21,000 um2, which gives a slice of about 235 by 91 um.
+351 um2). At the first placement the slice held about 5,600 um2 of cells and
+taps, and the clock tree and hold repair (the SRAM inputs need about 50 ps of
+hold each) add about a tenth, so the core must hold about 12,100 um2 at the
+specification's 52%, about 23,000 um2.
 
-Strip size. Two slices and a 20 um spine make the strip 2 x 91 + 20 = 202 um
-high. Four slices, three channels of 8 um and about 50 um of west and east ends
-make it 4 x 235 + 3 x 8 + 50 = 1,014 um wide, which is 5.0 times the height.
+Strip size. The slice's width W and height H must also make the strip 5:1.
+Two slices and a 20 um spine make the strip 2H + 20 high, and four slices,
+three channels of 8 um and 25 um at each end make it 4W + 74 wide, so
+4W + 74 = 5(2H + 20), which is W = 2.5H + 6.5. With a core margin of 2.16 um
+on each side, (W - 4.32)(H - 4.32) = 23,000 gives H of about 98 um. The bank
+pins sit on M4 tracks 48 nm apart and the rows are 270 nm high, so the bank
+bottoms, and with them the die height, fall on a 2.16 um grid: we take
+H = 97.2 um and W = 251.0 um. The strip is then 4 x 251.0 + 74 = 1,078 um
+wide and 2 x 97.2 + 20 = 214.4 um high, a ratio of 5.03. The first placement
+on that die reached 50.5% (run r03).
 
 Bank order. The nine banks stand in one row along the slice's outer edge,
 away from the spine, with their pins (all on the macro's left edge) toward a
@@ -247,6 +255,26 @@ Pins. All slice pins sit on the spine edge, in one order that serves both
 orientations, because MX keeps the x order. Each stage's 16 key chunk pins lie
 beneath that stage, the result pins and ``clk`` at the middle next to the
 leaf, the write bus beside them, and scan at the two ends.
+
+Slice port budgets
+------------------
+
+Each slice is timed alone against budgets that the top's stations meet, and
+the same paths are timed flat across both levels at sign-off. The station
+register of a pair sits at the spine centre, next to the middle of both
+slices' pin rows.
+
+Inputs (``key_*``, ``wr_*``, ``rst_n``) get 300 ps of input delay. The
+farthest key chunk pins lie about 120 um along the edge from the station,
+plus 10 um across half the spine, so the top spends about 85 ps of
+clock-to-output (a scan flop at SS), about 80 ps on 130 um of repeated wire
+and up to 50 ps of skew between the station and the slice. The slice keeps
+about 670 ps for its pin buffer and the run to its input register.
+
+Outputs (``res_*``) get 400 ps of output delay. The pair merge lies 10 to
+20 um from the result pins and needs a 12-bit compare and a 31-bit select,
+about 200 to 250 ps at SS, plus setup and uncertainty, which leaves about
+70 ps of margin. The slice keeps 600 ps from its output register to the pins.
 
 Spine buses
 -----------
