@@ -12,3 +12,8 @@ slice-%:
 # Strip top level
 top-%:
 	$(MAKE) -f flow/flow.mk LEVEL=acl_top $*
+
+# Netlist simulation: netsim-all, netsim-scan-slice, netsim-scan-top,
+# netsim-reset-slice(-rtl), netsim-reset-top(-rtl), netsim-faults
+netsim-%:
+	$(MAKE) -f flow/netsim.mk $*

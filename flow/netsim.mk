@@ -1,0 +1,127 @@
+# Scan shift and four-state reset checks of the RTL and the netlists
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+include tools/netsim.mk
+
+OUT := build/netsim
+TIME_LIMIT := 1800
+
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(CELL_MODEL_DIR)/*.v))
+SRAM_MODELS := tests/models/fakeram_256x64.sv tests/models/fakeram7_256x32.sv
+CHECK := python3 tests/netsim/check_result.py
+
+# The final netlist of a level once it exists, else one written from its placement
+SLICE_SOURCE ?= $(firstword $(wildcard build/acl_slice/6_final.v) $(OUT)/acl_slice/4_place.v)
+TOP_SOURCE ?= $(firstword $(wildcard build/acl_top/6_final.v) $(OUT)/acl_top/4_place.v)
+
+# Run folders, and a netlist edit that a fault run applies to both levels
+SLICE_RUN ?= $(OUT)/slice
+TOP_RUN ?= $(OUT)/top
+NETLIST_EDIT ?=
+
+.PHONY: all scan-slice scan-top reset-slice-rtl reset-slice reset-top-rtl reset-top faults clean
+all: scan-slice reset-slice-rtl reset-slice scan-top reset-top-rtl reset-top
+
+scan-slice: $(SLICE_RUN)/scan.pass
+scan-top: $(TOP_RUN)/scan.pass
+reset-slice-rtl: $(OUT)/slice_rtl/reset.pass
+reset-slice: $(SLICE_RUN)/reset.pass
+reset-top-rtl: $(OUT)/top_rtl/reset.pass
+reset-top: $(TOP_RUN)/reset.pass
+
+# Simulation: log, then exit status, which the check reads
+simulate = timeout $(TIME_LIMIT) $(NETSIM) $(1) > $(2).log 2>&1; echo $$? > $(2).status
+
+# Netlist of a placement
+$(OUT)/%/4_place.v: build/%/4_place.odb tests/netsim/write_netlist.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	NETLIST_DATABASE=$< NETLIST_FILE=$@ $(NETLIST_WRITER) $(call netlist_log,$(@D)/write_netlist.log) \
+	  tests/netsim/write_netlist.tcl > /dev/null
+	test -s $@
+
+# Simulation netlist. Low-Vt cells run on the regular-Vt models, which have
+# the same functions, because the kit ships models of one flavour only.
+define sim_netlist
+$(1): $(2) $(NETLIST_EDIT)
+	mkdir -p $$(@D)
+	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	sed -e 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' $(if $(NETLIST_EDIT),-f $(NETLIST_EDIT)) $$< > $$@
+endef
+$(eval $(call sim_netlist,$(SLICE_RUN)/acl_slice.v,$(SLICE_SOURCE)))
+$(eval $(call sim_netlist,$(TOP_RUN)/acl_top.v,$(TOP_SOURCE)))
+$(eval $(call sim_netlist,$(TOP_RUN)/acl_slice.v,$(SLICE_SOURCE)))
+
+GATE_FILES = $(SRAM_MODELS) $(call netsim_library,$(CELL_MODELS)) $(NETSIM_GATE_LEVEL)
+SCAN_FILES := tests/netsim/scan_shift_tb.sv tests/netsim/scan_chains.py tests/netsim/check_result.py
+
+# Scan shift, slice
+$(SLICE_RUN)/scan.pass: $(SLICE_RUN)/acl_slice.v $(SCAN_FILES)
+	rm -f $@
+	python3 tests/netsim/scan_chains.py --top acl_slice --config $(@D)/scan_config.svh \
+	  --gates $(@D)/scan_gates.svh --report $(@D)/chains.txt $<
+	$(call simulate,$(call netsim_include,$(@D)) tests/netsim/scan_shift_tb.sv $< $(GATE_FILES) \
+	  $(call netsim_top,scan_shift_tb),$(@D)/scan)
+	$(CHECK) scan --name acl_slice --trace $(@D)/chains.txt --status $(@D)/scan.status --log $(@D)/scan.log \
+	  --result $(@D)/scan.txt
+	touch $@
+
+# Scan shift, top through the slice netlists
+$(TOP_RUN)/scan.pass: $(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v $(SCAN_FILES)
+	rm -f $@
+	python3 tests/netsim/scan_chains.py --top acl_top --block $(@D)/acl_slice.v --config $(@D)/scan_config.svh \
+	  --gates $(@D)/scan_gates.svh --report $(@D)/chains.txt $<
+	$(call simulate,$(call netsim_include,$(@D)) tests/netsim/scan_shift_tb.sv $< $(@D)/acl_slice.v \
+	  $(GATE_FILES) $(call netsim_top,scan_shift_tb),$(@D)/scan)
+	$(CHECK) scan --name acl_top --trace $(@D)/chains.txt --status $(@D)/scan.status --log $(@D)/scan.log \
+	  --result $(@D)/scan.txt
+	touch $@
+
+# Four-state reset: level, run folder, design files, their dependencies
+define reset_run
+$(2)/reset.pass: tests/netsim/$(1)_reset_tb.sv tests/netsim/check_result.py $(4)
+	mkdir -p $$(@D)
+	rm -f $$@
+	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	$$(call simulate,tests/netsim/$(1)_reset_tb.sv $(3) $$(call netsim_top,$(1)_reset_tb),$(2)/reset)
+	$$(CHECK) reset --level $(1) --name $(notdir $(2)) --status $(2)/reset.status --log $(2)/reset.log \
+	  --result $(2)/reset.txt
+	touch $$@
+endef
+RTL_MODELS = $(SRAM_MODELS) $(call netsim_library,$(CELL_MODELS))
+SLICE_RTL := tests/netsim/slice_rtl.f $(shell cat tests/netsim/slice_rtl.f)
+TOP_RTL := tests/netsim/top_rtl.f $(shell cat tests/netsim/top_rtl.f)
+$(eval $(call reset_run,slice,$(OUT)/slice_rtl,$(call netsim_files,tests/netsim/slice_rtl.f) $(RTL_MODELS),$(SLICE_RTL)))
+$(eval $(call reset_run,top,$(OUT)/top_rtl,$(call netsim_files,tests/netsim/top_rtl.f) $(RTL_MODELS),$(TOP_RTL)))
+$(eval $(call reset_run,slice,$(SLICE_RUN),$(SLICE_RUN)/acl_slice.v $(GATE_FILES),$(SLICE_RUN)/acl_slice.v))
+$(eval $(call reset_run,top,$(TOP_RUN),$(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v $(GATE_FILES),$(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v))
+
+# Bad inputs. Each check must fail on a netlist with a known fault, and for
+# that fault, so a run that cannot start does not count.
+faults: $(OUT)/faults/scan.seen $(OUT)/faults/reset.seen
+
+$(OUT)/faults/scan.seen: tests/cases/netsim_gate_stuck.sed $(SLICE_SOURCE) $(SCAN_FILES)
+	mkdir -p $(@D)
+	rm -rf $@ $(@D)/scan
+	! $(MAKE) -f flow/netsim.mk scan-slice SLICE_RUN=$(@D)/scan NETLIST_EDIT=$< > $(@D)/scan.log 2>&1
+	grep -q '^problem: fault: acl_slice: clock gate .*u_chunks.g_slot\[5\].u_gate.u_icg takes SE from' $(@D)/scan/scan.txt
+	grep -q '^problem: chain [0-9] failed' $(@D)/scan/scan.txt
+	grep -q '^problem: clock gates failed' $(@D)/scan/scan.txt
+	grep '^problem:' $(@D)/scan/scan.txt | head -8 > $@
+
+$(OUT)/faults/reset.seen: tests/cases/netsim_valid_open.sed $(SLICE_SOURCE) tests/netsim/slice_reset_tb.sv \
+  tests/netsim/check_result.py
+	mkdir -p $(@D)
+	rm -rf $@ $(@D)/reset
+	! $(MAKE) -f flow/netsim.mk reset-slice SLICE_RUN=$(@D)/reset NETLIST_EDIT=$< > $(@D)/reset.log 2>&1
+	grep -q '^problem: res_valid failed' $(@D)/reset/reset.txt
+	grep '^problem:' $(@D)/reset/reset.txt | head -8 > $@
+
+clean:
+	rm -rf $(OUT)
