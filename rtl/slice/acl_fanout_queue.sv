@@ -18,7 +18,7 @@ module acl_fanout_queue
   input  logic               push_valid,
   input  token_t             push_token,
 
-  input  logic               pop,
+  input  logic               pull,
   output logic               head_valid,
   output token_t             head_token,
   output logic               full,
@@ -36,6 +36,7 @@ module acl_fanout_queue
   logic                            head_snoop;
   logic                            head_free;
   token_t                          ring_token;
+  token_t                          refill_token;
   logic                            ring_live;
   logic                            take;
   logic                            bypass;
@@ -108,7 +109,7 @@ module acl_fanout_queue
   // The head register is refilled from the ring, or straight from the push
   // when the ring holds nothing, so a path that finds its stage idle is read
   // in the cycle after its push.
-  assign head_free = !head_valid || pop || head_retire || head_stale;
+  assign head_free = !head_valid || pull || head_retire || head_stale;
   assign take = head_free && ring_live;
   assign bypass = head_free && !ring_live;
 
@@ -120,11 +121,11 @@ module acl_fanout_queue
     end
   end
 
+  assign refill_token = ring_live ? ring_token : push_token;
+
   always_ff @(posedge clk) begin
-    if (take) begin
-      head_token <= ring_token;
-    end else if (bypass) begin
-      head_token <= push_token;
+    if (head_free) begin
+      head_token <= refill_token;
     end else if (head_snoop) begin
       head_token.best <= broadcast.prio;
     end

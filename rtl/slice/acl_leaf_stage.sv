@@ -1,7 +1,8 @@
 // Leaf stage: fan-out queue, visit control and rule list.
 // A rule that beats its key's best is a hit. The hit is registered here and
-// broadcast to every path holder of the slice in the next cycle, and the
-// slot table takes it from the same register.
+// broadcast to every path holder of the slice in the next cycle, from one
+// copy of the register for each stage. The slot table takes it from the
+// leaf's own copy.
 module acl_leaf_stage
   import acl_pkg::*;
 #(
@@ -15,7 +16,7 @@ module acl_leaf_stage
   input  logic                   push_valid,
   input  token_t                 push_token,
 
-  output broadcast_t             broadcast,
+  output broadcast_t             broadcast [STAGES],
   output logic [ACTION_BITS-1:0] broadcast_action,
   input  logic                   retire_valid,
   input  logic [TS_BITS-1:0]     retire_ts,
@@ -34,7 +35,7 @@ module acl_leaf_stage
 
   logic                   head_valid;
   token_t                 head_token;
-  logic                   pop;
+  logic                   pull;
   logic                   full;
   logic                   stale_drop;
   logic                   queue_alive;
@@ -45,8 +46,7 @@ module acl_leaf_stage
   logic                   eval_valid;
   logic                   eval_live;
   logic [TS_BITS-1:0]     eval_ts;
-  logic                   eval_snoop;
-  logic [PRIO_BITS-1:0]   eval_best_held;
+  logic [PRIO_BITS-1:0]   eval_best;
   logic                   reader_lost;
   logic [SLOT_BITS-1:0]   reader_slot;
   logic                   visit_alive;
@@ -57,9 +57,7 @@ module acl_leaf_stage
   logic                   rule_valid;
   logic                   rule_wins;
   logic                   broadcast_clk;
-  logic                   hit;
-  logic [TS_BITS-1:0]     hit_ts;
-  logic [PRIO_BITS-1:0]   hit_prio;
+  logic                   hit_next;
 
   // paths
   acl_fanout_queue #(
@@ -71,11 +69,11 @@ module acl_leaf_stage
     .push_request (push_request),
     .push_valid   (push_valid),
     .push_token   (push_token),
-    .pop          (pop),
+    .pull         (pull),
     .head_valid   (head_valid),
     .head_token   (head_token),
     .full         (full),
-    .broadcast    (broadcast),
+    .broadcast    (broadcast[LEAF_STAGE]),
     .retire_valid (retire_valid),
     .retire_ts    (retire_ts),
     .stale_ts     (stale_ts),
@@ -88,8 +86,8 @@ module acl_leaf_stage
     .rst_n        (rst_n),
     .head_valid   (head_valid),
     .head_token   (head_token),
-    .pop          (pop),
-    .broadcast    (broadcast),
+    .pull         (pull),
+    .broadcast    (broadcast[LEAF_STAGE]),
     .retire_valid (retire_valid),
     .retire_ts    (retire_ts),
     .stale_ts     (stale_ts),
@@ -102,9 +100,7 @@ module acl_leaf_stage
     .eval_valid   (eval_valid),
     .eval_live    (eval_live),
     .eval_ts      (eval_ts),
-    .eval_best    (),
-    .eval_snoop   (eval_snoop),
-    .eval_best_held (eval_best_held),
+    .eval_best    (eval_best),
     .reader_lost  (reader_lost),
     .reader_slot  (reader_slot),
     .retire_alive (visit_alive)
@@ -123,17 +119,11 @@ module acl_leaf_stage
   // evaluate
   assign rule_prio = word[RULE_PRIO_LSB +: PRIO_BITS];
   assign rule_valid = word[RULE_VALID_BIT];
-  assign rule_wins = eval_snoop ? (rule_prio > broadcast.prio) : (rule_prio > eval_best_held);
+  assign rule_wins = rule_prio > eval_best;
   assign eval_stop = !rule_valid || !rule_wins;
 
   // broadcast
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hit <= 1'b0;
-    end else begin
-      hit <= eval_live && rule_valid && rule_wins;
-    end
-  end
+  assign hit_next = eval_live && rule_valid && rule_wins;
 
   acl_clock_gate u_broadcast_gate (
     .clk     (clk),
@@ -143,12 +133,31 @@ module acl_leaf_stage
   );
 
   always_ff @(posedge broadcast_clk) begin
-    hit_ts <= eval_ts;
-    hit_prio <= rule_prio;
     broadcast_action <= word[RULE_ACTION_LSB +: ACTION_BITS];
   end
 
-  assign broadcast = '{valid: hit, ts: hit_ts, prio: hit_prio};
+  // The copies are equal in every cycle. Synthesis keeps them apart, so each
+  // can be placed beside the stage it serves.
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_broadcast
+    logic                 hit;
+    logic [TS_BITS-1:0]   hit_ts;
+    logic [PRIO_BITS-1:0] hit_prio;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hit <= 1'b0;
+      end else begin
+        hit <= hit_next;
+      end
+    end
+
+    always_ff @(posedge broadcast_clk) begin
+      hit_ts <= eval_ts;
+      hit_prio <= rule_prio;
+    end
+
+    assign broadcast[stage] = '{valid: hit, ts: hit_ts, prio: hit_prio};
+  end
 
   // lost paths
   acl_lost_flags u_lost (

@@ -38,7 +38,7 @@ module acl_level_stage
 
   logic                  head_valid;
   token_t                head_token;
-  logic                  pop;
+  logic                  pull;
   logic                  full;
   logic                  stale_drop;
   logic                  queue_alive;
@@ -51,8 +51,6 @@ module acl_level_stage
   logic                  eval_live;
   logic [TS_BITS-1:0]    eval_ts;
   logic [PRIO_BITS-1:0]  eval_best;
-  logic                  eval_snoop;
-  logic [PRIO_BITS-1:0]  eval_best_held;
   logic                  reader_lost;
   logic [SLOT_BITS-1:0]  reader_slot;
   logic                  visit_alive;
@@ -79,7 +77,7 @@ module acl_level_stage
     .push_request (push_request),
     .push_valid   (push_valid),
     .push_token   (push_token),
-    .pop          (pop),
+    .pull         (pull),
     .head_valid   (head_valid),
     .head_token   (head_token),
     .full         (full),
@@ -96,7 +94,7 @@ module acl_level_stage
     .rst_n        (rst_n),
     .head_valid   (head_valid),
     .head_token   (head_token),
-    .pop          (pop),
+    .pull         (pull),
     .broadcast    (broadcast),
     .retire_valid (retire_valid),
     .retire_ts    (retire_ts),
@@ -111,8 +109,6 @@ module acl_level_stage
     .eval_live    (eval_live),
     .eval_ts      (eval_ts),
     .eval_best    (eval_best),
-    .eval_snoop   (eval_snoop),
-    .eval_best_held (eval_best_held),
     .reader_lost  (reader_lost),
     .reader_slot  (reader_slot),
     .retire_alive (visit_alive)
@@ -150,9 +146,9 @@ module acl_level_stage
   assign edge_valid = word[EDGE_VALID_BIT];
 
   assign edge_match = ((eval_chunk ^ edge_value) & edge_mask) == '0;
-  // Both compares start as soon as the word arrives, and the broadcast check
-  // only selects between them.
-  assign edge_wins = eval_snoop ? (edge_bound > broadcast.prio) : (edge_bound > eval_best_held);
+  // The best so far settles from registers before the word arrives, so a
+  // single compare follows the bank.
+  assign edge_wins = edge_bound > eval_best;
   assign eval_stop = !edge_valid || !edge_wins;
 
   assign child_request = eval_valid;

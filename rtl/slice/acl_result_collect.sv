@@ -11,10 +11,10 @@ module acl_result_collect
 
   input  logic                   key_taken,
   input  logic [TS_BITS-1:0]     now_next,
-  input  logic [TS_BITS-1:0]     budget,
+  input  logic [TS_BITS-1:0]     budget_next,
 
-  output logic                   retire_valid,
-  output logic [TS_BITS-1:0]     retire_ts,
+  output logic                   stage_retire_valid [STAGES],
+  output logic [TS_BITS-1:0]     stage_retire_ts [STAGES],
   input  logic [STAGES-1:0]      stage_timeout,
 
   output logic                   timeout_write,
@@ -39,6 +39,10 @@ module acl_result_collect
 
   logic [RESULT_AGE:1]   age_valid;
   logic [TS_MAX:0]       taken;
+  logic                  retire_next;
+  logic [TS_BITS-1:0]    retire_ts_next;
+  logic                  retire_valid;
+  logic [TS_BITS-1:0]    retire_ts;
   logic                  retired_valid;
   logic [TS_BITS-1:0]    retired_ts;
   logic                  collect_valid;
@@ -64,15 +68,42 @@ module acl_result_collect
   assign taken = {{(TS_MAX - RESULT_AGE){1'b0}}, age_valid, key_taken};
 
   // retire
-  // The timestamps of the keys to retire and to answer are registered from
-  // the next value of the edge counter, to keep the subtracts out of the
-  // holder checks and the slot table read.
+  // The key to retire and the key to answer are registered one edge ahead,
+  // to keep the budget select and the subtracts out of the holder checks and
+  // the slot table read. Both take the budget that holds after the edge,
+  // because a key taken at the edge before a budget change is collected
+  // under the new budget, at the next edge when that budget is 2.
+  assign retire_next = taken[budget_next - TS_BITS'(2)];
+  assign retire_ts_next = now_next - budget_next + 1'b1;
+
   always_ff @(posedge clk) begin
-    retire_ts <= now_next - budget + 1'b1;
+    if (!rst_n) begin
+      retire_valid <= 1'b0;
+    end else begin
+      retire_valid <= retire_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retire_ts <= retire_ts_next;
     output_ts <= now_next - OUTPUT_AGE;
   end
 
-  assign retire_valid = taken[budget - 1'b1];
+  // Each stage gets its own copy of the retire registers, placed beside it,
+  // because the kill compares of every holder sit behind them.
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_retire
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_retire_valid[stage] <= 1'b0;
+      end else begin
+        stage_retire_valid[stage] <= retire_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      stage_retire_ts[stage] <= retire_ts_next;
+    end
+  end
 
   // collect
   always_ff @(posedge clk) begin

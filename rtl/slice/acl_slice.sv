@@ -48,16 +48,16 @@ module acl_slice
   logic [TS_BITS-1:0]     now;
   logic [TS_BITS-1:0]     now_next;
   logic [ADDR_BITS:0]     root_count;
-  logic [TS_BITS-1:0]     budget;
-  logic                   retire_valid;
-  logic [TS_BITS-1:0]     retire_ts;
+  logic [TS_BITS-1:0]     budget_next;
+  logic                   retire_valid [STAGES];
+  logic [TS_BITS-1:0]     retire_ts [STAGES];
   logic [TS_BITS-1:0]     stale_ts [STAGES];
   logic [TS_BITS-1:0]     reader_stale_ts [STAGES];
 
   logic                   push_request [STAGES];
   logic                   push_valid [STAGES];
   token_t                 push_token [STAGES];
-  broadcast_t             broadcast;
+  broadcast_t             broadcast [STAGES];
   logic [ACTION_BITS-1:0] broadcast_action;
   logic [STAGES-1:0]      stage_timeout;
 
@@ -141,7 +141,7 @@ module acl_slice
     .write_data (write_data[ADDR_BITS:0]),
     .key_taken  (key_taken),
     .root_count (root_count),
-    .budget     (budget)
+    .budget_next (budget_next)
   );
 
   // We give up a path at level L once its key's age reaches
@@ -149,10 +149,12 @@ module acl_slice
   // the collect edge at three edges a level (the reader gets one edge more).
   // This also drops late paths that might still finish, because at full key
   // rate a bank never idles and a backlog only clears by dropping work.
+  // The limits are registered from the budget that holds after the edge, so
+  // a key taken just before a budget change gets the new limits at once.
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stale
     always_ff @(posedge clk) begin
-      stale_ts[stage] <= now_next - budget + TS_BITS'(3 * (STAGES - stage));
-      reader_stale_ts[stage] <= now_next - budget + TS_BITS'(3 * (STAGES - stage) - 1);
+      stale_ts[stage] <= now_next - budget_next + TS_BITS'(3 * (STAGES - stage));
+      reader_stale_ts[stage] <= now_next - budget_next + TS_BITS'(3 * (STAGES - stage) - 1);
     end
   end
 
@@ -176,9 +178,9 @@ module acl_slice
       .child_request (push_request[level+1]),
       .child_valid   (push_valid[level+1]),
       .child_token   (push_token[level+1]),
-      .broadcast     (broadcast),
-      .retire_valid  (retire_valid),
-      .retire_ts     (retire_ts),
+      .broadcast     (broadcast[level]),
+      .retire_valid  (retire_valid[level]),
+      .retire_ts     (retire_ts[level]),
       .stale_ts      (stale_ts[level]),
       .reader_stale_ts (reader_stale_ts[level]),
       .key_write     (key_taken),
@@ -203,8 +205,8 @@ module acl_slice
     .push_token       (push_token[LEAF_STAGE]),
     .broadcast        (broadcast),
     .broadcast_action (broadcast_action),
-    .retire_valid     (retire_valid),
-    .retire_ts        (retire_ts),
+    .retire_valid     (retire_valid[LEAF_STAGE]),
+    .retire_ts        (retire_ts[LEAF_STAGE]),
     .stale_ts         (stale_ts[LEAF_STAGE]),
     .reader_stale_ts  (reader_stale_ts[LEAF_STAGE]),
     .key_write        (key_taken),
@@ -222,9 +224,9 @@ module acl_slice
     .scan_en       (scan_en),
     .clear         (key_taken),
     .clear_slot    (key_slot),
-    .hit           (broadcast.valid),
-    .hit_slot      (broadcast.ts[TS_BITS-1:1]),
-    .hit_prio      (broadcast.prio),
+    .hit           (broadcast[LEAF_STAGE].valid),
+    .hit_slot      (broadcast[LEAF_STAGE].ts[TS_BITS-1:1]),
+    .hit_prio      (broadcast[LEAF_STAGE].prio),
     .hit_action    (broadcast_action),
     .timeout_write (timeout_write),
     .timeout_slot  (timeout_slot),
@@ -241,9 +243,9 @@ module acl_slice
     .rst_n         (rst_n),
     .key_taken     (key_taken),
     .now_next      (now_next),
-    .budget        (budget),
-    .retire_valid  (retire_valid),
-    .retire_ts     (retire_ts),
+    .budget_next   (budget_next),
+    .stage_retire_valid (retire_valid),
+    .stage_retire_ts (retire_ts),
     .stage_timeout (stage_timeout),
     .timeout_write (timeout_write),
     .timeout_slot  (timeout_slot),

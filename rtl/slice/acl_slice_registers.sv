@@ -11,7 +11,7 @@ module acl_slice_registers
   input  logic                 key_taken,
 
   output logic [ADDR_BITS:0]   root_count,
-  output logic [TS_BITS-1:0]   budget
+  output logic [TS_BITS-1:0]   budget_next
 );
 
   localparam logic [TS_BITS-1:0] BUDGET_LOW = TS_BITS'(BUDGET_MIN);
@@ -22,6 +22,7 @@ module acl_slice_registers
   logic [TS_BITS-1:0] clamped;
   logic [TS_BITS-1:0] pending;
   logic [TS_BITS-1:0] idle_edges;
+  logic [TS_BITS-1:0] budget;
 
   // root count
   always_ff @(posedge clk) begin
@@ -56,11 +57,13 @@ module acl_slice_registers
     end
   end
 
+  assign budget_next = (idle_edges == IDLE_DONE) ? pending : budget;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       budget <= BUDGET_HIGH;
-    end else if (idle_edges == IDLE_DONE) begin
-      budget <= pending;
+    end else begin
+      budget <= budget_next;
     end
   end
 

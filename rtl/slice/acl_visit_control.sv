@@ -11,7 +11,7 @@ module acl_visit_control
 
   input  logic                 head_valid,
   input  token_t               head_token,
-  output logic                 pop,
+  output logic                 pull,
 
   input  broadcast_t           broadcast,
   input  logic                 retire_valid,
@@ -29,8 +29,6 @@ module acl_visit_control
   output logic                 eval_live,
   output logic [TS_BITS-1:0]   eval_ts,
   output logic [PRIO_BITS-1:0] eval_best,
-  output logic                 eval_snoop,
-  output logic [PRIO_BITS-1:0] eval_best_held,
 
   output logic                 reader_lost,
   output logic [SLOT_BITS-1:0] reader_slot,
@@ -40,6 +38,8 @@ module acl_visit_control
   logic                 reader_valid;
   token_t               reader;
   logic                 eval_more;
+  logic                 eval_snoop;
+  logic [PRIO_BITS-1:0] eval_best_held;
 
   token_t               selected;
   logic                 selected_valid;
@@ -69,9 +69,12 @@ module acl_visit_control
 
   assign read = selected_ready && selected_wins;
   assign prune = selected_ready && !selected_wins;
-  assign pop = !reader_valid && (read || prune);
   assign read_addr = selected.addr;
   assign read_slot = selected.ts[TS_BITS-1:1];
+
+  // A live head is always read or pruned when the reader is idle and the bank
+  // is free, so the queue frees its head without waiting for the prune check.
+  assign pull = !reader_valid && !stall;
 
   // reader
   assign stop_visit = eval_valid && eval_more && eval_stop;
