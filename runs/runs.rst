@@ -51,3 +51,13 @@ estimate after placement.
      - 19
      -
      - 50.5%, 27,266 cells
+   * - r04
+     - 20b9169
+     - slice
+     - detailed placement, per-stage broadcast and retire copies
+     - +38.2
+     - 0
+     - -2.3
+     -
+     -
+     - 27,712 cells
