@@ -54,6 +54,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # rst_n and presetn are asserted asynchronously and reach only the first stage
 # of their own two-flop synchronizers at the west end.
 
+# A zero input delay gives each raw reset a clock, so that the first stage
+# of its synchronizer is not left unconstrained in the flow.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 # rst_n is asynchronous, bounded like a crossing into clk
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 # rst_n is asynchronous, so no hold relation
@@ -66,7 +70,12 @@ set_false_path -hold -from [get_ports presetn]
 # Scan enable
 # The flow leaves scan_en free, so that shift and capture paths both get
 # repaired. Sign-off times each mode alone.
-if {$mode eq "func"} {
+if {$mode eq "flow"} {
+    # The layout flow leaves scan_en free, so that shift paths get hold
+    # repair. It only changes between shift and capture, so its setup is
+    # bounded by the shift period and not by a functional cycle.
+    set_max_delay 10000 -from [get_ports scan_en]
+} elseif {$mode eq "func"} {
     # Functional operation never shifts
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {

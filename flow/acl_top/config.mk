@@ -1,0 +1,73 @@
+# acl_top settings
+
+export DESIGN := acl_top
+export RTL_FILES := rtl/acl_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+  rtl/acl_top.sv $(sort $(wildcard rtl/slice/*.sv))
+export SDC_FILE := constraints/acl_top.sdc
+export SYNTH_BLACKBOXES := acl_slice
+VT_LIST := RVT LVT
+
+# Slice abstract, from the slice's own macros
+SLICE_MACROS := fakeram_256x64 fakeram7_256x32
+
+# Floorplan
+# The ends and the spine are given at their least sizes, and the floorplan
+# grows one of them only if the outline misses its ratio by more than 1%.
+# The slices stand flush with the long edges, so the core takes no margin.
+export CORE_MARGIN := 0.0
+export OUTLINE_RATIO := 5.0
+export END_WIDTH := 25.0
+export SPINE_LEAST := 20.0
+export CHANNEL_WIDTH := 8.0
+export CHANNEL_LIMIT := 10.0
+export SLICE_HALO := 1.08
+export STATION_WIDTH := 20.0
+export END_HEIGHT := 120.0
+export WEST_REACH := 60.0
+
+# Slices and stations by instance name, each with its group or pair number
+export SLICE_INSTANCES := group\[*\].slice
+export STATION_INSTANCES := pair\[*\].station.*
+
+# Logic of the two ends
+export WEST_INSTANCES := ingress.* tag_store.* write_launch.* apb_regs.* reset_sync.*
+export EAST_INSTANCES := east_output.*
+
+# Pins on the two short edges, listed from north to south. The anchor pin
+# sits at the height of the spine's centre line. On the west edge that is the
+# middle of the key, the widest bus, so that it enters the spine evenly.
+export PIN_LAYER := M4
+export PIN_PITCH := 0.192
+export WEST_PINS := apb_prdata* apb_pready apb_pslverr apb_pwdata* apb_paddr* \
+  apb_pwrite apb_penable apb_psel presetn pclk rst_n clk key_valid key_tag* key_data* \
+  scan_en scan_in*
+export WEST_ANCHOR := key_data[64]
+export EAST_PINS := res_valid res_hit res_timeout res_priority* res_action* res_tag* scan_out*
+export EAST_ANCHOR := res_valid
+
+# Power grid
+export PDN_PIN_LAYER := M9
+export PDN_M5_WIDTH := 0.12
+export PDN_M5_SPACING := 0.072
+export PDN_M5_PITCH := 5.4
+export PDN_M8_WIDTH := 0.8
+export PDN_M8_PITCH := 10.8
+export PDN_M9_WIDTH := 1.6
+export PDN_M9_PITCH := 21.6
+
+# Placement
+# The top's rows are about 5% full, so a low target costs nothing. At 0.6 the
+# end logic packed against its fence at the spine and overflowed the routes.
+export PLACE_DENSITY := 0.35
+
+# Setup margin in ps, the skew allowed between a station and its slices
+export PLACE_SETUP_MARGIN := 50
+
+# Routing
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+
+# Scan, chains 0 to 3 run through the slices in the RTL
+export SCAN_CHAINS := 6
+export TOP_CHAINS := {4 clk} {5 pclk}
+export SCAN_NOT_LAST := *_sync.stage*

@@ -1,0 +1,132 @@
+# Layout flow of the strip top level, and the abstract of the placed slice
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVEL := acl_top
+include tools/tools.mk
+include flow/$(LEVEL)/config.mk
+include flow/asap7.mk
+
+export THREADS
+export OUTPUT_DIR := build/$(LEVEL)
+export REPORTS_DIR := $(OUTPUT_DIR)/reports
+LOG_DIR := $(OUTPUT_DIR)/logs
+export SYNTH_NETLIST := $(OUTPUT_DIR)/1_synth.v
+export SDC_HELPER_DIR := /opt/signoff
+
+# Stages rerun when the digest of their inputs changes, whatever the dates
+SETTINGS := flow/top.mk flow/asap7.mk flow/$(LEVEL)/config.mk tools/tools.mk
+digest = mkdir -p $(dir $@) $(REPORTS_DIR) $(LOG_DIR); \
+  { cat $(1); echo '$(2)'; } | md5sum > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+timed = /usr/bin/time -f 'elapsed %e s, peak memory %M kB' -a -o $(1)
+
+.PHONY: all slice-abstract synth floorplan pdn global-place scan place picture run clean FORCE
+all: slice-abstract place picture
+
+# Slice abstract
+# The views are written from the placed slice, so their clock is ideal. The
+# slice is placed by its own flow first (make slice-place), which is not
+# called from here because this file's exported settings would leak into it.
+# The views stay out of the slice's folder, where its own flow writes the
+# hand-off views of the routed slice under the same names.
+export ABSTRACT_DIR := build/topflow/abstract
+export SLICE_PLACED := build/acl_slice/4_place.odb
+export SLICE_MACRO_LEFS := $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export SLICE_MACRO_LIBS := $(foreach m,$(SLICE_MACROS),$(LIB_DIR)/$(m).lib)
+ABSTRACT_SDC := $(ABSTRACT_DIR)/acl_slice_views.sdc
+ABSTRACT_LOGS := $(ABSTRACT_DIR)/logs
+SLICE_VIEWS := $(ABSTRACT_DIR)/acl_slice.lef $(foreach corner,SS TT FF,$(ABSTRACT_DIR)/acl_slice_$(corner).lib)
+slice-abstract: $(SLICE_VIEWS)
+
+$(ABSTRACT_SDC): constraints/acl_slice.sdc
+	mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $< > $@
+
+SS_LIBS := $(SLOW_LIBS)
+TT_LIBS := $(strip $(call corner_libs,TT))
+FF_LIBS := $(strip $(call corner_libs,FF))
+ABSTRACT_INPUTS := $(SLICE_PLACED) flow/scripts/abstract.tcl flow/scripts/common.tcl $(SETTINGS)
+
+# View: name, file, libraries, SDC
+define view
+$(ABSTRACT_DIR)/.abstract_$(1).digest: $(SLICE_PLACED) $(4) FORCE
+	@$$(call digest,$(ABSTRACT_INPUTS) $(3) $(4),$$(LAYOUT))
+
+$(2): $(ABSTRACT_DIR)/.abstract_$(1).digest
+	mkdir -p $(ABSTRACT_LOGS)
+	rm -f $$@ $(ABSTRACT_LOGS)/abstract_$(1).log
+	ABSTRACT_VIEW=$(1) ABSTRACT_LIBS="$(3)" ABSTRACT_SDC=$(ABSTRACT_SDC) \
+	  $$(call timed,$(ABSTRACT_LOGS)/abstract_$(1).log) \
+	  $$(LAYOUT) -log $(ABSTRACT_LOGS)/abstract_$(1).log flow/scripts/abstract.tcl > /dev/null
+	test -f $$@
+endef
+
+$(eval $(call view,lef,$(ABSTRACT_DIR)/acl_slice.lef,,))
+$(foreach corner,SS TT FF,$(eval $(call view,$(corner),$(ABSTRACT_DIR)/acl_slice_$(corner).lib,$($(corner)_LIBS),$(ABSTRACT_SDC))))
+
+# The top sees each slice as a block with the slow view
+export MACRO_LEFS := $(ABSTRACT_DIR)/acl_slice.lef
+export MACRO_LIBS := $(ABSTRACT_DIR)/acl_slice_SS.lib
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(OUTPUT_DIR)/.synth.digest: $(MACRO_LEFS) $(MACRO_LIBS) FORCE
+	@$(call digest,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS) $(SETTINGS),$(SYNTH))
+
+$(SYNTH_NETLIST): $(OUTPUT_DIR)/.synth.digest
+	rm -f $@ $(REPORTS_DIR)/synth_* $(LOG_DIR)/1_synth.log
+	$(call timed,$(LOG_DIR)/1_synth.log) $(SYNTH) 2>&1 | tee -a $(LOG_DIR)/1_synth.log
+
+# Layout stages: stage, script, input
+LAYOUT_INPUTS := flow/scripts/common.tcl $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS) $(SETTINGS)
+
+define stage
+$(OUTPUT_DIR)/.$(1).digest: $(3) FORCE
+	@$$(call digest,$(3) $(2) $(LAYOUT_INPUTS),$$(LAYOUT))
+
+$(OUTPUT_DIR)/$(1).odb: $(OUTPUT_DIR)/.$(1).digest
+	rm -f $$@ $(LOG_DIR)/$(1).log
+	$$(call timed,$(LOG_DIR)/$(1).log) $$(LAYOUT) -log $(LOG_DIR)/$(1).log $(2) > /dev/null
+	test -f $$@
+endef
+
+floorplan: $(OUTPUT_DIR)/2_3_fences.odb
+pdn: $(OUTPUT_DIR)/3_pdn.odb
+global-place: $(OUTPUT_DIR)/4_1_global_place.odb
+scan: $(OUTPUT_DIR)/4_2_scan_stitch.odb
+place: $(OUTPUT_DIR)/4_place.odb
+picture: $(OUTPUT_DIR)/4_place.png
+
+$(eval $(call stage,2_1_floorplan,flow/scripts/top_floorplan.tcl,$(SYNTH_NETLIST)))
+$(eval $(call stage,2_2_scan_swap,flow/scripts/scan_swap.tcl,$(OUTPUT_DIR)/2_1_floorplan.odb))
+$(eval $(call stage,2_3_fences,flow/scripts/top_fences.tcl,$(OUTPUT_DIR)/2_2_scan_swap.odb))
+$(eval $(call stage,3_pdn,flow/scripts/top_pdn.tcl,$(OUTPUT_DIR)/2_3_fences.odb))
+$(eval $(call stage,4_1_global_place,flow/scripts/top_place.tcl,$(OUTPUT_DIR)/3_pdn.odb))
+$(eval $(call stage,4_2_scan_stitch,flow/scripts/top_scan_stitch.tcl,$(OUTPUT_DIR)/4_1_global_place.odb))
+$(eval $(call stage,4_place,flow/scripts/top_detail_place.tcl,$(OUTPUT_DIR)/4_2_scan_stitch.odb))
+
+$(OUTPUT_DIR)/4_place.def: $(OUTPUT_DIR)/4_place.odb
+
+# Picture, drawn by OpenROAD from the DEF
+# The viewer rewrites its log when it ends, so the time goes to a file of its own.
+$(OUTPUT_DIR)/.picture.digest: $(OUTPUT_DIR)/4_place.def FORCE
+	@$(call digest,$< $(MACRO_LEFS) flow/scripts/top_picture.tcl,$(VIEW))
+
+$(OUTPUT_DIR)/4_place.png: $(OUTPUT_DIR)/.picture.digest
+	rm -f $@ $(OUTPUT_DIR)/4_place_west.png $(LOG_DIR)/picture.log $(LOG_DIR)/picture.time
+	$(call timed,$(LOG_DIR)/picture.time) $(VIEW) -log $(LOG_DIR)/picture.log flow/scripts/top_picture.tcl > /dev/null
+	test -f $@ && test -f $(OUTPUT_DIR)/4_place_west.png
+
+# A script of one's own in the top's settings: make -f flow/top.mk run SCRIPT=file
+run:
+	$(LAYOUT) $(SCRIPT)
+
+clean:
+	rm -rf $(OUTPUT_DIR) $(ABSTRACT_DIR)
+
+FORCE:
