@@ -61,3 +61,13 @@ estimate after placement.
      -
      -
      - 27,712 cells
+   * - r05
+     - f54abd6
+     - top
+     - detailed placement on the placed slice's views
+     - +137.7
+     - 0
+     - +17.9
+     - 75
+     -
+     - 11,700 cells, 5.3% of free rows
