@@ -219,9 +219,10 @@ three channels of 8 um and 25 um at each end make it 4W + 74 wide, so
 on each side, (W - 4.32)(H - 4.32) = 23,000 gives H of about 98 um. The bank
 pins sit on M4 tracks 48 nm apart and the rows are 270 nm high, so the bank
 bottoms, and with them the die height, fall on a 2.16 um grid: we take
-H = 97.2 um and W = 251.0 um. The strip is then 4 x 251.0 + 74 = 1,078 um
-wide and 2 x 97.2 + 20 = 214.4 um high, a ratio of 5.03. The first placement
-on that die reached 50.5% (run r03).
+H = 97.2 um and W = 251.0 um. The first placement on that die reached 50.5%
+(run r03). The top's floorplan snaps the spine to whole rows (75 rows,
+20.25 um) and stretches the channels to 8.21 um, so the strip is 1,078.7 um
+wide and 214.65 um high, a ratio of 5.025 (run r05).
 
 Bank order. The nine banks stand in one row along the slice's outer edge,
 away from the spine, with their pins (all on the macro's left edge) toward a
