@@ -1,0 +1,155 @@
+# Checks of the strip across both levels
+
+CHECK_THREADS ?= 4
+
+# The root Makefile includes this file for the targets below, which run it
+# again on its own. The top's settings are exported, so they must stay out of
+# the root, where they would leak into the slice's flow.
+ifeq ($(CHECK_SETTINGS),)
+
+.PHONY: check-flat check-bus-plan check-targets check-faults
+check-flat check-bus-plan check-targets check-faults:
+	$(MAKE) --no-print-directory -f flow/checks.mk CHECK_SETTINGS=1 \
+	  LAYOUT_THREADS=$(CHECK_THREADS) $(patsubst check-%,%,$@)
+
+else
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+include flow/acl_top/config.mk
+
+# Either level may use any Vt flavour, so the checks read all three.
+VT_LIST := RVT LVT SLVT
+include flow/asap7.mk
+
+OUT := build/flat
+REPORTS ?= $(OUT)
+LOGS = $(REPORTS)/logs
+CASES := tests/cases
+timed = /usr/bin/time -f 'elapsed %e s, peak memory %M kB' -a -o $(1)
+
+# The routed slice and its hand-off views
+SLICE_DIR := build/acl_slice
+export SLICE_NETLIST := $(SLICE_DIR)/6_final.v
+export SLICE_DEF := $(SLICE_DIR)/6_final.def
+export SLICE_LEF := $(SLICE_DIR)/acl_slice.lef
+export SLICE_LIB := $(SLICE_DIR)/acl_slice_SS.lib
+slice_spef = $(SLICE_DIR)/6_final_$(1).spef
+
+# The top once routed, else its placement with wires estimated from it. The
+# final DEF decides, so a routed top with a missing netlist or SPEF fails.
+TOP_DIR := build/acl_top
+ifneq ($(wildcard $(TOP_DIR)/6_final.def),)
+export TOP_STAGE := routed
+export TOP_PARASITICS := extracted
+export TOP_DEF := $(TOP_DIR)/6_final.def
+export TOP_NETLIST := $(TOP_DIR)/6_final.v
+top_spef = $(TOP_DIR)/6_final_$(1).spef
+else
+export TOP_STAGE := placed
+export TOP_PARASITICS := estimated
+export TOP_DEF := $(TOP_DIR)/4_place.def
+export TOP_NETLIST := $(OUT)/top/4_place.v
+top_spef = $(OUT)/top/4_place.spef
+endif
+
+export SDC_FILE
+export PHYSICAL_CELLS := $(TAP_CELL) $(FILL_CELLS)
+export SLICE_INSTANCES STATION_INSTANCES
+sram_libs = $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
+
+.PHONY: flat bus-plan targets faults flat-faults bus-plan-faults targets-faults
+
+# Estimated top
+$(OUT)/top/4_place.v $(OUT)/top/4_place.spef &: $(TOP_DEF) flow/checks/top_estimate.tcl
+	mkdir -p $(OUT)/top $(LOGS)
+	rm -f $(OUT)/top/4_place.v $(OUT)/top/4_place.spef
+	TOP_SPEF=$(OUT)/top/4_place.spef \
+	  $(LAYOUT) -log $(LOGS)/top_estimate.log flow/checks/top_estimate.tcl > /dev/null
+	test -s $(OUT)/top/4_place.v && test -s $(OUT)/top/4_place.spef
+
+# Flat timing, one mode and corner a session as sign-off times them
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+
+# The reports are no targets, so that a failed run keeps its report.
+FLAT_TARGETS := $(addprefix flat-,$(FLAT_RUNS))
+.PHONY: $(FLAT_TARGETS)
+
+$(FLAT_TARGETS): flat-%: $(TOP_NETLIST) $(call top_spef,SS) $(call top_spef,FF)
+	mkdir -p $(REPORTS) $(LOGS)
+	rm -f $(REPORTS)/flat_$*.txt $(LOGS)/flat_$*.log
+	SIGNOFF_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_REPORT=$(REPORTS)/flat_$*.txt \
+	  FLAT_LIBS="$(call corner_libs,$(lastword $(subst _, ,$*))) $(sram_libs)" \
+	  TOP_SPEF=$(call top_spef,$(lastword $(subst _, ,$*))) SLICE_SPEF=$(call slice_spef,$(lastword $(subst _, ,$*))) \
+	  $(call timed,$(LOGS)/flat_$*.log) $(LAYOUT) -log $(LOGS)/flat_$*.log flow/checks/flat_timing.tcl > /dev/null
+
+# Every run goes ahead whatever failed before it, and the table shows them all.
+flat:
+	@mkdir -p $(LOGS); failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  $(MAKE) --no-print-directory -f flow/checks.mk flat-$$run > $(LOGS)/flat_$$run.make.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	  if [ -f $(REPORTS)/flat_$$run.txt ]; then \
+	    sed -n 's/^summary: //p' $(REPORTS)/flat_$$run.txt; \
+	    grep '^FAIL' $(REPORTS)/flat_$$run.txt || true; \
+	  else \
+	    echo "$$run FAIL, no report"; tail -4 $(LOGS)/flat_$$run.make.log; \
+	  fi; \
+	done; \
+	echo "top $(TOP_STAGE), parasitics $(TOP_PARASITICS), reports in $(REPORTS)/flat_*.txt"; \
+	test $$failed -eq 0
+
+# Spine bus plan, from the top's layout and its own timing
+bus-plan: $(call top_spef,SS)
+	mkdir -p $(REPORTS) $(LOGS)
+	rm -f $(REPORTS)/bus_plan.txt $(REPORTS)/bus_plan.rst
+	BUS_REPORT=$(REPORTS)/bus_plan.txt TOP_SPEF=$(call top_spef,SS) \
+	  $(call timed,$(LOGS)/bus_plan.log) $(LAYOUT) -log $(LOGS)/bus_plan.log flow/checks/bus_plan.tcl > /dev/null; \
+	  status=$$?; cat $(REPORTS)/bus_plan.txt || tail $(LOGS)/bus_plan.log; exit $$status
+
+# Floorplan, pin, layer and Vt targets of the strip
+targets:
+	mkdir -p $(REPORTS) $(LOGS)
+	rm -f $(REPORTS)/top_targets.txt
+	TARGET_REPORT=$(REPORTS)/top_targets.txt \
+	  $(call timed,$(LOGS)/top_targets.log) $(LAYOUT) -log $(LOGS)/top_targets.log flow/checks/top_targets.tcl > /dev/null; \
+	  status=$$?; cat $(REPORTS)/top_targets.txt || tail $(LOGS)/top_targets.log; exit $$status
+
+# Each check must fail on its bad input, and for the faults that it lays on.
+# fault_run: name of the check and its faults file, make target, report
+FAULTS := $(OUT)/faults
+define fault_run
+	rm -rf $(FAULTS)/$(1)
+	mkdir -p $(FAULTS)/$(1)
+	if CHECK_FAULTS=$(CASES)/$(1)_faults.tcl $(MAKE) --no-print-directory -f flow/checks.mk \
+	  REPORTS=$(FAULTS)/$(1) $(2) > $(FAULTS)/$(1)/make.log 2>&1; then \
+	  echo "$(1) passed a design with faults"; exit 1; \
+	fi
+	test -f $(FAULTS)/$(1)/$(3) || { tail $(FAULTS)/$(1)/make.log; exit 1; }
+	grep '^FAIL' $(FAULTS)/$(1)/$(3)
+endef
+
+faults: flat-faults bus-plan-faults targets-faults
+
+flat-faults: $(TOP_NETLIST) $(call top_spef,SS)
+	$(call fault_run,flat_timing,flat-func_SS,flat_func_SS.txt)
+	grep -q '^FAIL setup slack' $(FAULTS)/flat_timing/flat_func_SS.txt
+	grep -q '^FAIL untimed endpoints' $(FAULTS)/flat_timing/flat_func_SS.txt
+
+bus-plan-faults: $(call top_spef,SS)
+	$(call fault_run,bus_plan,bus-plan,bus_plan.txt)
+	grep -q '^FAIL .*negative slack' $(FAULTS)/bus_plan/bus_plan.txt
+	grep -q '^FAIL .*no registers of' $(FAULTS)/bus_plan/bus_plan.txt
+
+targets-faults:
+	$(call fault_run,top_targets,targets,top_targets.txt)
+	for item in pins orientation channels; do \
+	  grep -q "^FAIL $$item " $(FAULTS)/top_targets/top_targets.txt \
+	    || { echo "the target checks missed: $$item"; exit 1; }; \
+	done
+
+endif
