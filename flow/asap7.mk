@@ -20,6 +20,8 @@ corner_libs = $(foreach vt,$(VT_LIST), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 export SLOW_LIBS := $(strip $(call corner_libs,SS))
+export TYPICAL_LIBS := $(strip $(call corner_libs,TT))
+export FAST_LIBS := $(strip $(call corner_libs,FF))
 
 # Macros used by the design, typical view only
 MACROS ?=
@@ -32,6 +34,13 @@ export RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 export TAP_CELL := TAPCELL_ASAP7_75t_$(PRIMARY_VT_TAG)
 export TIE_HIGH := TIEHIx1_ASAP7_75t_$(PRIMARY_VT_TAG) H
 export TIE_LOW := TIELOx1_ASAP7_75t_$(PRIMARY_VT_TAG) L
+# Fill of each flavour, since rows of another implant take no filler
+export FILL_CELLS := $(foreach vt,$(VT_LIST),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(call vt_tag,$(vt))))
+
+# Extraction rules and stream-out
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export LAYER_MAP_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 # Cells kept out of synthesis and repair
 # The fractional drives are barred for congestion, as the platform does. Flops

@@ -28,15 +28,21 @@ timed = /usr/bin/time -f 'elapsed %e s, peak memory %M kB' -a -o $(LOG_DIR)/$(1)
 
 LAYOUT_SCRIPTS := flow/scripts/common.tcl
 
-.PHONY: all synth floorplan pdn place check picture run clean FORCE
-all: place check picture
+.PHONY: all synth floorplan pdn place cts global_route route eco final views check picture congestion run clean FORCE
+all: place check picture congestion final views
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(OUTPUT_DIR)/2_2_scan_swap.odb
 pdn: $(OUTPUT_DIR)/3_pdn.odb
 place: $(OUTPUT_DIR)/4_place.odb
+cts: $(OUTPUT_DIR)/5_1_cts.odb
+global_route: $(OUTPUT_DIR)/5_2_global_route.odb
+route: $(OUTPUT_DIR)/5_3_route.odb
+eco: $(OUTPUT_DIR)/5_4_eco.odb
+final: $(OUTPUT_DIR)/6_final.gds $(OUTPUT_DIR)/6_final.sdc $(OUTPUT_DIR)/6_final.png
 check: $(REPORTS_DIR)/check_floorplan.txt
 picture: $(OUTPUT_DIR)/4_place.png
+congestion: $(OUTPUT_DIR)/5_2_global_route.png
 
 # Synthesis
 $(OUTPUT_DIR)/.synth.digest: FORCE
@@ -63,17 +69,71 @@ $(eval $(call stage,3_pdn,flow/scripts/pdn.tcl,$(OUTPUT_DIR)/2_2_scan_swap.odb))
 $(eval $(call stage,4_1_global_place,flow/scripts/place.tcl,$(OUTPUT_DIR)/3_pdn.odb))
 $(eval $(call stage,4_2_scan_stitch,flow/scripts/scan_stitch.tcl,$(OUTPUT_DIR)/4_1_global_place.odb))
 $(eval $(call stage,4_place,flow/scripts/detail_place.tcl,$(OUTPUT_DIR)/4_2_scan_stitch.odb))
+$(eval $(call stage,5_1_cts,flow/scripts/cts.tcl,$(OUTPUT_DIR)/4_place.odb))
+$(eval $(call stage,5_2_global_route,flow/scripts/global_route.tcl,$(OUTPUT_DIR)/5_1_cts.odb))
+$(eval $(call stage,5_3_route,flow/scripts/detail_route.tcl,$(OUTPUT_DIR)/5_2_global_route.odb))
+$(eval $(call stage,5_4_eco,flow/scripts/route_eco.tcl,$(OUTPUT_DIR)/5_3_route.odb))
+$(eval $(call stage,6_final,flow/scripts/final.tcl,$(OUTPUT_DIR)/5_4_eco.odb))
 
 $(OUTPUT_DIR)/4_place.def: $(OUTPUT_DIR)/4_place.odb
+$(OUTPUT_DIR)/5_2_global_route.def: $(OUTPUT_DIR)/5_2_global_route.odb
+$(OUTPUT_DIR)/6_final.def $(OUTPUT_DIR)/6_final.v $(OUTPUT_DIR)/6_final_SS.spef: $(OUTPUT_DIR)/6_final.odb
 
-# Picture, drawn by OpenROAD from the DEF
-$(OUTPUT_DIR)/.picture.digest: $(OUTPUT_DIR)/4_place.def FORCE
-	@$(call digest,$< flow/scripts/picture.tcl,$(VIEW))
+# Pictures, drawn by OpenROAD from the DEF: stage, congestion map or not
+define picture
+$(OUTPUT_DIR)/.picture_$(1).digest: $(OUTPUT_DIR)/$(1).def FORCE
+	@$$(call digest,$$< flow/scripts/picture.tcl,$$(VIEW) $(2))
 
-$(OUTPUT_DIR)/4_place.png: $(OUTPUT_DIR)/.picture.digest
-	rm -f $@ $(LOG_DIR)/picture.log
-	$(call timed,picture) $(VIEW) -log $(LOG_DIR)/picture.log flow/scripts/picture.tcl > /dev/null
+$(OUTPUT_DIR)/$(1).png: $(OUTPUT_DIR)/.picture_$(1).digest
+	rm -f $$@ $(LOG_DIR)/picture_$(1).log
+	PICTURE_STAGE=$(1) PICTURE_CONGESTION=$(2) $$(call timed,picture_$(1)) \
+	  $$(VIEW) -log $(LOG_DIR)/picture_$(1).log flow/scripts/picture.tcl > /dev/null
+	test -f $$@
+endef
+
+$(eval $(call picture,4_place,0))
+$(eval $(call picture,5_2_global_route,1))
+$(eval $(call picture,6_final,0))
+
+# GDS, merged by KLayout with the kit's cell layouts
+STREAM ?= $(PYTHON_EXE)
+
+$(OUTPUT_DIR)/.gds.digest: $(OUTPUT_DIR)/6_final.def FORCE
+	@$(call digest,$< flow/scripts/gds.py $(SETTINGS),$(STREAM))
+
+$(OUTPUT_DIR)/6_final.gds: $(OUTPUT_DIR)/.gds.digest
+	rm -f $@ $(LOG_DIR)/6_gds.log
+	$(call timed,6_gds) $(STREAM) flow/scripts/gds.py 2>&1 | tee -a $(LOG_DIR)/6_gds.log
 	test -f $@
+
+$(OUTPUT_DIR)/6_final.sdc: $(SDC_FILE)
+	cp $< $@
+
+# Hand-off views: the abstract, and Liberty at each corner from the SDC
+# without set_driving_cell
+HANDOFF_SDC := $(OUTPUT_DIR)/$(DESIGN)_views.sdc
+HANDOFF_VIEWS := $(OUTPUT_DIR)/$(DESIGN).lef $(foreach corner,SS TT FF,$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib)
+SS_LIBS := $(SLOW_LIBS)
+TT_LIBS := $(TYPICAL_LIBS)
+FF_LIBS := $(FAST_LIBS)
+views: $(HANDOFF_VIEWS)
+
+$(HANDOFF_SDC): $(SDC_FILE)
+	grep -v '^ *set_driving_cell' $< > $@
+
+define handoff
+$(OUTPUT_DIR)/.view_$(1).digest: $(OUTPUT_DIR)/6_final.odb $(HANDOFF_SDC) FORCE
+	@$$(call digest,$(OUTPUT_DIR)/6_final.odb $(OUTPUT_DIR)/6_final_SS.spef $(HANDOFF_SDC) flow/scripts/views.tcl $(LAYOUT_SCRIPTS) $(SETTINGS),$$(LAYOUT) $(3))
+
+$(2): $(OUTPUT_DIR)/.view_$(1).digest
+	rm -f $$@ $(LOG_DIR)/view_$(1).log
+	HANDOFF_VIEW=$(1) HANDOFF_LIBS="$(3)" HANDOFF_SDC=$(HANDOFF_SDC) $$(call timed,view_$(1)) \
+	  $$(LAYOUT) -log $(LOG_DIR)/view_$(1).log flow/scripts/views.tcl > /dev/null
+	test -f $$@
+endef
+
+$(eval $(call handoff,lef,$(OUTPUT_DIR)/$(DESIGN).lef,))
+$(foreach corner,SS TT FF,$(eval $(call handoff,$(corner),$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib,$($(corner)_LIBS))))
 
 # Floorplan and scan targets
 $(OUTPUT_DIR)/.check.digest: $(OUTPUT_DIR)/4_place.odb FORCE

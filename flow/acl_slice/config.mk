@@ -4,6 +4,8 @@ export DESIGN := acl_slice
 export RTL_FILES := rtl/acl_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 export SDC_FILE := constraints/acl_slice.sdc
 MACROS := fakeram_256x64 fakeram7_256x32
+# The kit has no layout of the banks, so they stay empty cells in the GDS.
+export GDS_ALLOW_EMPTY := fakeram.*
 VT_LIST := RVT LVT
 
 # Floorplan
@@ -50,9 +52,24 @@ export PDN_M5_PITCH := 5.4
 export TARGET_UTILIZATION := 52
 export PLACE_DENSITY := 0.50
 
+# Clock tree
+# The platform prices clock wires at 51 ohm/um, a mean over all layers. The
+# tree is routed high, so it is estimated on M5 (19 ohm/um).
+export CLOCK_WIRE_LAYER := M5
+export CTS_MAX_SKEW := 40
+export BANK_CLOCK_BUFFER := BUFx6f_ASAP7_75t_R
+export BANK_CLOCK_REACH := 40
+
+# Timing repair, in ps
+export SETUP_MARGIN := 10
+export HOLD_MARGIN := 5
+export ECO_SETUP_MARGIN := 0
+export ECO_HOLD_MARGIN := 2
+
 # Routing
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M5
+export ROUTING_ADJUSTMENT := 0.25
 
 # Scan
 export SCAN_CHAINS := 4

@@ -57,6 +57,38 @@ proc load_design {database} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# Sign-off corners, macros with their one view in each
+proc load_corners {} {
+    define_corners SS TT FF
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    foreach {corner libs} [list SS $::env(SLOW_LIBS) TT $::env(TYPICAL_LIBS) FF $::env(FAST_LIBS)] {
+        foreach lib [concat $libs $::env(MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# A stage behind the clock tree. The SDC is read again once wires are
+# estimated, because the port budgets take the register whose clock arrival is
+# nearest the mean, and that choice needs the wires.
+proc load_built_design {database} {
+    load_corners
+    read_db $database
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}
+
+proc refresh_budgets {} {
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+}
+
 proc read_constraints {} {
     strict_queries
     read_sdc $::env(SDC_FILE)
@@ -176,4 +208,127 @@ proc report_to {name command} {
     puts $file $text
     close $file
     puts $text
+}
+
+# Registers that a port reaches through logic alone, or that reach one. Ports
+# held by case analysis in every mode are passed by.
+proc port_registers {skip} {
+    set found {}
+    set seen {}
+    set queue {}
+    foreach port [[block] getBTerms] {
+        if {[$port getSigType] in {POWER GROUND} || [$port getName] in $skip} continue
+        if {[$port getNet] ne "NULL"} {
+            lappend queue [list [$port getNet] [$port getIoType]]
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net way
+        if {[dict exists $seen $way,[$net getId]]} continue
+        dict set seen $way,[$net getId] 1
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {$way eq "INPUT" ? ![$term isInputSignal] : ![$term isOutputSignal]} continue
+            if {[$master isBlock] || [$master getType] ne "CORE"} continue
+            if {[$master isSequential]} {
+                dict set found [$inst getName] $inst
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} continue
+                if {$way eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
+                    lappend queue [list $next $way]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# Clock arrival at a pin in one corner, midway between early and late
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+# Spread of the registers' clock arrivals about their mean, at the port
+# registers, and the worst clock slew at a register, for each corner
+proc report_clock_tree {name} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
+        dict set pins [get_full_name $pin] $pin
+    }
+    set ports {}
+    foreach inst [port_registers {clk scan_en}] {
+        set pin [lindex [get_pins -quiet -of_objects [sta::db_inst_to_sta $inst] -filter "is_clock==1"] 0]
+        if {$pin ne ""} {
+            lappend ports [get_full_name $pin]
+        }
+    }
+    report_line $name [format "%d registers, %d on port paths" [dict size $pins] [llength $ports]]
+    foreach corner {SS TT FF} {
+        set times {}
+        set sum 0.0
+        dict for {key pin} $pins {
+            set time [clock_arrival $pin $corner]
+            if {$time ne ""} {
+                dict set times $key $time
+                set sum [expr {$sum + $time}]
+            }
+        }
+        set mean [expr {$sum / [dict size $times]}]
+        set worst 0.0
+        set where ""
+        foreach key $ports {
+            if {![dict exists $times $key]} continue
+            set gap [expr {[dict get $times $key] - $mean}]
+            if {abs($gap) > abs($worst)} {
+                set worst $gap
+                set where $key
+            }
+        }
+        set low [tcl::mathfunc::min {*}[dict values $times]]
+        set high [tcl::mathfunc::max {*}[dict values $times]]
+        set slew 0.0
+        dict for {key pin} $pins {
+            with_output_to_variable text [list report_slews -scenes $corner -digits 3 $pin]
+            foreach {all fastest slowest} [regexp -all -inline {([0-9.]+):([0-9.]+)} $text] {
+                set slew [expr {max($slew, $slowest)}]
+            }
+        }
+        report_line $name [format "%s: mean arrival %.1f ps, registers %.1f to %.1f, port registers at most %+.1f from the mean (%s), clock slew at most %.1f ps" \
+            $corner $mean $low $high $worst $where $slew]
+    }
+}
+
+# Utilization as the specification counts it: cells, taps and macros over the
+# core, fill left out
+proc report_utilization {name} {
+    set used 0
+    set cells 0
+    set flavours {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+        if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+            incr cells
+            regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
+            dict incr flavours $flavour
+        }
+    }
+    set core [[block] getCoreArea]
+    set text [format "cells %d without taps, utilization %.1f%% of the core" $cells [expr {100 * $used / [$core area]}]]
+    dict for {flavour count} $flavours {
+        append text [format ", %s %.1f%%" $flavour [expr {100.0 * $count / $cells}]]
+    }
+    report_line $name $text
 }

@@ -31,30 +31,11 @@ report_to $reports {report_design_area}
 report_to $reports {report_checks -path_delay max -group_path_count 10 -format end -digits 1}
 report_to $reports {report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1}
 report_to $reports {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-
-# Utilization as the specification counts it: cells, taps and macros over the core
-set used 0
-set cells 0
-set flavours {}
-foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
-        incr cells
-        regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
-        dict incr flavours $flavour
-    }
-}
-set core [[block] getCoreArea]
-set text [format "cells %d without taps, utilization %.1f%% of the core" $cells [expr {100 * $used / [$core area]}]]
-dict for {flavour count} $flavours {
-    append text [format ", %s %.1f%%" $flavour [expr {100.0 * $count / $cells}]]
-}
-report_line $reports $text
+report_utilization $reports
 
 save_stage 4_place
 write_def $::env(OUTPUT_DIR)/4_place.def
 
 # Congestion estimate, not kept
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt

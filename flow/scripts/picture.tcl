@@ -1,10 +1,22 @@
-# Picture of the placed level
+# Picture of a stage, from its DEF
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-read_def $::env(OUTPUT_DIR)/4_place.def
+set stage $::env(PICTURE_STAGE)
+read_def $::env(OUTPUT_DIR)/$stage.def
 
 # Supply shapes hide the cells, so they are left out
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUTPUT_DIR)/4_place.png
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+
+# The congestion map needs routes of this session, so the global routes of
+# the DEF's placement are made again here with the flow's layers and capacity.
+if {$::env(PICTURE_CONGESTION)} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+    global_route -allow_congestion
+    gui::set_heatmap Routing ShowLegend 1
+    lappend options -display_option {{Heat Maps/Routing Congestion} true}
+}
+save_image -width 1600 {*}$options $::env(OUTPUT_DIR)/$stage.png

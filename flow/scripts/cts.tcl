@@ -1,0 +1,171 @@
+# Clock tree, timing repair behind it and legal placement
+
+source flow/scripts/common.tcl
+load_corners
+read_db $::env(OUTPUT_DIR)/4_place.odb
+read_constraints
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
+# Bank clock pins off the clock
+# The tree builder would put the banks on a macro tree of their own and clock
+# them well ahead of the registers, which costs hold buffers on every bank
+# input. They are hung on the register tree instead, once it stands.
+set bank_clocks {}
+foreach pin [get_pins -of_objects [get_cells * -filter "is_memory==1"] -filter "is_clock==1"] {
+    set term [sta::sta_to_db_pin $pin]
+    lappend bank_clocks $term
+    $term disconnect
+}
+
+# Tree
+# Buffers only, so that every net of the tree carries the clock upright and
+# any branch can feed a bank.
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -no_inverters
+
+# Bank clock buffers
+# A bank clock pin loads 25 fF, as much as 60 registers, so each bank gets a
+# buffer of its own beside the pin. The buffer hangs on a branch of the tree
+# (a net that feeds only tree buffers, so the registers' slew stays), the one
+# nearby that clocks the bank nearest the registers' mean arrival. The delay
+# through the new buffer and its wire is timed on the few branches that look
+# best by their own arrival.
+proc ungated {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![get_property [sta::db_inst_to_sta [$driver getInst]] is_buffer]} {
+            return 0
+        }
+        set net [[lindex [lmap term [[$driver getInst] getITerms] {
+            expr {[$term isInputSignal] ? $term : [continue]}
+        }] 0] getNet]
+    }
+    return 1
+}
+
+proc arrival {term} {
+    return [get_property [sta::db_to_sta_pin $term] arrival_max_rise]
+}
+
+proc distance {net term} {
+    lassign [$term getAvgXY] found x y
+    set shortest ""
+    foreach other [$net getITerms] {
+        if {[string match clkbuf_bank_* [[$other getInst] getName]]} continue
+        lassign [$other getAvgXY] found ox oy
+        set length [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$shortest eq "" || $length < $shortest} {
+            set shortest $length
+        }
+    }
+    return $shortest
+}
+
+set branches {}
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || ![ungated $net]} continue
+    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $loads] && [llength [lmap term $loads {
+        expr {[get_property [sta::db_inst_to_sta [$term getInst]] is_buffer] ? [continue] : $term}
+    }]] == 0} {
+        lappend branches $net
+    }
+}
+
+set sum 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+}
+set mean [expr {$sum / $count}]
+
+set master [[ord::get_db] findMaster $::env(BANK_CLOCK_BUFFER)]
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+        dict set ends [$mterm getIoType] [$mterm getName]
+    }
+}
+set reach [database_units $::env(BANK_CLOCK_REACH)]
+foreach term $bank_clocks {
+    set bank [[$term getInst] getName]
+    set name clkbuf_bank_[regsub -all {[^A-Za-z0-9]+} [string map {.u_bank.u_ram ""} $bank] _]
+    set buffer [odb::dbInst_create [block] $master $name]
+    $buffer setLocation {*}[lrange [$term getAvgXY] 1 2]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create [block] clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm [dict get $ends OUTPUT]] connect $net
+    $term connect $net
+    global_connect
+    set input [$buffer findITerm [dict get $ends INPUT]]
+
+    set near [lsort -real -index 1 [lmap branch $branches {list $branch [distance $branch $term]}]]
+    $input connect [lindex $near 0 0]
+    estimate_parasitics -placement
+    set delay [expr {[arrival $term] - [arrival [[lindex $near 0 0] getFirstOutput]]}]
+    set ranked {}
+    foreach item $near {
+        lassign $item branch length
+        if {$length > $reach && [llength $ranked]} break
+        lappend ranked [list $branch [expr {abs([arrival [$branch getFirstOutput]] + $delay - $mean)}]]
+    }
+    set best ""
+    foreach item [lrange [lsort -real -index 1 $ranked] 0 3] {
+        $input disconnect
+        $input connect [lindex $item 0]
+        estimate_parasitics -placement
+        set error [expr {abs([arrival $term] - $mean)}]
+        if {$best eq "" || $error < [lindex $best 1]} {
+            set best [list [lindex $item 0] $error]
+        }
+    }
+    $input disconnect
+    $input connect [lindex $best 0]
+    estimate_parasitics -placement
+    puts [format "bank clock %s on %s, %.1f um away, at %.1f ps against a mean of %.1f" \
+        $bank [[lindex $best 0] getName] [microns [distance [lindex $best 0] $term]] [arrival $term] $mean]
+}
+
+# Budgets behind the tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+refresh_budgets
+estimate_parasitics -placement
+
+# Repair at the slow and fast corners
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+global_connect
+check_supplies place
+
+# Reports
+estimate_parasitics -placement
+set reports cts.txt
+file delete $::env(REPORTS_DIR)/$reports
+foreach corner {SS TT FF} {
+    report_line $reports "corner $corner"
+    report_to $reports [list report_clock_latency -scenes $corner -digits 1]
+    report_to $reports [list report_clock_skew -scenes $corner -digits 1]
+}
+report_to $reports {report_worst_slack -max -digits 1}
+report_to $reports {report_worst_slack -min -digits 1}
+report_to $reports {report_tns -digits 1}
+report_to $reports {report_checks -path_delay max -group_path_count 5 -format end -digits 1}
+report_to $reports {report_checks -path_delay min -group_path_count 5 -format end -digits 1}
+report_to $reports {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_to $reports {report_design_area}
+report_utilization $reports
+report_clock_tree $reports
+
+save_stage 5_1_cts
