@@ -71,3 +71,13 @@ estimate after placement.
      - 75
      -
      - 11,700 cells, 5.3% of free rows
+   * - r06
+     - cb982eb
+     - slice
+     - GDS and whole sign-off (FAIL on mutants and record only)
+     - +58.6
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 52.5%, 31,371 cells
