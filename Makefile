@@ -9,11 +9,18 @@ top: top-all
 slice-%:
 	$(MAKE) -f flow/flow.mk LEVEL=acl_slice $*
 
-# Strip top level
+# Strip top level, on the slice's views: top-all, top-synth, top-floorplan,
+# top-pdn, top-place, top-picture
 top-%:
-	$(MAKE) -f flow/flow.mk LEVEL=acl_top $*
+	$(MAKE) -f flow/top.mk $*
 
 # Netlist simulation: netsim-all, netsim-scan-slice, netsim-scan-top,
 # netsim-reset-slice(-rtl), netsim-reset-top(-rtl), netsim-faults
 netsim-%:
 	$(MAKE) -f flow/netsim.mk $*
+
+# Continuous integration: make ci
+include flow/ci.mk
+
+# Checks across both levels: check-flat, check-bus-plan, check-targets, check-faults
+include flow/checks.mk

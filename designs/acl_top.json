@@ -59,14 +59,14 @@
       "+test=trie",
       "+test=writes",
       "+test=budget",
-      "+test=preset",
-      "+test=reset",
-      "+test=apb"
+      "+test=paths",
+      "+test=reset"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/acl_model.py",
   "macros": [
+    "acl_slice",
     "fakeram_256x64",
     "fakeram7_256x32"
   ],

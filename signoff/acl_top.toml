@@ -16,11 +16,16 @@ sdc = ["constraints/acl_top.sdc"]
 name = "shift"
 sdc = ["constraints/acl_top.sdc"]
 
+# The early sign-off of CI reads the placed slice's views instead
+# (-D slice_views=build/topflow/abstract), since CI does not route the slice.
+[vars]
+slice_views = "build/acl_slice"
+
 [[macro]]
 name = "acl_slice"
-lef = "build/acl_slice/acl_slice.lef"
+lef = "$slice_views/acl_slice.lef"
 gds = "build/acl_slice/6_final.gds"
-lib = { slow = "build/acl_slice/acl_slice_SS.lib", typical = "build/acl_slice/acl_slice_TT.lib", fast = "build/acl_slice/acl_slice_FF.lib" }
+lib = { slow = "$slice_views/acl_slice_SS.lib", typical = "$slice_views/acl_slice_TT.lib", fast = "$slice_views/acl_slice_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -43,3 +48,33 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and synchronized at the west end"
+
+# Shift mode keeps the port budgets of functional operation.
+[[timing.port]]
+name = ["key_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Scan ports have no budget of their own in the specification. They are held
+# to the slice's port budgets, since chains 0 to 3 leave through the slices.
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.4]
+
+# Boundary cells of every port, clocks included
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
