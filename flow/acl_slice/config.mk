@@ -74,3 +74,5 @@ export ROUTING_ADJUSTMENT := 0.25
 # Scan
 export SCAN_CHAINS := 4
 export SCAN_NOT_LAST :=
+# Registers with a synchronous reset, as synthesis names them
+export SCAN_LAST := *_SDFF*

@@ -47,6 +47,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set order [concat [lrange $order 0 $end-2] [lrange $order $end end] [list [lindex $order $end-1]]]
     }
 
+    # A chain ends on a flop that the reset clears, so that scan_out is known
+    # from the reset on. Data flops carry no reset and would leave it unknown.
+    if {[info exists ::env(SCAN_LAST)] && $::env(SCAN_LAST) ne ""} {
+        set end [llength $order]
+        while {$end > 0 && ![string match $::env(SCAN_LAST) [[lindex $order $end-1] getName]]} {
+            incr end -1
+        }
+        if {$end == 0} {
+            error "chain $chain holds no flop that matches $::env(SCAN_LAST)"
+        }
+        set order [concat [lrange $order 0 $end-2] [lrange $order $end end] [list [lindex $order $end-1]]]
+    }
+
     # Scan in
     set port [[block] findBTerm "scan_in\[$chain\]"]
     set net [$port getNet]
