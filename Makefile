@@ -24,3 +24,6 @@ include flow/ci.mk
 
 # Checks across both levels: check-flat, check-bus-plan, check-targets, check-faults
 include flow/checks.mk
+
+# Whole sign-off of both levels and the checks across them: make signoff
+include flow/signoff.mk

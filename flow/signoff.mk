@@ -1,0 +1,19 @@
+# Whole sign-off from a clean checkout: both levels to GDS, the sign-off
+# command on each, then the project's own checks across the levels
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_DIR := build/signoff
+
+.PHONY: signoff signoff-slice signoff-top signoff-checks
+
+signoff: signoff-slice signoff-top signoff-checks
+
+# The top's levels check reads the slice's run from its default folder.
+signoff-slice: slice
+	signoff run signoff/acl_slice.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-slice top
+	signoff run signoff/acl_top.toml -j $(SIGNOFF_JOBS)
+
+signoff-checks: signoff-top
+	$(MAKE) netsim-all check-flat check-bus-plan check-targets check-faults
