@@ -49,6 +49,29 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and synchronized at the west end"
 
+# Table write handshake between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_regs.request", "write_launch.acknowledge"]
+reason = "four-phase request and acknowledge, each through two flops of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_regs.wdata_lo", "apb_regs.wdata_hi", "apb_regs.stage_target"]
+reason = "staged word and target, held still while the request is up and loaded on the clk side only when the synchronized request launches the write"
+
+[[crossing]]
+scheme = "qualified"
+from = ["write_launch.dropped"]
+reason = "write status, loaded with the acknowledge and read on the pclk side only after the synchronized acknowledge has risen"
+
+# The clk domain's reset state, shown in STATUS
+[[crossing]]
+scheme = "reset"
+from = ["reset_sync.q"]
+modes = ["func"]
+reason = "the synchronized rst_n is read by pclk through a two-flop synchronizer for STATUS.clk_reset"
+
 # Shift mode keeps the port budgets of functional operation.
 [[timing.port]]
 name = ["key_*"]
