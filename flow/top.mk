@@ -24,8 +24,8 @@ digest = mkdir -p $(dir $@) $(REPORTS_DIR) $(LOG_DIR); \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 timed = /usr/bin/time -f 'elapsed %e s, peak memory %M kB' -a -o $(1)
 
-.PHONY: all slice-abstract synth floorplan pdn global-place scan place picture run clean FORCE
-all: slice-abstract place picture
+.PHONY: all slice-abstract synth floorplan pdn global-place scan place picture cts global-route route eco final views run clean FORCE
+all: place picture final views
 
 # Slice abstract
 # The views are written from the placed slice, so their clock is ideal. The
@@ -68,9 +68,16 @@ endef
 $(eval $(call view,lef,$(ABSTRACT_DIR)/acl_slice.lef,,))
 $(foreach corner,SS TT FF,$(eval $(call view,$(corner),$(ABSTRACT_DIR)/acl_slice_$(corner).lib,$($(corner)_LIBS),$(ABSTRACT_SDC))))
 
-# The top sees each slice as a block with the slow view
-export MACRO_LEFS := $(ABSTRACT_DIR)/acl_slice.lef
-export MACRO_LIBS := $(ABSTRACT_DIR)/acl_slice_SS.lib
+# Slice views
+# The top is built on the routed slice's hand-off views, since the GDS merge
+# and the level checks need the slice's final layout. SLICE_VIEWS_DIR =
+# build/topflow/abstract starts the top from the placed slice instead.
+SLICE_VIEWS_DIR ?= build/acl_slice
+export MACRO_LEFS := $(SLICE_VIEWS_DIR)/acl_slice.lef
+export MACRO_LIBS := $(SLICE_VIEWS_DIR)/acl_slice_SS.lib
+export MACRO_LIBS_TT := $(SLICE_VIEWS_DIR)/acl_slice_TT.lib
+export MACRO_LIBS_FF := $(SLICE_VIEWS_DIR)/acl_slice_FF.lib
+export SLICE_GDS := build/acl_slice/6_final.gds
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -87,7 +94,7 @@ LAYOUT_INPUTS := flow/scripts/common.tcl $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS)
 
 define stage
 $(OUTPUT_DIR)/.$(1).digest: $(3) FORCE
-	@$$(call digest,$(3) $(2) $(LAYOUT_INPUTS),$$(LAYOUT))
+	@$$(call digest,$(3) $(2) $(4) $(LAYOUT_INPUTS),$$(LAYOUT))
 
 $(OUTPUT_DIR)/$(1).odb: $(OUTPUT_DIR)/.$(1).digest
 	rm -f $$@ $(LOG_DIR)/$(1).log
@@ -112,15 +119,76 @@ $(eval $(call stage,4_place,flow/scripts/top_detail_place.tcl,$(OUTPUT_DIR)/4_2_
 
 $(OUTPUT_DIR)/4_place.def: $(OUTPUT_DIR)/4_place.odb
 
-# Picture, drawn by OpenROAD from the DEF
-# The viewer rewrites its log when it ends, so the time goes to a file of its own.
-$(OUTPUT_DIR)/.picture.digest: $(OUTPUT_DIR)/4_place.def FORCE
-	@$(call digest,$< $(MACRO_LEFS) flow/scripts/top_picture.tcl,$(VIEW))
+# Clock tree, routing and the final layout, timed in all three corners
+BUILT_INPUTS := flow/scripts/top_common.tcl $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)
+cts: $(OUTPUT_DIR)/5_1_cts.odb
+global-route: $(OUTPUT_DIR)/5_2_global_route.odb
+route: $(OUTPUT_DIR)/5_3_route.odb
+eco: $(OUTPUT_DIR)/5_4_eco.odb
+final: $(OUTPUT_DIR)/6_final.gds $(OUTPUT_DIR)/6_final.png
 
-$(OUTPUT_DIR)/4_place.png: $(OUTPUT_DIR)/.picture.digest
-	rm -f $@ $(OUTPUT_DIR)/4_place_west.png $(LOG_DIR)/picture.log $(LOG_DIR)/picture.time
-	$(call timed,$(LOG_DIR)/picture.time) $(VIEW) -log $(LOG_DIR)/picture.log flow/scripts/top_picture.tcl > /dev/null
-	test -f $@ && test -f $(OUTPUT_DIR)/4_place_west.png
+$(eval $(call stage,5_1_cts,flow/scripts/top_cts.tcl,$(OUTPUT_DIR)/4_place.odb,$(BUILT_INPUTS)))
+$(eval $(call stage,5_2_global_route,flow/scripts/top_global_route.tcl,$(OUTPUT_DIR)/5_1_cts.odb,$(BUILT_INPUTS)))
+$(eval $(call stage,5_3_route,flow/scripts/top_detail_route.tcl,$(OUTPUT_DIR)/5_2_global_route.odb,$(BUILT_INPUTS)))
+$(eval $(call stage,5_4_eco,flow/scripts/top_route_eco.tcl,$(OUTPUT_DIR)/5_3_route.odb,$(BUILT_INPUTS)))
+$(eval $(call stage,6_final,flow/scripts/top_final.tcl,$(OUTPUT_DIR)/5_4_eco.odb,$(BUILT_INPUTS)))
+
+$(OUTPUT_DIR)/5_2_global_route.def: $(OUTPUT_DIR)/5_2_global_route.odb
+$(OUTPUT_DIR)/6_final.def $(OUTPUT_DIR)/6_final.v $(OUTPUT_DIR)/6_final_SS.spef: $(OUTPUT_DIR)/6_final.odb
+
+# GDS, merged by KLayout from the final DEF, the slices' GDS and the kit's
+# cell layouts
+STREAM ?= $(PYTHON_EXE)
+
+$(OUTPUT_DIR)/.gds.digest: $(OUTPUT_DIR)/6_final.def $(SLICE_GDS) FORCE
+	@$(call digest,$< $(SLICE_GDS) flow/scripts/top_gds.py $(SETTINGS),$(STREAM))
+
+$(OUTPUT_DIR)/6_final.gds: $(OUTPUT_DIR)/.gds.digest
+	rm -f $@ $(LOG_DIR)/6_gds.log
+	$(call timed,$(LOG_DIR)/6_gds.log) $(STREAM) flow/scripts/top_gds.py 2>&1 | tee -a $(LOG_DIR)/6_gds.log
+	test -f $@
+
+# Pictures, drawn by OpenROAD from the DEF
+# The viewer rewrites its log when it ends, so the time goes to a file of its own.
+define picture
+$(OUTPUT_DIR)/.picture_$(1).digest: $(OUTPUT_DIR)/$(1).def FORCE
+	@$$(call digest,$$< $(MACRO_LEFS) flow/scripts/top_picture.tcl,$$(VIEW))
+
+$(OUTPUT_DIR)/$(1).png: $(OUTPUT_DIR)/.picture_$(1).digest
+	rm -f $$@ $(OUTPUT_DIR)/$(1)_west.png $(LOG_DIR)/picture_$(1).log $(LOG_DIR)/picture_$(1).time
+	PICTURE_STAGE=$(1) $$(call timed,$(LOG_DIR)/picture_$(1).time) \
+	  $$(VIEW) -log $(LOG_DIR)/picture_$(1).log flow/scripts/top_picture.tcl > /dev/null
+	test -f $$@ && test -f $(OUTPUT_DIR)/$(1)_west.png
+endef
+
+$(eval $(call picture,4_place))
+$(eval $(call picture,6_final))
+
+# Hand-off views: the abstract, and Liberty at each corner from the SDC
+# without set_driving_cell
+HANDOFF_SDC := $(OUTPUT_DIR)/$(DESIGN)_views.sdc
+HANDOFF_VIEWS := $(OUTPUT_DIR)/$(DESIGN).lef $(foreach corner,SS TT FF,$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib)
+SS_HANDOFF_LIBS := $(SS_LIBS) $(MACRO_LIBS)
+TT_HANDOFF_LIBS := $(TT_LIBS) $(MACRO_LIBS_TT)
+FF_HANDOFF_LIBS := $(FF_LIBS) $(MACRO_LIBS_FF)
+views: $(HANDOFF_VIEWS)
+
+$(HANDOFF_SDC): $(SDC_FILE)
+	grep -v '^ *set_driving_cell' $< > $@
+
+define handoff
+$(OUTPUT_DIR)/.view_$(1).digest: $(OUTPUT_DIR)/6_final.odb $(HANDOFF_SDC) FORCE
+	@$$(call digest,$(OUTPUT_DIR)/6_final.odb $(OUTPUT_DIR)/6_final_SS.spef $(HANDOFF_SDC) $(3) flow/scripts/top_views.tcl $(LAYOUT_INPUTS),$$(LAYOUT))
+
+$(2): $(OUTPUT_DIR)/.view_$(1).digest
+	rm -f $$@ $(LOG_DIR)/view_$(1).log
+	HANDOFF_VIEW=$(1) HANDOFF_LIBS="$(3)" HANDOFF_SDC=$(HANDOFF_SDC) $$(call timed,$(LOG_DIR)/view_$(1).log) \
+	  $$(LAYOUT) -log $(LOG_DIR)/view_$(1).log flow/scripts/top_views.tcl > /dev/null
+	test -f $$@
+endef
+
+$(eval $(call handoff,lef,$(OUTPUT_DIR)/$(DESIGN).lef,))
+$(foreach corner,SS TT FF,$(eval $(call handoff,$(corner),$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib,$($(corner)_HANDOFF_LIBS))))
 
 # A script of one's own in the top's settings: make -f flow/top.mk run SCRIPT=file
 run:

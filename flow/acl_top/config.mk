@@ -30,7 +30,8 @@ export SLICE_INSTANCES := group\[*\].slice
 export STATION_INSTANCES := pair\[*\].station.*
 
 # Logic of the two ends
-export WEST_INSTANCES := ingress.* tag_store.* write_launch.* apb_regs.* reset_sync.*
+export WEST_INSTANCES := ingress.* write_launch.* apb_regs.* reset_sync.*
+export TAG_INSTANCES := tag_store.*
 export EAST_INSTANCES := east_output.*
 
 # Pins on the two short edges, listed from north to south. The anchor pin
@@ -66,8 +67,37 @@ export PLACE_SETUP_MARGIN := 50
 # Routing
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
+export ROUTING_ADJUSTMENT := 0.25
 
 # Scan, chains 0 to 3 run through the slices in the RTL
 export SCAN_CHAINS := 6
 export TOP_CHAINS := {4 clk} {5 pclk}
 export SCAN_NOT_LAST := *_sync.stage*
+
+# Clock tree
+# The trunk, its branches and the tap runs carry no register pin and are
+# kept on M6 and M7, which halves their delay against the lower layers. The
+# platform prices clock wires at the mean of all layers, so the trees below
+# the taps are estimated on M5, as they are in the slice.
+export CLOCK_MIN_LAYER := M6
+export CLOCK_WIRE_LAYER := M5
+export CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_R
+export CLOCK_TRUNK_STEP := 150
+export CTS_MAX_SKEW := 30
+
+# Balance, in ps at SS: delay buffers of about a step each are added where
+# a subtree is early, until every sink is within the tolerance of the latest
+export CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_R
+export CLOCK_DELAY_STEP := 35
+export CLOCK_BALANCE_ROUNDS := 4
+export CLOCK_BALANCE_TOLERANCE := 20
+export CLOCK_DELAY_DRIVER := BUFx12f_ASAP7_75t_R
+
+# Timing repair behind the tree, in ps
+export SETUP_MARGIN := 10
+export HOLD_MARGIN := 5
+export ECO_SETUP_MARGIN := 0
+export ECO_HOLD_MARGIN := 2
+
+# GDS: the slices' banks have no layout in the kit and stay empty cells
+export GDS_ALLOW_EMPTY := fakeram.*

@@ -73,5 +73,5 @@ if {[tcl::mathop::+ {*}$limits]} {
 
 # Congestion estimate, not kept
 file delete $::env(REPORTS_DIR)/congestion.rpt
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt

@@ -97,10 +97,10 @@ for {set pair 0} {$pair < [llength $centres]} {incr pair} {
 }
 
 # Ends
-# The input registers, the tag store, the APB block and the synchronizers
-# stay at the west end and the output register at the east end. The west
-# fence also takes in a stretch of the spine, so that the west logic can
-# spread along the buses as they leave. A fence that ends at the spine's mouth
+# The input registers, the APB block and the synchronizers stay in the first
+# stretch of the spine, the tag store in the west end and the output register
+# at the east end. The west fence takes in a stretch of the spine, so that
+# the west logic can spread along the buses as they leave. A fence that ends at the spine's mouth
 # piles its cells up against that edge, and one that reaches the first station
 # piles them against the station. The routes overflow in either pile.
 set middle [expr {($spine_bottom + $spine_top) / 2}]
@@ -109,8 +109,14 @@ set end_bottom [snap [expr {max([$core yMin], $middle - $half_height)}] $row_hei
 set end_top [snap [expr {min([$core yMax], $middle + $half_height)}] $row_height [$core yMin] 1]
 set right [snap [expr {$west - $halo}] $site_width [$core xMin]]
 set spine_right [snap [expr {$west + [database_units $::env(WEST_REACH)]}] $site_width [$core xMin]]
-fence west [list [list [$core xMin] $end_bottom $right $end_top] [list $right $bottom $spine_right $top]] \
-    [members $::env(WEST_INSTANCES)]
+fence west [list [list $right $bottom $spine_right $top]] [members $::env(WEST_INSTANCES)]
+
+# The tag store's read multiplexer gathers all its registers and sends one
+# entry east. In a fence that reached into the spine it sat at the fence's
+# edge there and drew the wires of all 832 registers into 20 um of spine. Its
+# own fence keeps the tag store in the west end, where the wires come in over
+# the whole height of the end.
+fence tag [list [list [$core xMin] $end_bottom $right $end_top]] [members $::env(TAG_INSTANCES)]
 set left [snap [expr {$east + $halo}] $site_width [$core xMin] 1]
 fence east [list [list $left $end_bottom [$core xMax] $end_top]] [members $::env(EAST_INSTANCES)]
 
