@@ -46,6 +46,8 @@
       "+test=writes",
       "+test=wide",
       "+test=budget",
+      "+test=stress +case=tests/cases/stress.txt",
+      "+test=handover",
       "+test=reset"
     ]
   },

@@ -216,8 +216,8 @@ module acl_slice_tb;
           if (!(bool_match(key_expect[key_head], {3'b000, res_hit, res_priority, res_action}, res_timeout) ||
                 bool_match(key_other[key_head], {3'b000, res_hit, res_priority, res_action}, res_timeout) ||
                 (res_timeout && key_may_timeout[key_head]))) begin
-            fail($sformatf("key %0d: seen %h timeout %0d, expected %08h", key_head,
-                           {res_hit, res_priority, res_action}, res_timeout, key_expect[key_head]));
+            fail($sformatf("key %0d (taken at slice edge %0d): seen %h timeout %0d, expected %08h", key_head,
+                           key_edge[key_head], {res_hit, res_priority, res_action}, res_timeout, key_expect[key_head]));
           end
         end
         key_head++;
@@ -234,7 +234,9 @@ module acl_slice_tb;
   end
 
   task automatic start_up();
-    read_case("tests/cases/slice.txt");
+    string case_file;
+    if (!$value$plusargs("case=%s", case_file)) case_file = "tests/cases/slice.txt";
+    read_case(case_file);
     rst_n = 1'b0;
     idle(20);
     rst_n = 1'b1;
@@ -269,9 +271,40 @@ module acl_slice_tb;
     write_word(15, 1, {32'h0, value});
   endtask
 
+  task automatic write_with_key(input int bank, input int addr, input logic [63:0] word, input int set,
+                                input int index, input int version);
+    wr_valid = 1'b1;
+    wr_bank = bank[3:0];
+    wr_addr = addr[7:0];
+    wr_data = word;
+    offer(set, index, version, NO_EXPECT, NO_EXPECT);
+    step();
+  endtask
+
+  // The timed keys were measured on this design: at budget 38 key 11 is the
+  // longest that finishes, at 37 key 10. Their results only have to move
+  // with the budget as the clamp says.
+  int stress_spacing[5] = '{2, 4, 5, 6, 8};
+
+  localparam int TIMED_38 = 11;
+  localparam int TIMED_37 = 10;
+
+  task automatic probe_budget(input logic [31:0] value, input bit answer_37, input bit answer_38,
+                              input bit answer_short);
+    budget(value);
+    idle(50);
+    offer(5, TIMED_37, 0, answer_37 ? NO_EXPECT : MUST_TIMEOUT, NO_EXPECT);
+    idle(50);
+    offer(5, TIMED_38, 0, answer_38 ? NO_EXPECT : MUST_TIMEOUT, NO_EXPECT);
+    idle(50);
+    offer(0, 1, 0, answer_short ? NO_EXPECT : MUST_TIMEOUT, NO_EXPECT);
+    idle(50);
+  endtask
+
   initial begin
     int first;
     int late;
+    int changed;
     #(0.01);
     start_up();
     case (test_name)
@@ -297,6 +330,17 @@ module acl_slice_tb;
           for (int number = first; number < key_count; number++) late += key_seen_timeout[number];
           $display("long key %0d: %0d later keys timed out", index, late);
         end
+
+        // The deep keys again, moved through every slot, each followed by keys
+        // that take their own slots before its collect edge.
+        for (int round = 0; round < 64; round++) begin
+          offer(1, set_size[1] - 3 + round % 3, 0, NO_EXPECT, NO_EXPECT);
+          idle(2);
+          allow_timeouts = 1;
+          traffic(24, round, 0);
+          allow_timeouts = 0;
+          idle(3);
+        end
       end
       "writes": begin
         // a rule word changed under traffic: old or new before, new once past its store edge
@@ -314,15 +358,22 @@ module acl_slice_tb;
         end
         traffic(40, 1, 1);
 
-        // ROOT_COUNT applies to keys whose slice edge 0 comes after the write's slice edge 1
+        // ROOT_COUNT: a key in the write's own edge keeps the old count, one edge later sees the new
+        changed = -1;
+        for (int number = 0; number < set_size[0] && changed < 0; number++) begin
+          if (case_code[0][number][1] != case_code[0][number][2]) changed = number;
+        end
+        if (changed < 0) fail("no key tells root counts 2 and 1 apart");
         idle(LATENCY + 4);
-        apply_version(2);
-        offer(0, 1, 1, NO_EXPECT, NO_EXPECT);
-        idle(LATENCY + 4);
-        write_word(15, 0, 64'd2);
-        idle(1);
-        offer(0, 2, 1, NO_EXPECT, NO_EXPECT);
-        idle(LATENCY + 4);
+        for (int round = 0; round < 2; round++) begin
+          write_with_key(15, 0, round == 0 ? 64'd1 : 64'd2, 0, changed, round == 0 ? 1 : 2);
+          idle(LATENCY + 4);
+          write_word(15, 0, round == 0 ? 64'd2 : 64'd1);
+          idle(LATENCY + 4);
+          write_word(15, 0, round == 0 ? 64'd1 : 64'd2);
+          offer(0, changed, round == 0 ? 2 : 1, NO_EXPECT, NO_EXPECT);
+          idle(LATENCY + 4);
+        end
         apply_version(2);
         idle(1);
         offer(0, 3, 2, NO_EXPECT, NO_EXPECT);
@@ -340,30 +391,47 @@ module acl_slice_tb;
         for (int number = 0; number < set_size[4]; number++) alone(4, number, 4);
       end
       "budget": begin
-        // budget 0 is held while keys flow, then clamps to 2
+        // budget 0 is held while keys flow 20 edges apart, then replaced by 37
         for (int number = 0; number < 10; number++) begin
           if (number == 3) budget(32'h0);
+          if (number == 6) budget(32'd37);
           offer(0, number, 0, NO_EXPECT, NO_EXPECT);
           idle(20);
         end
-        // gaps of 41, 42 and 43 edges: 40 idle edges keep the old budget, 42 apply the new one
+
+        // hand-over: a key 41 edges after the last keeps the old budget, one 42 edges after takes the new
         idle(21);
-        offer(0, 10, 0, NO_EXPECT, NO_EXPECT);
+        offer(5, TIMED_38, 0, NO_EXPECT, NO_EXPECT);
         idle(42);
-        offer(0, 11, 0, NO_EXPECT, MUST_TIMEOUT);
+        offer(5, TIMED_38, 0, MUST_TIMEOUT, NO_EXPECT);
+        idle(20);
+        budget(32'd1);
+        idle(19);
+        offer(0, 12, 0, NO_EXPECT, NO_EXPECT);
         idle(43);
-        offer(0, 12, 0, MUST_TIMEOUT, NO_EXPECT);
-        idle(43);
+        offer(0, 13, 0, MUST_TIMEOUT, NO_EXPECT);
+        idle(20);
         for (int number = 0; number < 6; number++) begin
+          if (number == 1) budget(32'd63);
           offer(0, number, 0, MUST_TIMEOUT, NO_EXPECT);
           idle(20);
         end
+        idle(21);
+        offer(0, 6, 0, MUST_TIMEOUT, NO_EXPECT);
+        idle(42);
+        offer(5, TIMED_38, 0, NO_EXPECT, NO_EXPECT);
+        idle(43);
 
-        // largest value clamps to 38
-        budget(32'hFFFF_FFFF);
-        idle(60);
-        traffic(60, 0, 0);
-        idle(60);
+        // clamp ends, by the timed keys: key TIMED_38 needs exactly 38 edges, TIMED_37 one fewer
+        probe_budget(32'd39, 1, 1, 1);
+        probe_budget(32'd37, 1, 0, 1);
+        probe_budget(32'd38, 1, 1, 1);
+        probe_budget(32'hFFFF_FFE5, 1, 0, 1);
+        probe_budget(32'd36, 0, 0, 1);
+        probe_budget(32'd1, 0, 0, 0);
+        probe_budget(32'd63, 1, 1, 1);
+        probe_budget(32'd2, 0, 0, 0);
+        probe_budget(32'd3, 0, 0, 0);
 
         // 30: keys alone are answered
         budget(32'd30);
@@ -372,6 +440,52 @@ module acl_slice_tb;
         budget(32'd38);
         idle(60);
         traffic(40, 2, 0);
+      end
+      "stress": begin
+        // overlapping paths at falling key spacings; a result that comes back must be exact
+        foreach (stress_spacing[position]) begin
+          first = key_count;
+          for (int number = 0; number < set_size[0]; number++) begin
+            offer(0, number, 0, NO_EXPECT, NO_EXPECT);
+            idle(stress_spacing[position]);
+          end
+          idle(LATENCY);
+          late = 0;
+          for (int number = first; number < key_count; number++) late += key_seen_timeout[number];
+          $display("spacing %0d: %0d of %0d keys timed out", stress_spacing[position], late, key_count - first);
+        end
+        // writes to unused words of every bank stall searches in mid-visit
+        first = key_count;
+        for (int number = 0; number < set_size[0]; number++) begin
+          offer(0, number, 0, NO_EXPECT, NO_EXPECT);
+          for (int cycle = 0; cycle < 6; cycle++) begin
+            if (cycle % 2 == 0) begin
+              wr_valid = 1'b1;
+              wr_bank = 4'((number * 3 + cycle / 2) % 9);
+              wr_addr = 8'(255 - number % 4);
+              wr_data = {$urandom, $urandom};
+            end
+            step();
+          end
+        end
+        idle(LATENCY);
+        late = 0;
+        for (int number = first; number < key_count; number++) late += key_seen_timeout[number];
+        $display("spacing 6 with writes: %0d of %0d keys timed out", late, key_count - first);
+        for (int number = 0; number < set_size[1]; number++) alone(1, number, 0);
+      end
+      "handover": begin
+        // budget 0 (clamped to 2) taking over at the first key after a 41-edge gap
+        for (int number = 0; number < 4; number++) begin
+          if (number == 1) budget(32'h0);
+          offer(0, number, 0, NO_EXPECT, NO_EXPECT);
+          idle(20);
+        end
+        idle(22);
+        offer(0, 4, 0, MUST_TIMEOUT, NO_EXPECT);
+        idle(2);
+        offer(0, 5, 0, MUST_TIMEOUT, NO_EXPECT);
+        idle(60);
       end
       "reset": begin
         traffic(30, 0, 0);

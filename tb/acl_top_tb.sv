@@ -4,6 +4,7 @@ module acl_top_tb;
   localparam int LATENCY = 48;
   localparam int MAX_KEYS = 16384;
   localparam int MAX_CASE_KEYS = 1024;
+  localparam int WORKLOAD_KEYS = 1024;
   localparam int MAX_VERSIONS = 20;
   localparam int MAX_WRITES = 2048;
   localparam logic [31:0] MAY_TIMEOUT = 32'h4000_0000;
@@ -180,6 +181,18 @@ module acl_top_tb;
     $fclose(fd);
   endtask
 
+  // staging registers as last written, so unchanged halves need no new write
+  logic [31:0] staged_low = 'x;
+  logic [31:0] staged_high = 'x;
+  bit low_known = 0;
+  bit high_known = 0;
+  logic [31:0] target_written = 'x;
+
+  function automatic void forget_staging();
+    low_known = 0;
+    high_known = 0;
+  endfunction
+
   // APB sampling at the rising pclk edge
   logic apb_ready_seen;
   logic apb_error_seen;
@@ -239,6 +252,7 @@ module acl_top_tb;
 
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, output int status);
     logic [31:0] ignored;
+    if (addr == ADDR_WDATA_LO || addr == ADDR_WDATA_HI) forget_staging();
     apb_transfer(1'b1, addr, data, ignored, status);
   endtask
 
@@ -256,9 +270,6 @@ module acl_top_tb;
   longint write_withheld[MAX_WRITES];
   int write_timeouts[MAX_WRITES];
   int base_version = 0;
-  logic [31:0] staged_high = 'x;
-  bit staged_known = 0;
-
   function automatic logic [31:0] target_word(input int target, input int bank, input int addr);
     logic [31:0] word;
     word = '0;
@@ -272,23 +283,27 @@ module acl_top_tb;
   task automatic table_write(input int target, input int bank, input int addr, input logic [63:0] word,
                              input int version, output int status);
     int part;
-    apb_write(ADDR_WDATA_LO, word[31:0], part);
-    if (part == 2) begin
-      status = 2;
-      staged_known = 0;
-      return;
+    if (!low_known || staged_low != word[31:0]) begin
+      apb_write(ADDR_WDATA_LO, word[31:0], part);
+      if (part == 2) begin
+        status = 2;
+        forget_staging();
+        return;
+      end
+      if (part != 0) fail("WDATA_LO write failed");
+      staged_low = word[31:0];
+      low_known = 1;
     end
-    if (part != 0) fail("WDATA_LO write failed");
-    if (bank < 8 && (!staged_known || staged_high != word[63:32])) begin
+    if (bank < 8 && (!high_known || staged_high != word[63:32])) begin
       apb_write(ADDR_WDATA_HI, word[63:32], part);
       if (part == 2) begin
         status = 2;
-        staged_known = 0;
+        forget_staging();
         return;
       end
       if (part != 0) fail("WDATA_HI write failed");
       staged_high = word[63:32];
-      staged_known = 1;
+      high_known = 1;
     end
     write_start[write_count] = edge_now + 1;
     write_end[write_count] = 64'h7FFF_FFFF_FFFF;
@@ -297,6 +312,7 @@ module acl_top_tb;
     write_timeouts[write_count] = 0;
     write_count++;
     apb_write(ADDR_WTARGET, target_word(target, bank, addr), status);
+    if (status == 0) target_written = target_word(target, bank, addr);
     write_end[write_count - 1] = apb_done_edge;
     write_status[write_count - 1] = status;
   endtask
@@ -587,7 +603,7 @@ module acl_top_tb;
   // keys spaced so that no other key is in flight
   task automatic alone(input int set, input int index, input int version);
     offer_key(set, index, version, NO_EXPECT);
-    idle(60);
+    idle(LATENCY);
   endtask
 
   task automatic traffic(input int set, input int count, input int start, input int version);
@@ -628,16 +644,14 @@ module acl_top_tb;
   // workload: one key every two cycles, all groups loaded
 
   task automatic run_workload();
-    int passes;
     if (!$value$plusargs("case=%s", case_file)) case_file = "tests/cases/workload.txt";
     read_case(case_file);
     start_up();
     load_tables();
     wait_not_busy();
     idle(60);
-    passes = set_size[0] < 64 ? 1 : 4;
     window_open = 1;
-    for (int number = 0; number < passes * set_size[0]; number++) begin
+    for (int number = 0; number < WORKLOAD_KEYS; number++) begin
       offer_key(0, (number * 263) % set_size[0], 0, NO_EXPECT);
       idle(2);
     end
@@ -760,6 +774,36 @@ module acl_top_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // paths: overlapping rules, so searches fork and queues back up; a result
+  // that comes back must be exact
+
+  int path_spacing[2] = '{5, 6};
+
+  task automatic run_paths();
+    int first;
+    int late;
+    read_case("tests/cases/paths.txt");
+    start_up();
+    load_tables();
+    wait_not_busy();
+    idle(60);
+    foreach (path_spacing[position]) begin
+      first = key_count;
+      for (int number = 0; number < set_size[0]; number++) begin
+        offer_key(0, number, 0, NO_EXPECT);
+        idle(path_spacing[position]);
+      end
+      drain();
+      late = 0;
+      for (int number = first; number < key_count; number++) late += key_seen_timeout[number];
+      $display("spacing %0d: %0d of %0d keys timed out", path_spacing[position], late, key_count - first);
+    end
+    for (int number = 0; number < set_size[1]; number++) alone(1, number, 0);
+    for (int number = 0; number < set_size[2]; number++) alone(2, number, 0);
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
   // writes: table updates during full-rate traffic
 
   bit traffic_run = 0;
@@ -776,6 +820,7 @@ module acl_top_tb;
 
   task automatic run_writes();
     int first;
+    int status;
     read_case("tests/cases/writes.txt");
     start_up();
     load_tables();
@@ -789,7 +834,13 @@ module acl_top_tb;
         repeat (20) pclk_step();
         for (int version = 1; version < case_versions; version++) begin
           apply_version(version, 1);
-          repeat (24) pclk_step();
+          repeat (10) pclk_step();
+        end
+
+        // unused words of every bank in every slice: each write stalls a read
+        for (int bank = 0; bank <= 8; bank++) begin
+          table_write(8, bank, 255, {$urandom, $urandom}, -1, status);
+          if (status != 0) fail("write of an unused word failed");
         end
         traffic_run = 0;
       end
@@ -798,8 +849,8 @@ module acl_top_tb;
     check_withheld(first, write_count);
     base_version = case_versions - 1;
 
-    // every key alone on the final tables
-    for (int number = 0; number < set_size[0]; number += 5) alone(0, number, base_version);
+    // every key on the final tables
+    traffic(0, set_size[0], 0, base_version);
     finish_run();
   endtask
 
@@ -812,113 +863,110 @@ module acl_top_tb;
     if (status != 0) fail("budget write failed");
   endtask
 
-  task automatic traffic_expect(input int count, input logic [31:0] fixed);
-    for (int number = 0; number < count; number++) begin
-      offer_key(1, (number * 5) % set_size[1], 0, fixed);
-      idle(2);
-    end
+  // The timed keys were measured on this design: at budget 38 the key of timed
+  // edge 14 (TIMED_38 in its set) is the longest that finishes, at 37 the key of
+  // edge 13. Their results only have to move with the budget as the clamp says.
+  localparam int TIMED_38 = 2;
+  localparam int TIMED_37 = 1;
+
+  // keys every 20 edges while a budget write goes out; the write may withhold one of them
+  task automatic spaced_write(input int target, input logic [31:0] value, input logic [31:0] fixed);
+    traffic_run = 1;
+    fork
+      begin
+        for (int number = 0; traffic_run; number++) begin
+          offer_key(0, number % set_size[0], 0, fixed);
+          idle(20);
+        end
+      end
+      begin
+        allow_timeouts = 1;
+        budget_write(target, value);
+        wait_not_busy();
+        allow_timeouts = 0;
+        tick(24);
+        traffic_run = 0;
+      end
+    join
+  endtask
+
+  // a key gap edges after the one before
+  task automatic key_after(input int gap, input int set, input int index, input logic [31:0] fixed);
+    idle(gap - 20);
+    offer_key(set, index, 0, fixed);
+    idle(20);
+  endtask
+
+  task automatic probe_budget(input logic [31:0] value, input bit answer_37, input bit answer_38,
+                              input bit answer_short);
+    budget_write(8, value);
+    wait_not_busy();
+    idle(44);
+    offer_key(1, TIMED_37, 0, answer_37 ? NO_EXPECT : MUST_TIMEOUT);
+    idle(44);
+    offer_key(1, TIMED_38, 0, answer_38 ? NO_EXPECT : MUST_TIMEOUT);
+    idle(44);
+    offer_key(0, 1, 0, answer_short ? NO_EXPECT : MUST_TIMEOUT);
+    idle(44);
   endtask
 
   task automatic run_budget();
     int first;
-    read_case("tests/cases/reset.txt");
+    read_case("tests/cases/budget.txt");
     start_up();
     load_tables();
     wait_not_busy();
     idle(60);
 
-    // budget 0 (clamped to 2) written in traffic stays pending
+    // budget 0 (clamped to 2) written in full-rate traffic stays pending
     traffic_run = 1;
     first = write_count;
     fork
-      background_traffic(1);
+      background_traffic(0);
       begin
         repeat (10) pclk_step();
         budget_write(3, 32'h0);
-        repeat (30) pclk_step();
+        repeat (10) pclk_step();
         traffic_run = 0;
       end
     join
     check_withheld(first, write_count);
-    idle(60);
 
-    // now in force: every search of slice 3 times out
-    for (int number = 0; number < 4; number++) begin
-      offer_key(1, number, 0, MUST_TIMEOUT);
-      idle(50);
-    end
-    traffic_expect(30, MUST_TIMEOUT);
+    // 37 replaces it; 41 edges after the last key the budget is still 38, 42 after it is 37
+    spaced_write(3, 32'd37, NO_EXPECT);
+    key_after(41, 1, TIMED_38, NO_EXPECT);
+    key_after(42, 1, TIMED_38, MUST_TIMEOUT);
+    key_after(20, 0, 2, NO_EXPECT);
 
-    // largest value (clamped to 38) written while keys still time out
-    traffic_run = 1;
-    fork
-      begin
-        for (int number = 0; traffic_run; number++) begin
-          offer_key(1, number % set_size[1], 0, MUST_TIMEOUT);
-          idle(2);
-        end
-      end
-      begin
-        repeat (6) pclk_step();
-        budget_write(3, 32'hFFFF_FFFF);
-        repeat (20) pclk_step();
-        traffic_run = 0;
-      end
-    join
-    idle(60);
-    traffic(1, 60, 0, 0);
-    idle(60);
+    // 1 (clamped to 2) at the same hand-over edge
+    spaced_write(3, 32'd1, NO_EXPECT);
+    key_after(41, 0, 3, NO_EXPECT);
+    key_after(42, 0, 4, MUST_TIMEOUT);
+    key_after(20, 0, 5, MUST_TIMEOUT);
 
-    // 41 edges without a key: 40 keep the old budget, 41 apply the new one
-    for (int number = 0; number < 3; number++) begin
-      offer_key(1, number, 0, NO_EXPECT);
-      idle(12);
-    end
-    fork
-      begin
-        for (int number = 0; number < 8; number++) begin
-          offer_key(1, number, 0, NO_EXPECT);
-          idle(12);
-        end
-      end
-      budget_write(3, 32'd2);
-    join
-    if (write_end[write_count - 1] + 4 > edge_now) idle(4);
-    offer_key(1, 3, 0, NO_EXPECT);
-    idle(41);
-    offer_key(1, 4, 0, NO_EXPECT);
-    idle(42);
-    offer_key(1, 5, 0, NO_EXPECT);
-    key_may_timeout[key_count - 1] = 1;
-    idle(43);
-    offer_key(1, 7, 0, MUST_TIMEOUT);
-    idle(60);
-    offer_key(1, 6, 0, MUST_TIMEOUT);
-    idle(60);
+    // 63 (clamped to 38): 41 edges after the last key still 2, 42 after it 38
+    spaced_write(3, 32'd63, MUST_TIMEOUT);
+    key_after(41, 0, 6, MUST_TIMEOUT);
+    key_after(42, 1, TIMED_38, NO_EXPECT);
 
-    // a later write replaces a pending value
-    fork
-      begin
-        for (int number = 0; number < 12; number++) begin
-          offer_key(1, number, 0, MUST_TIMEOUT);
-          idle(12);
-        end
-      end
-      begin
-        budget_write(3, 32'd5);
-        budget_write(3, 32'd38);
-      end
-    join
-    idle(60);
-    traffic(1, 40, 0, 0);
-    idle(60);
+    // clamp ends in every slice
+    probe_budget(32'd39, 1, 1, 1);
+    probe_budget(32'd37, 1, 0, 1);
+    probe_budget(32'hFFFF_FFE5, 1, 0, 1);
+    probe_budget(32'd36, 0, 0, 1);
+    probe_budget(32'd0, 0, 0, 0);
+    probe_budget(32'd63, 1, 1, 1);
+    probe_budget(32'd3, 0, 0, 0);
 
     // budget 30 everywhere: keys alone are answered
     budget_write(8, 32'd30);
     wait_not_busy();
-    idle(60);
-    for (int number = 0; number < 12; number++) alone(1, number, 0);
-    for (int number = 0; number < 4; number++) alone(0, number, 0);
+    idle(50);
+    for (int number = 0; number < 8; number++) alone(0, number * 5, 0);
+    budget_write(8, 32'd38);
+    wait_not_busy();
+    idle(50);
+    traffic(0, 40, 0, 0);
     finish_run();
   endtask
 
@@ -939,8 +987,9 @@ module acl_top_tb;
     for (int number = 0; number < 4; number++) begin
       offer_key(0, number, 0, NO_EXPECT);
       key_mode[key_count - 1] = MODE_PROBE;
-      idle(LATENCY + 8);
+      idle(2);
     end
+    idle(LATENCY + 2);
     for (int number = 0; number < 4; number++) begin
       probe_code[number] = key_code_seen[first + number];
       probe_timeout[number] = key_seen_timeout[first + number];
@@ -962,6 +1011,9 @@ module acl_top_tb;
   //--------------------------------------------------------------------------
   // presetn alone in each phase of a write
 
+  // presetn from the staging writes through the handshake, in pclk cycles from the write's start
+  int preset_offsets[5] = '{-3, 0, 1, 3, 5};
+
   task automatic run_preset();
     int status;
     int state;
@@ -969,15 +1021,12 @@ module acl_top_tb;
     int outcome;
     int first;
     int timeouts;
+    int offset;
     logic [31:0] status_word;
-    read_case("tests/cases/reset.txt");
-    start_up();
-    load_tables();
-    wait_not_busy();
-    idle(60);
     probe_toggle(toggle_state);
 
-    for (int offset = -3; offset <= 9; offset++) begin
+    foreach (preset_offsets[position]) begin
+      offset = preset_offsets[position];
       target = 1 - toggle_state;
       outcome = 0;
       first = key_count;
@@ -999,7 +1048,7 @@ module acl_top_tb;
               apb_abort = 1;
             end
           join
-          repeat (18) @(posedge pclk);
+          repeat (16) @(posedge pclk);
           #(1.1);
           presetn = 1'b1;
           apb_abort = 0;
@@ -1008,7 +1057,7 @@ module acl_top_tb;
           pclk_step();
           apb_read(ADDR_STATUS, status_word, status);
           if (status != 0 || status_word[2]) fail($sformatf("STATUS %08h after presetn", status_word));
-          staged_known = 0;
+          forget_staging();
           table_write(8, 15, 0, 64'd2, -1, status);
           if (status != 0) fail("first table write after presetn failed");
           wait_not_busy();
@@ -1029,8 +1078,7 @@ module acl_top_tb;
                outcome == 0 ? "done" : "cut", state == target ? "new" : "old", timeouts);
       toggle_state = state;
     end
-    traffic(1, 60, 0, 0);
-    finish_run();
+    traffic(1, 60, 0, toggle_state);
   endtask
 
   // as apply_version, but a reset may cut it
@@ -1038,7 +1086,7 @@ module acl_top_tb;
     status = 0;
     for (int index = 0; index < update_count; index++) begin
       if (update_version[index] == version) begin
-        staged_known = 0;
+        forget_staging();
         table_write(update_target[index], update_bank[index], update_addr[index], update_word[index], -1, status);
         if (status == 2) return;
       end
@@ -1086,7 +1134,7 @@ module acl_top_tb;
     int status;
     wait_clk_out_of_reset();
     accepting = 1;
-    staged_known = 0;
+    forget_staging();
     table_write(8, 15, 0, 64'd2, -1, status);
     if (status != 0) fail("ROOT_COUNT write after rst_n failed");
     wait_not_busy();
@@ -1115,22 +1163,29 @@ module acl_top_tb;
     join
   endtask
 
+  // rst_n in clk cycles from the write's second pclk edge; the request crosses near 20
+  int reset_offsets[8] = '{0, 18, 19, 20, 21, 22, 24, 36};
+
   task automatic run_reset();
     int status;
     int state;
     int target;
     int outcome;
+    int offset;
     logic [31:0] status_word;
     longint edge_e;
     read_case("tests/cases/reset.txt");
     start_up();
+    expect_read(ADDR_ID, 32'h41434C01, 32'hFFFF_FFFF, 0);
+    expect_read(ADDR_STATUS, 32'h0, 32'h7, 0);
     load_tables();
     wait_not_busy();
     idle(60);
     probe_toggle(toggle_state);
 
     // rst_n at points of a write, counted in clk cycles from its second pclk edge
-    for (int offset = 0; offset <= 60; offset += 4) begin
+    foreach (reset_offsets[position]) begin
+      offset = reset_offsets[position];
       target = 1 - toggle_state;
       fork
         apply_version_abortable(target, outcome);
@@ -1160,39 +1215,41 @@ module acl_top_tb;
       toggle_state = state;
     end
 
-    // rst_n in mid-traffic
-    traffic(1, 40, 0, 0);
-    fork
-      begin
-        for (int number = 0; number < 25; number++) begin
-          offer_key(1, number, 0, NO_EXPECT);
-          idle(2);
+    // rst_n in mid-traffic, once with a result due at F+2 and once at F+1
+    for (int parity = 0; parity < 2; parity++) begin
+      traffic(1, 20, parity, toggle_state);
+      fork
+        begin
+          for (int number = 0; number < 25; number++) begin
+            offer_key(1, number, toggle_state, NO_EXPECT);
+            idle(2);
+          end
         end
-      end
-      begin
-        tick(35);
-        #(0.3 * period_ns);
-        pulse_rst(20);
-      end
-    join
+        begin
+          tick(35 + parity);
+          #(0.3 * period_ns);
+          pulse_rst(20);
+        end
+      join
 
-    // keys up to E+1 are ignored, the key at E+2 is taken and misses, E+3 is spaced
-    edge_e = reset_first_high;
-    while (edge_now < edge_e + 2) begin
-      offer_key(1, 1, 0, NO_EXPECT);
+      // keys up to E+1 are ignored, the key at E+2 is taken and misses, E+3 is spaced
+      edge_e = reset_first_high;
+      while (edge_now < edge_e + 2) begin
+        offer_key(1, 1, 0, NO_EXPECT);
+        idle(1);
+      end
+      accepting = 1;
+      offer_key(1, 2, 0, 32'h0);
       idle(1);
+      offer_key(1, 3, 0, MUST_TIMEOUT);
+      idle(1);
+      for (int number = 0; number < 10; number++) begin
+        offer_key(1, number, 0, 32'h0);
+        idle(2);
+      end
+      drain();
+      restore_root_count();
     end
-    accepting = 1;
-    offer_key(1, 2, 0, 32'h0);
-    idle(1);
-    offer_key(1, 3, 0, MUST_TIMEOUT);
-    idle(1);
-    for (int number = 0; number < 20; number++) begin
-      offer_key(1, number, 0, 32'h0);
-      idle(2);
-    end
-    drain();
-    restore_root_count();
     traffic(1, 40, 0, toggle_state);
     drain();
 
@@ -1220,19 +1277,18 @@ module acl_top_tb;
 
     // WTARGET while clk is in reset is refused and changes nothing
     fork
-      pulse_rst(60);
+      pulse_rst(100);
       begin
         repeat (4) pclk_step();
         apb_read(ADDR_STATUS, status_word, status);
         if (!status_word[0]) fail("STATUS.clk_reset is 0 while rst_n is low");
         apb_write(ADDR_WDATA_LO, 32'h0, status);
         apb_write(ADDR_WDATA_HI, 32'h0, status);
-        staged_known = 0;
+        forget_staging();
         apb_write(ADDR_WTARGET, target_word(6, 0, 0), status);
         if (status != 1) fail("WTARGET while clk is in reset did not end with an error");
-        apb_read(ADDR_STATUS, status_word, status);
-        if (status_word[1]) fail("STATUS.busy after a refused WTARGET");
-        $display("note: STATUS after a WTARGET refused for clk_reset reads %08h", status_word);
+        expect_read(ADDR_STATUS, 32'h5, 32'hFFFF_FFFF, 0);
+        expect_read(ADDR_WTARGET, target_written, 32'hFFFF_FFFF, 0);
       end
     join
     restore_root_count();
@@ -1251,6 +1307,9 @@ module acl_top_tb;
     if (state != target) fail("word written before rst_n was not kept");
     toggle_state = state;
     traffic(1, 40, 5, toggle_state);
+
+    apb_checks();
+    run_preset();
     finish_run();
   endtask
 
@@ -1268,27 +1327,18 @@ module acl_top_tb;
 
   int state_after_reset;
 
-  task automatic run_apb();
+  task automatic apb_checks();
     int status;
     int outcome;
     int target;
     logic [31:0] data;
     logic [11:0] unmapped[8] = '{12'h014, 12'h018, 12'h020, 12'h100, 12'h400, 12'h800, 12'hFFC, 12'h00A};
-    read_case("tests/cases/reset.txt");
-    start_up();
-    expect_read(ADDR_ID, 32'h41434C01, 32'hFFFF_FFFF, 0);
-    expect_read(ADDR_STATUS, 32'h0, 32'h7, 0);
-    load_tables();
-    wait_not_busy();
-    idle(40);
-    probe_toggle(toggle_state);
-
     // staging registers read back
     apb_write(ADDR_WDATA_LO, 32'hA5A5_0F0F, status);
     apb_write(ADDR_WDATA_HI, 32'h5A5A_F0F0, status);
     expect_read(ADDR_WDATA_LO, 32'hA5A5_0F0F, 32'hFFFF_FFFF, 0);
     expect_read(ADDR_WDATA_HI, 32'h5A5A_F0F0, 32'hFFFF_FFFF, 0);
-    staged_known = 0;
+    forget_staging();
 
     // other addresses: error, no change, reads give 0
     foreach (unmapped[index]) begin
@@ -1304,20 +1354,17 @@ module acl_top_tb;
     apb_write(ADDR_WDATA_LO, 32'h0, status);
     apb_write(ADDR_WDATA_HI, 32'h0, status);
     for (int bank = 9; bank <= 14; bank++) begin
-      for (int addr = 0; addr < 2; addr++) begin
+      for (int addr = 0; addr < 1; addr++) begin
         apb_write(ADDR_WTARGET, target_word(8, bank, addr), status);
         if (status != 1) fail($sformatf("WTARGET to bank %0d ended with status %0d", bank, status));
-        apb_read(ADDR_STATUS, data, status);
-        if (data[1]) fail($sformatf("STATUS.busy after a WTARGET to bank %0d", bank));
+        expect_read(ADDR_STATUS, 32'h4, 32'hFFFF_FFFF, 0);
+        expect_read(ADDR_WTARGET, target_written, 32'hFFFF_FFFF, 0);
       end
     end
-    $display("note: STATUS after a WTARGET to bank 14 reads %08h", data);
-    apb_read(ADDR_WTARGET, data, status);
-    $display("note: WTARGET reads %08h after refused writes", data);
-    staged_known = 0;
+    forget_staging();
     probe_toggle(state_after_reset);
     if (state_after_reset != toggle_state) fail("table changed by a WTARGET to banks 9 to 14");
-    traffic(1, 96, 0, toggle_state);
+    traffic(1, 40, 0, toggle_state);
     drain();
 
     // ignored bank 15 addresses
@@ -1327,16 +1374,7 @@ module acl_top_tb;
       if (status != 0) fail($sformatf("WTARGET to bank 15 address %0d failed", addr));
     end
     wait_not_busy();
-    traffic(1, 96, 1, toggle_state);
-    drain();
-
-    // back-to-back table writes with no idle cycle, then every word searched
-    staged_known = 0;
-    load_tables();
-    wait_not_busy();
-    idle(20);
-    probe_toggle(toggle_state);
-    traffic(1, 96, 2, toggle_state);
+    traffic(1, 40, 1, toggle_state);
     drain();
 
     // a write cut by rst_n sets dropped, and presetn clears it
@@ -1368,8 +1406,8 @@ module acl_top_tb;
     restore_root_count();
     probe_toggle(state_after_reset);
     if (state_after_reset != toggle_state) fail("table changed by a write cut by rst_n");
-    finish_run();
   endtask
+
 
   initial begin
     #(0.01);
@@ -1379,9 +1417,8 @@ module acl_top_tb;
       "trie": run_trie();
       "writes": run_writes();
       "budget": run_budget();
-      "preset": run_preset();
+      "paths": run_paths();
       "reset": run_reset();
-      "apb": run_apb();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");

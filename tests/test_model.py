@@ -124,3 +124,34 @@ def test_expectation_codes():
     assert allowed(code, Result(1, 9, 3)) and not allowed(code, TIMEOUT)
     assert allowed(code | MAY_TIMEOUT, TIMEOUT)
     assert allowed(MUST_TIMEOUT, TIMEOUT) and not allowed(MUST_TIMEOUT, MISS)
+
+
+def test_shared_load_gives_every_slice_its_words():
+    from acl_gen import ALL, Case, shared_groups, shared_load
+    rng = random.Random(5)
+    rules, slices = shared_groups(rng)
+    case = Case("test")
+    shared_load(case, slices)
+    loaded = [dict() for _ in slices]
+    counts = [None] * len(slices)
+    for target, bank, addr, word in case.loads:
+        for group in (range(len(slices)) if target == ALL else [target]):
+            if bank == 15:
+                counts[group] = word
+            else:
+                loaded[group][(bank, addr)] = word
+    for group, tables in enumerate(slices):
+        assert counts[group] == tables.root_count
+        for bank, addr, word in tables.writes():
+            assert loaded[group][(bank, addr)] == word
+
+
+def test_each_shared_rule_has_one_owner():
+    from acl_gen import shared_groups
+    rng = random.Random(9)
+    rules, slices = shared_groups(rng, own_misses=0)
+    for addr in slices[0].banks[8]:
+        words = [tables.banks[8][addr] for tables in slices]
+        assert len(set(words)) == 2
+        owner = max(words, key=lambda word: word & 0xFFF)
+        assert words.count(owner) == 1
