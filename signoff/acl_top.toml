@@ -4,9 +4,9 @@ design = "designs/acl_top.json"
 patience = 4
 
 [files]
-synth = "build/acl_top/1_synth.v"
-def = "build/acl_top/6_final.def"
-gds = "build/acl_top/6_final.gds"
+synth = "$top_dir/1_synth.v"
+def = "$top_dir/6_final.def"
+gds = "$top_dir/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,8 +18,10 @@ sdc = ["constraints/acl_top.sdc"]
 
 # The early sign-off of CI reads the placed slice's views instead
 # (-D slice_views=build/topflow/abstract), since CI does not route the slice.
+# A trial layout built elsewhere is judged with -D top_dir=FOLDER.
 [vars]
 slice_views = "build/acl_slice"
+top_dir = "build/acl_top"
 
 [[macro]]
 name = "acl_slice"

@@ -44,7 +44,11 @@ export PIN_ORDER := \
 
 # Power grid
 export PDN_PIN_LAYER := M5
-export PDN_M5_WIDTH := 0.12
+# The top feeds each strap only where its M8 straps cross, so a slice's whole
+# current runs along M5 to those via stacks. Straps of 0.12 um gave 3.2% of
+# drop at the top. At 0.216 um, the next width the layer allows, and with the
+# top's M8 at half its pitch, the drop is 1.2%, and routing fills 14% of M5.
+export PDN_M5_WIDTH := 0.216
 export PDN_M5_SPACING := 0.072
 export PDN_M5_PITCH := 5.4
 

@@ -54,7 +54,9 @@ export PDN_M5_PITCH := 5.4
 # The via stacks from M5 to M8 land an M6 pad as tall as the M8 strap is wide,
 # and the deck allows M6 no wider than 0.64 um, so M8 stays under that.
 export PDN_M8_WIDTH := 0.544
-export PDN_M8_PITCH := 10.8
+# Every M8 strap drops a via stack onto each slice strap it crosses, so a
+# pitch of 5.4 um halves the run along a slice strap to the nearest stack.
+export PDN_M8_PITCH := 5.4
 export PDN_M9_WIDTH := 1.6
 export PDN_M9_PITCH := 21.6
 
