@@ -3,6 +3,10 @@
 CI_DIR := build/ci
 SIGNOFF_JOBS := 4
 
+# The top's mutants take longest, so that lane gets the most jobs.
+SLICE_BENCH_JOBS := 3
+TOP_BENCH_JOBS := 7
+
 # Lanes run side by side, each step of a lane after the one before. The
 # benches and mutants take longest and need nothing that the flow builds.
 CI_LANES := "bench-slice" "bench-top" \
@@ -52,10 +56,10 @@ ci-lock:
 	signoff lock
 
 ci-bench-slice:
-	signoff run signoff/acl_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/bench_slice
+	signoff run signoff/acl_slice.toml --only lock,design,bench,coverage,mutants -j $(SLICE_BENCH_JOBS) --out $(CI_DIR)/bench_slice
 
 ci-bench-top:
-	signoff run signoff/acl_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/bench_top
+	signoff run signoff/acl_top.toml --only lock,design,bench,coverage,mutants -j $(TOP_BENCH_JOBS) --out $(CI_DIR)/bench_top
 
 # Slice through placement, with its own checks of constraints, macros,
 # supplies, floorplan and scan
