@@ -26,6 +26,14 @@ def main():
     layout.read(os.path.join(out, "6_final.def"), options)
     top = layout.top_cell()
 
+    # The top's own vias
+    # Both levels name their generated vias by layers and cut array alone, so
+    # a name can stand for different shapes at the two levels. The top's are
+    # renamed, or the merge below would draw both shapes into the slices.
+    own = [cell for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and not cell.is_empty()]
+    for cell in own:
+        cell.name = top.name + "_" + cell.name
+
     # Slices
     # Their GDS is read into the same layout, and each cell of it is merged
     # with the empty cell of the same name, acl_slice and the kit cells inside
