@@ -27,3 +27,20 @@ include flow/checks.mk
 
 # Whole sign-off of both levels and the checks across them: make signoff
 include flow/signoff.mk
+
+# Small copies of the layout pictures for runs/, drawn by the flows
+RUN_PICTURES := runs/slice_place.png runs/slice_final.png runs/top_place.png runs/top_final.png
+.PHONY: pictures
+pictures: $(RUN_PICTURES)
+
+runs/slice_place.png: build/acl_slice/4_place.png
+	convert $< -resize 800x -strip -colors 64 PNG8:$@
+
+runs/slice_final.png: build/acl_slice/6_final.png
+	convert $< -resize 800x -strip -colors 64 PNG8:$@
+
+runs/top_place.png: build/acl_top/4_place.png
+	convert $< -resize 1200x -strip -colors 64 PNG8:$@
+
+runs/top_final.png: build/acl_top/6_final.png
+	convert $< -resize 1200x -strip -colors 64 PNG8:$@
