@@ -315,6 +315,56 @@ wires at its busiest point. Each station-to-station segment is about 255 um
 and gets repeaters placed by the flow. The bus plan report gives each
 segment's slack from extracted parasitics.
 
+The table below is the bus plan report of run r10 (commit 273d829), written
+by ``make check-bus-plan`` from the routed top. A feedthrough would be a path
+of a segment through a slice's pins, which the plan does not allow.
+
+.. list-table:: Spine buses, routed, slack on extracted wires at SS
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - Layers
+     - Stations
+     - Repeaters by segment
+     - Feedthroughs
+     - Worst segment slack (ps)
+   * - Key (valids, timestamp, data, reset)
+     - 143
+     - M1, M2, M3, M4, M5, M6, M7
+     - 4
+     - 296, 556, 551, 550
+     - 0
+     - 299.7
+   * - Tag and search flags
+     - 14
+     - M1, M2, M3, M4, M5, M6, M7
+     - 4
+     - 52, 49, 50, 56, 62
+     - 0
+     - 380.9
+   * - Table write (valids, bank, address, data)
+     - 84
+     - M1, M2, M3, M4, M5, M6, M7
+     - 4
+     - 174, 318, 314, 313
+     - 0
+     - 273.0
+   * - Result
+     - 31
+     - M1, M2, M3, M4, M5, M6, M7
+     - 7
+     - 116, 105, 90, 71, 37, 124, 48
+     - 0
+     - 149.3
+   * - Scan (chains through the slices)
+     - 4
+     - M1, M2, M3, M4, M5, M6, M7
+     - 0
+     - 6, 12, 0, 12, 0, 12, 0, 12, 26
+     - 0
+     - 171.5
+
 Clocking
 --------
 
@@ -336,6 +386,37 @@ the slices' M5 straps. The static drop of 3% per rail is shared as 1% inside
 the slice and 2% at the top, because the drops of the two levels add. The
 drop is computed at 2.0 mW for each node bank and 1.5 mW for each leaf bank,
 on top of the cells' own power from the workload.
+
+.. list-table:: Supply straps
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Width (um)
+     - Pitch of each rail (um)
+   * - slice
+     - M5
+     - 0.216
+     - 5.4
+   * - top
+     - M5 (spine and ends)
+     - 0.12
+     - 5.4
+   * - top
+     - M8
+     - 0.544
+     - 5.4
+   * - top
+     - M9
+     - 1.6
+     - 21.6
+
+A slice draws about 53 mW, which at the top enters its M5 straps only where
+an M8 strap crosses them, so the top's drop is set by the run along the slice
+straps to the nearest via stack. With 0.12 um slice straps and M8 at 10.8 um
+the top's drop was 3.2% (run r09); the straps above give 1.2% (run r10). The
+M8 straps stay at 0.544 um, because a stack's M6 pad is as tall as the M8
+strap is wide and M6 may be at most 0.64 um wide.
 
 Test
 ----

@@ -6,7 +6,9 @@ One row for each run that decided something. Slack is setup at SS (0.63 V,
 timing views are typical only, so every slack that involves an SRAM pin is an
 estimate. Hold before the clock tree is with ideal clocks. Overflow is the
 count of global-route edges over their adjusted capacity in the congestion
-estimate after placement.
+estimate after placement, and for the top from r08 on the tracks over the
+adjusted capacity at the end of global routing (no edge was short of real
+tracks).
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +83,63 @@ estimate after placement.
      - 0
      - 0
      - 52.5%, 31,371 cells
+   * - r07
+     - 088e80d
+     - both
+     - benches and mutants only (21 of 30 slice, 17 of 30 top)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r08
+     - 59e0be8
+     - top
+     - GDS and whole sign-off (FAIL on drc, mutants, levels)
+     - +80.9
+     - 0
+     - +10.8
+     - 88
+     - 1,528
+     - 11,772 cells
+   * - r09
+     - 5a9eef8
+     - slice
+     - clean rebuild, whole sign-off (OPEN on mutants)
+     - +59.8
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 52.4%, 31,590 cells
+   * - r09
+     - 5a9eef8
+     - top
+     - clean rebuild, whole sign-off (FAIL on ir 3.19%)
+     - +97.4
+     - 0
+     - +10.4
+     - 213
+     - 0
+     - 11,667 cells
+   * - r10
+     - 273d829
+     - slice
+     - wider M5 straps, whole sign-off (OPEN on mutants)
+     - +82.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 52.5%, 31,648 cells
+   * - r10
+     - 273d829
+     - top
+     - M8 at 5.4 um, GDS; whole run stopped at LVS (merged vias)
+     - +70.6 (flow)
+     - 0
+     - +11.5 (flow)
+     - 139
+     - 0 (router)
+     - 11,890 cells
