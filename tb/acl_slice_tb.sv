@@ -289,6 +289,10 @@ module acl_slice_tb;
   localparam int TIMED_38 = 11;
   localparam int TIMED_37 = 10;
 
+  // The level-6 reader of the short-visit keys goes stale at age 30, in
+  // mid-visit from this key on.
+  localparam int SHORT_LOST = 9;
+
   task automatic probe_budget(input logic [31:0] value, input bit answer_37, input bit answer_38,
                               input bit answer_short);
     budget(value);
@@ -299,6 +303,90 @@ module acl_slice_tb;
     idle(50);
     offer(0, 1, 0, answer_short ? NO_EXPECT : MUST_TIMEOUT, NO_EXPECT);
     idle(50);
+  endtask
+
+  // A lost path times out its key in every slot, also when later keys take
+  // other slots before its collect edge. The deep keys lose theirs at levels
+  // 2, 3, 4, 6 and 7. With ROOT_COUNT 1 the traffic keys miss at the root, so
+  // each deep key is alone below it.
+  task automatic lost_in_every_slot();
+    apply_version(1);
+    apply_version(2);
+    idle(LATENCY);
+    for (int index = 0; index < set_size[1]; index++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        while (edge_now[5:1] != slot[4:0]) idle(1);
+        offer(1, index, 2, MUST_TIMEOUT, NO_EXPECT);
+        idle(2);
+        traffic(20, slot, 2);
+        idle(4);
+      end
+    end
+  endtask
+
+  // paths that wait in the queues of the root and the deep stages
+  task automatic queued_paths();
+    int stall_bank;
+    int stall_from;
+    int stall_to;
+
+    // fan keys alone, then close together
+    for (int number = 0; number < set_size[0]; number++) alone(0, number, 0);
+    for (int spacing = 2; spacing <= 4; spacing++) begin
+      for (int number = 0; number < set_size[0]; number++) begin
+        offer(0, number, 0, NO_EXPECT, NO_EXPECT);
+        idle(number % 3 == 2 ? 50 : spacing);
+      end
+    end
+
+    // Writes to an unused word hold bank 6, 7 or 8 for a few cycles under
+    // each fan key, so its paths pile up in the queue behind it.
+    for (int round = 0; round < 3; round++) begin
+      for (int number = 0; number < set_size[0]; number++) begin
+        stall_bank = 6 + (number + round) % 3;
+        stall_from = 2 * stall_bank + (number * 7 + round) % 9;
+        stall_to = stall_from + 2 + (number * 5 + round) % 7;
+        offer(0, number, 0, NO_EXPECT, NO_EXPECT);
+        for (int cycle = 0; cycle < 50; cycle++) begin
+          if (cycle >= stall_from && cycle < stall_to) begin
+            wr_valid = 1'b1;
+            wr_bank = 4'(stall_bank);
+            wr_addr = 8'd255;
+            wr_data = '0;
+          end
+          step();
+        end
+      end
+    end
+
+    // bursts of keys on the rules of priority 1 and 2 back up the root queue
+    for (int round = 0; round < 12; round++) begin
+      for (int number = 0; number < 6; number++) begin
+        offer(2, (round * 5 + number) % set_size[2], 0, NO_EXPECT, NO_EXPECT);
+        idle(2);
+      end
+      idle(45);
+    end
+
+    // level-6 visits of misses that start one edge later for each key
+    for (int round = 0; round < 2; round++) begin
+      for (int number = 0; number < set_size[1]; number++) begin
+        offer(1, number, 0, number >= SHORT_LOST ? MUST_TIMEOUT : NO_EXPECT, NO_EXPECT);
+        idle(50 + 4 * round);
+      end
+    end
+  endtask
+
+  // switch to another case file between tests of one run
+  task automatic next_case(input string name);
+    load_count = 0;
+    update_count = 0;
+    case_versions = 1;
+    foreach (set_size[set]) set_size[set] = 0;
+    read_case(name);
+    idle(LATENCY + 4);
+    load_tables();
+    idle(4);
   endtask
 
   initial begin
@@ -341,6 +429,8 @@ module acl_slice_tb;
           allow_timeouts = 0;
           idle(3);
         end
+        idle(LATENCY);
+        lost_in_every_slot();
       end
       "writes": begin
         // a rule word changed under traffic: old or new before, new once past its store edge
@@ -473,6 +563,8 @@ module acl_slice_tb;
         for (int number = first; number < key_count; number++) late += key_seen_timeout[number];
         $display("spacing 6 with writes: %0d of %0d keys timed out", late, key_count - first);
         for (int number = 0; number < set_size[1]; number++) alone(1, number, 0);
+        next_case("tests/cases/queues.txt");
+        queued_paths();
       end
       "handover": begin
         // budget 0 (clamped to 2) taking over at the first key after a 41-edge gap

@@ -800,7 +800,127 @@ module acl_top_tb;
     end
     for (int number = 0; number < set_size[1]; number++) alone(1, number, 0);
     for (int number = 0; number < set_size[2]; number++) alone(2, number, 0);
+    drain();
+    one_slice_decides();
     finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // slices: every slice holds the same tables below its own root edge, so a
+  // key's first chunk picks the one slice that searches it
+
+  // the level-6 reader of the short-visit keys goes stale in mid-visit from this pick on
+  localparam int SHORT_LOST = 7;
+  localparam int DEEP_LEVELS = 5;
+  localparam int STALL_BANKS[3] = '{4, 6, 7};
+
+  // edges from the call of a write to its stall key, so that the write holds
+  // the bank while the key's reader is in mid-visit at that level
+  localparam int STALL_DELAYS[3] = '{15, 11, 9};
+
+  // switch to another case file between tests of one run
+  task automatic next_case(input string name);
+    load_count = 0;
+    update_count = 0;
+    case_versions = 1;
+    foreach (set_size[set]) set_size[set] = 0;
+    read_case(name);
+    forget_staging();
+    load_tables();
+    wait_not_busy();
+    idle(10);
+  endtask
+
+  // a write that holds one bank of every slice, and a stall key some edges after its call
+  task automatic stall_at(input int group, input int bank, input int delay);
+    int status;
+    fork
+      begin
+        table_write(8, bank, 255, 64'h0, -1, status);
+        if (status != 0) fail("stall write failed");
+      end
+      begin
+        idle(delay);
+        offer_key(7, (bank == 4 ? 0 : bank == 6 ? 8 : 16) + group, 0, NO_EXPECT);
+        idle(1);
+      end
+    join
+    idle(40);
+  endtask
+
+  task automatic one_slice_decides();
+    next_case("tests/cases/slices.txt");
+
+    // Each deep key loses its path at one level of one slice, where its
+    // reader goes stale long before the 16 words are read. Keys every two
+    // edges take all 32 slots, and eight passes put every slot in every slice.
+    for (int level = 0; level < DEEP_LEVELS; level++) begin
+      for (int pass = 0; pass < 8; pass++) begin
+        for (int number = 0; number < 32; number++) begin
+          offer_key(3, level * 8 + (number + pass) % 8, 0, MUST_TIMEOUT);
+          idle(2);
+        end
+      end
+    end
+    drain();
+
+    // race keys: B passes the stage that sees A's hit at a different edge for each pick
+    for (int number = 0; number < set_size[0]; number++) begin
+      offer_key(0, number, 0, NO_EXPECT);
+      idle(6);
+    end
+
+    // Ring keys: the queued children must see the first child's hit. A long
+    // key queues three and a short one queues one, so a round of one long and
+    // two short keys moves each child on by five entries of the ring.
+    for (int round = 0; round < 6; round++) begin
+      for (int level = 0; level < 2; level++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          for (int group = 0; group < 8; group++) begin
+            offer_key(5, level * 16 + (kind == 0 ? 0 : 8) + group, 0, NO_EXPECT);
+            idle(8);
+          end
+        end
+      end
+    end
+
+    // the level-2 reader of the stale keys goes stale in mid-visit
+    for (int number = 0; number < set_size[6]; number++) begin
+      offer_key(6, number, 0, MUST_TIMEOUT);
+      idle(7);
+    end
+
+    // short visits at level 6 that start one edge later for each pick
+    for (int number = 0; number < set_size[1]; number++) begin
+      offer_key(1, number, 0, number / 8 >= SHORT_LOST ? MUST_TIMEOUT : NO_EXPECT);
+      idle(7);
+    end
+
+    // fan keys, one slice at a time and then closer together
+    for (int number = 0; number < set_size[4]; number++) begin
+      offer_key(4, number, 0, NO_EXPECT);
+      idle(number < set_size[4] / 2 ? 6 : 2);
+    end
+    drain();
+
+    // A write to an unused word holds bank 4, 6 or 7 of every slice for one
+    // cycle while a stall key's reader is in mid-visit there. The key's edge
+    // at that level is the last one, so the visit must go on after the stall.
+    for (int group = 0; group < 8; group++) begin
+      foreach (STALL_BANKS[bank]) begin
+        for (int delay = 0; delay < 2; delay++) stall_at(group, STALL_BANKS[bank], STALL_DELAYS[bank] + delay);
+      end
+    end
+    drain();
+
+    // ROOT_COUNT 256: every root visit stops at the invalid word 1
+    apply_version(1, 0);
+    wait_not_busy();
+    idle(10);
+    for (int number = 0; number < 32; number++) begin
+      offer_key(0, number * 3 % set_size[0], 1, NO_EXPECT);
+      idle(4);
+    end
   endtask
 
   //--------------------------------------------------------------------------
