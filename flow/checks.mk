@@ -7,8 +7,8 @@ CHECK_THREADS ?= 4
 # the root, where they would leak into the slice's flow.
 ifeq ($(CHECK_SETTINGS),)
 
-.PHONY: check-flat check-bus-plan check-targets check-faults
-check-flat check-bus-plan check-targets check-faults:
+.PHONY: check-flat check-bus-plan check-targets check-drc-rails check-faults
+check-flat check-bus-plan check-targets check-drc-rails check-faults:
 	$(MAKE) --no-print-directory -f flow/checks.mk CHECK_SETTINGS=1 \
 	  LAYOUT_THREADS=$(CHECK_THREADS) $(patsubst check-%,%,$@)
 
@@ -62,7 +62,7 @@ export PHYSICAL_CELLS := $(TAP_CELL) $(FILL_CELLS)
 export SLICE_INSTANCES STATION_INSTANCES
 sram_libs = $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
 
-.PHONY: flat bus-plan targets faults flat-faults bus-plan-faults targets-faults
+.PHONY: flat bus-plan targets drc-rails faults flat-faults bus-plan-faults targets-faults drc-rails-faults
 
 # Estimated top
 $(OUT)/top/4_place.v $(OUT)/top/4_place.spef &: $(TOP_DEF) flow/checks/top_estimate.tcl
@@ -119,6 +119,16 @@ targets:
 	  $(call timed,$(LOGS)/top_targets.log) $(LAYOUT) -log $(LOGS)/top_targets.log flow/checks/top_targets.tcl > /dev/null; \
 	  status=$$?; cat $(REPORTS)/top_targets.txt || tail $(LOGS)/top_targets.log; exit $$status
 
+# The top's M4.W.3 markers from the sign-off run, each of which must lie on
+# an SRAM supply rail inside a slice (see signoff/pending)
+DRC_MARKERS ?= build/signoff/acl_top/drc/violations.txt
+drc_rails = python3 flow/checks/drc_rails.py --markers $(1) --top-def $(TOP_DIR)/6_final.def \
+  --slice-def $(SLICE_DEF) --slice-lef $(SLICE_LEF) \
+  --sram-lef $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+drc-rails:
+	$(call drc_rails,$(DRC_MARKERS))
+
 # Each check must fail on its bad input, and for the faults that it lays on.
 # fault_run: name of the check and its faults file, make target, report
 FAULTS := $(OUT)/faults
@@ -133,7 +143,7 @@ define fault_run
 	grep '^FAIL' $(FAULTS)/$(1)/$(3)
 endef
 
-faults: flat-faults bus-plan-faults targets-faults
+faults: flat-faults bus-plan-faults targets-faults drc-rails-faults
 
 flat-faults: $(TOP_NETLIST) $(call top_spef,SS)
 	$(call fault_run,flat_timing,flat-func_SS,flat_func_SS.txt)
@@ -144,6 +154,11 @@ bus-plan-faults: $(call top_spef,SS)
 	$(call fault_run,bus_plan,bus-plan,bus_plan.txt)
 	grep -q '^FAIL .*negative slack' $(FAULTS)/bus_plan/bus_plan.txt
 	grep -q '^FAIL .*no registers of' $(FAULTS)/bus_plan/bus_plan.txt
+
+drc-rails-faults:
+	if $(call drc_rails,$(CASES)/drc_rails_faults.txt); then \
+	  echo "drc_rails passed markers off the rails"; exit 1; \
+	fi
 
 targets-faults:
 	$(call fault_run,top_targets,targets,top_targets.txt)
