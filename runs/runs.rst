@@ -143,3 +143,23 @@ tracks).
      - 139
      - 0 (router)
      - 11,890 cells
+   * - r11
+     - a60847e
+     - top
+     - GDS merge mended, whole sign-off (FAIL on drc M4.W.3)
+     - +66.0
+     - 0
+     - +8.3
+     - 139
+     - 5,882 (M4.W.3)
+     - 11,890 cells
+   * - r12
+     - 1175f2e
+     - both
+     - benches and mutants only (27 of 30 slice, 26 of 30 top)
+     -
+     -
+     -
+     -
+     -
+     -
