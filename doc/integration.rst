@@ -70,10 +70,13 @@ withholds one key from its slice, which is answered as a timeout.
 Power
 -----
 
-The strip's mesh is on M8 and M9, and its supply pins are the M9 straps. The
-static drop is budgeted at 2% of the supply inside the strip and 1% inside
-each slice, so the supply at the strip's pins must stay within the remainder
-of the switch's own budget.
+The strip's mesh is on M8 and M9, and its supply pins are the M9 straps
+(1.6 um wide, 21.6 um apart for each rail). The static drop is budgeted at 2%
+of the supply inside the strip and 1% inside each slice, so the supply at the
+strip's pins must stay within the remainder of the switch's own budget. With
+every M9 strap held at the supply, the drop was 1.19% in the strip and 0.46%
+in a slice (run r13, TT, 2.0 mW for each node bank and 1.5 mW for each leaf
+bank). Feeding the M9 straps from bumps at a coarser pitch adds to that.
 
 Scan
 ----

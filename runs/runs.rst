@@ -8,7 +8,8 @@ estimate. Hold before the clock tree is with ideal clocks. Overflow is the
 count of global-route edges over their adjusted capacity in the congestion
 estimate after placement, and for the top from r08 on the tracks over the
 adjusted capacity at the end of global routing (no edge was short of real
-tracks).
+tracks). ``runs/signoff.csv`` holds the main figures of r13 as the sign-off
+command wrote them with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +164,23 @@ tracks).
      -
      -
      -
+   * - r13
+     - 8cecf59
+     - slice
+     - whole sign-off: SIGNOFF PASS
+     - +82.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 52.5%, 31,648 cells
+   * - r13
+     - 8cecf59
+     - top
+     - whole sign-off: SIGNOFF OPEN (drc M4.W.3, tool)
+     - +66.0
+     - 0
+     - +8.3
+     - 139
+     - 5,882 (M4.W.3, on SRAM rails)
+     - 11,890 cells
