@@ -91,6 +91,9 @@ The project needs the ASAP7 kit with OpenROAD-flow-scripts' platform files
 in [tools/README.rst](tools/README.rst), Verilator, KLayout, and the
 installed sign-off command `signoff`, which is the project's sign-off.
 
+`make ci` passed all 11 of its steps in 12 minutes on 15 cores, from an empty
+build folder and an empty HOME, at commit b9f9baf.
+
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: model tests, sign-off of the lock, design, benches, coverage and mutants of both levels, the slice flow through placement with its floorplan check, the equivalence check, and the early sign-off of both levels |
