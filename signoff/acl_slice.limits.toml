@@ -25,3 +25,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"        # the outline that 52% utilization gives: 251.0 x 97.2 um, set at RTL freeze
+max = 24400.0

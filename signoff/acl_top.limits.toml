@@ -61,3 +61,7 @@ min = 48
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 48
+
+[[goal]]
+figure = "die_area_um2"        # the strip on that slice outline: 1,078.7 x 214.65 um (5:1, 8.21 um channels), set at RTL freeze
+max = 231600.0
