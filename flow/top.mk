@@ -107,7 +107,7 @@ pdn: $(OUTPUT_DIR)/3_pdn.odb
 global-place: $(OUTPUT_DIR)/4_1_global_place.odb
 scan: $(OUTPUT_DIR)/4_2_scan_stitch.odb
 place: $(OUTPUT_DIR)/4_place.odb
-picture: $(OUTPUT_DIR)/4_place.png
+picture: $(OUTPUT_DIR)/4_place.png $(OUTPUT_DIR)/5_2_global_route.png
 
 $(eval $(call stage,2_1_floorplan,flow/scripts/top_floorplan.tcl,$(SYNTH_NETLIST)))
 $(eval $(call stage,2_2_scan_swap,flow/scripts/scan_swap.tcl,$(OUTPUT_DIR)/2_1_floorplan.odb))
@@ -156,12 +156,14 @@ $(OUTPUT_DIR)/.picture_$(1).digest: $(OUTPUT_DIR)/$(1).def FORCE
 
 $(OUTPUT_DIR)/$(1).png: $(OUTPUT_DIR)/.picture_$(1).digest
 	rm -f $$@ $(OUTPUT_DIR)/$(1)_west.png $(LOG_DIR)/picture_$(1).log $(LOG_DIR)/picture_$(1).time
-	PICTURE_STAGE=$(1) $$(call timed,$(LOG_DIR)/picture_$(1).time) \
+	PICTURE_STAGE=$(1) PICTURE_CONGESTION=$(if $(filter 5_2_global_route,$(1)),1,0) \
+	  $$(call timed,$(LOG_DIR)/picture_$(1).time) \
 	  $$(VIEW) -log $(LOG_DIR)/picture_$(1).log flow/scripts/top_picture.tcl > /dev/null
 	test -f $$@ && test -f $(OUTPUT_DIR)/$(1)_west.png
 endef
 
 $(eval $(call picture,4_place))
+$(eval $(call picture,5_2_global_route))
 $(eval $(call picture,6_final))
 
 # Hand-off views: the abstract, and Liberty at each corner from the SDC

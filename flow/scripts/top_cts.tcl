@@ -175,7 +175,11 @@ foreach inst [[block] getInsts] {
 }
 set built [concat [lmap net [dict values $tap_nets] {$net getName}] $gated [[[[block] findBTerm pclk] getNet] getName]]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $built -max_skew $::env(CTS_MAX_SKEW) -no_inverters
+
+# These trees span one station or one end, so their nets get no double
+# spacing. With it, their upper levels were the only global routes over
+# capacity, where the supply stacks' M6 pads leave too few tracks for it.
+clock_tree_synthesis -clk_nets $built -max_skew $::env(CTS_MAX_SKEW) -no_inverters -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_top_clock_tree $reports

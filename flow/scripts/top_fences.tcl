@@ -120,4 +120,59 @@ fence tag [list [list [$core xMin] $end_bottom $right $end_top]] [members $::env
 set left [snap [expr {$east + $halo}] $site_width [$core xMin] 1]
 fence east [list [list $left $end_bottom [$core xMax] $end_top]] [members $::env(EAST_INSTANCES)]
 
+# Gates by their drivers
+# Synthesis names the registers after their modules, but most gates get made-up
+# names, so the patterns above leave them free. The end logic's gates then
+# landed in a strip between the west fence and the first station, and their
+# wires to the fence overflowed the routes at its edge. A free gate joins the
+# fence whose cells drive all its inputs, and input ports count as the end at
+# their edge.
+set fence_of {}
+foreach group [[block] getGroups] {
+    foreach inst [$group getInsts] {
+        dict set fence_of [$inst getName] $group
+    }
+}
+set die_middle [[[block] getDieArea] xCenter]
+set joined {}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[dict exists $fence_of [$inst getName]] || [$master isBlock] || [$master isSequential]} {
+            continue
+        }
+        set sources {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+                continue
+            }
+            set source free
+            foreach driver [$net getITerms] {
+                set name [[$driver getInst] getName]
+                if {[$driver isOutputSignal] && [dict exists $fence_of $name]} {
+                    set source [dict get $fence_of $name]
+                }
+            }
+            foreach port [$net getBTerms] {
+                set side [expr {[[$port getBBox] xCenter] < $die_middle ? "west" : "east"}]
+                set source [[block] findGroup $side]
+            }
+            lappend sources $source
+        }
+        set sources [lsort -unique $sources]
+        if {[llength $sources] == 1 && $sources ne "free"} {
+            $sources addInst $inst
+            dict set fence_of [$inst getName] $sources
+            dict incr joined [$sources getName]
+            set changed 1
+        }
+    }
+}
+foreach name [lsort [dict keys $joined]] {
+    report_line fences.txt [format "%-9s %4d gates joined by their drivers" $name [dict get $joined $name]]
+}
+
 save_stage 2_3_fences

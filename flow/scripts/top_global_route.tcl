@@ -5,6 +5,8 @@ load_top_built_design $::env(OUTPUT_DIR)/5_1_cts.odb
 
 # Route
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+# A route without overflow writes no report, so an old one must not stay.
+file delete $::env(REPORTS_DIR)/congestion_global.rpt
 global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_global.rpt
 estimate_parasitics -global_routing
 refresh_budgets

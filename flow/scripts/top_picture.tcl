@@ -11,6 +11,16 @@ read_def $::env(OUTPUT_DIR)/$stage.def
 # be drawn in the whole strip, so a second picture shows the west end and the
 # spine of the first pair.
 set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+
+# The congestion map needs routes of this session, so the global routes of
+# the DEF's placement are made again here with the flow's layers and capacity.
+if {$::env(PICTURE_CONGESTION)} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+    global_route -allow_congestion
+    gui::set_heatmap Routing ShowLegend 1
+    lappend options -display_option {{Heat Maps/Routing Congestion} true}
+}
 save_image -width 2400 {*}$options $::env(OUTPUT_DIR)/$stage.png
 
 set block [ord::get_db_block]
