@@ -48,7 +48,10 @@
       "+test=budget",
       "+test=stress +case=tests/cases/stress.txt",
       "+test=handover",
-      "+test=reset"
+      "+test=reset",
+      "+test=ready +case=tests/cases/ready.txt",
+      "+test=forked +case=tests/cases/forked.txt",
+      "+test=prune +case=tests/cases/prune.txt"
     ]
   },
   "spec": "doc/interface.rst",

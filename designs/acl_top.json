@@ -60,7 +60,8 @@
       "+test=writes",
       "+test=budget",
       "+test=paths",
-      "+test=reset"
+      "+test=reset",
+      "+test=ready"
     ]
   },
   "spec": "doc/interface.rst",

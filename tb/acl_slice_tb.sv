@@ -389,6 +389,44 @@ module acl_slice_tb;
     idle(4);
   endtask
 
+  // Each key of set 0 is offered alone at falling budgets. The lowest budget
+  // down to which a key is still answered is the edge by which its search has
+  // finished, and the specification promises an answer at 30 for every key
+  // within the two-edge limit.
+  task automatic ready_sweep();
+    int lowest[MAX_CASE_KEYS];
+    int promised = 30;
+    int first;
+    int answered;
+    int slowest = 0;
+    void'($value$plusargs("ready_budget=%d", promised));
+    for (int index = 0; index < set_size[0]; index++) lowest[index] = 39;
+    answered = set_size[0];
+    for (int value = 38; value >= 2 && answered > 0; value--) begin
+      budget(value);
+      idle(50);
+      first = key_count;
+      allow_timeouts = 1;
+      for (int index = 0; index < set_size[0]; index++) alone(0, index, 0);
+      allow_timeouts = 0;
+      answered = 0;
+      for (int index = 0; index < set_size[0]; index++) begin
+        if (!key_seen_timeout[first + index] && lowest[index] == value + 1) begin
+          lowest[index] = value;
+          answered++;
+        end
+      end
+    end
+    for (int index = 0; index < set_size[0]; index++) begin
+      $display("key %0d answered down to budget %0d", index, lowest[index]);
+      if (lowest[index] > promised) fail($sformatf("key %0d needs budget %0d, above %0d", index, lowest[index], promised));
+      if (lowest[index] > slowest) slowest = lowest[index];
+    end
+    $display("FIGURE lowest_budget %0d", slowest);
+    budget(38);
+    idle(50);
+  endtask
+
   initial begin
     int first;
     int late;
@@ -578,6 +616,22 @@ module acl_slice_tb;
         idle(2);
         offer(0, 5, 0, MUST_TIMEOUT, NO_EXPECT);
         idle(60);
+      end
+      "ready": ready_sweep();
+      "forked": begin
+        // a forked key every 50 edges inside traffic of one key every two edges
+        for (int number = 0; number < 400; number++) begin
+          if (number % 25 == 0) offer(1, (number / 25) % set_size[1], 0, NO_EXPECT, NO_EXPECT);
+          else offer(0, (number * 7) % set_size[0], 0, NO_EXPECT, NO_EXPECT);
+          idle(2);
+        end
+      end
+      "prune": begin
+        for (int version = 0; version < case_versions; version++) begin
+          apply_version(version);
+          idle(4);
+          alone(0, version, version);
+        end
       end
       "reset": begin
         traffic(30, 0, 0);

@@ -1529,6 +1529,60 @@ module acl_top_tb;
   endtask
 
 
+  //--------------------------------------------------------------------------
+  // ready: keys alone at falling budgets in every slice. A key answered down to
+  // budget b has its result final at slice edge b + 2, and with b = 38 the
+  // result leaves at edge 48, so it is ready b + 10 cycles after the key.
+
+  task automatic run_ready();
+    int lowest[MAX_CASE_KEYS];
+    int promised = 40;
+    int first;
+    int answered;
+    int slowest = 0;
+    void'($value$plusargs("ready_cycles=%d", promised));
+    read_case("tests/cases/ready.txt");
+    start_up();
+    load_tables();
+    wait_not_busy();
+    idle(60);
+    for (int index = 0; index < set_size[0]; index++) lowest[index] = 39;
+    answered = set_size[0];
+    for (int value = 38; value >= 2 && answered > 0; value--) begin
+      budget_write(8, value);
+      wait_not_busy();
+      idle(50);
+      first = key_count;
+      allow_timeouts = 1;
+      for (int index = 0; index < set_size[0]; index++) alone(0, index, 0);
+      allow_timeouts = 0;
+      idle(4);
+      answered = 0;
+      for (int index = 0; index < set_size[0]; index++) begin
+        if (!key_seen[first + index]) fail($sformatf("key %0d not answered", first + index));
+        if (!key_seen_timeout[first + index] && lowest[index] == value + 1) begin
+          lowest[index] = value;
+          answered++;
+        end
+      end
+    end
+    for (int index = 0; index < set_size[0]; index++) begin
+      $display("key %0d answered down to budget %0d, ready after %0d cycles", index, lowest[index],
+               lowest[index] + 10);
+      if (lowest[index] + 10 > promised) begin
+        fail($sformatf("key %0d ready after %0d cycles, above %0d", index, lowest[index] + 10, promised));
+      end
+      if (lowest[index] > slowest) slowest = lowest[index];
+    end
+    $display("FIGURE lowest_budget %0d", slowest);
+    $display("FIGURE ready_cycles %0d", slowest + 10);
+    budget_write(8, 32'd38);
+    wait_not_busy();
+    idle(50);
+    traffic(0, 20, 0, 0);
+    finish_run();
+  endtask
+
   initial begin
     #(0.01);
     case (test_name)
@@ -1539,6 +1593,7 @@ module acl_top_tb;
       "budget": run_budget();
       "paths": run_paths();
       "reset": run_reset();
+      "ready": run_ready();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
