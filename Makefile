@@ -15,7 +15,8 @@ top-%:
 	$(MAKE) -f flow/top.mk $*
 
 # Netlist simulation: netsim-all, netsim-scan-slice, netsim-scan-top,
-# netsim-reset-slice(-rtl), netsim-reset-top(-rtl), netsim-faults
+# netsim-reset-slice(-rtl), netsim-reset-top(-rtl), netsim-faults,
+# netsim-probes (bank reads, prune timing, the top's cycles), netsim-probe-faults
 netsim-%:
 	$(MAKE) -f flow/netsim.mk $*
 

@@ -25,7 +25,8 @@ SLICE_RUN ?= $(OUT)/slice
 TOP_RUN ?= $(OUT)/top
 NETLIST_EDIT ?=
 
-.PHONY: all scan-slice scan-top reset-slice-rtl reset-slice reset-top-rtl reset-top faults clean
+.PHONY: all scan-slice scan-top reset-slice-rtl reset-slice reset-top-rtl reset-top faults clean \
+  probes probe-slice-rtl probe-slice probe-top-rtl probe-top probe-faults
 all: scan-slice reset-slice-rtl reset-slice scan-top reset-top-rtl reset-top
 
 scan-slice: $(SLICE_RUN)/scan.pass
@@ -102,9 +103,57 @@ $(eval $(call reset_run,top,$(OUT)/top_rtl,$(call netsim_files,tests/netsim/top_
 $(eval $(call reset_run,slice,$(SLICE_RUN),$(SLICE_RUN)/acl_slice.v $(GATE_FILES),$(SLICE_RUN)/acl_slice.v))
 $(eval $(call reset_run,top,$(TOP_RUN),$(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v $(GATE_FILES),$(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v))
 
+# Pin monitors in the benches: bank reads and prune timing of the slice, and
+# the top's cycles around each slice. The monitors are bound into the SRAM
+# models and the slice module, whose names the netlists keep.
+PROBE_CHECK := python3 tests/netsim/bank_reads.py
+PROBE_SLICE_TESTS := ready forked prune
+PROBE_LIMITS ?=
+
+probes: probe-slice-rtl probe-slice probe-top-rtl probe-top
+probe-slice-rtl: $(foreach test,$(PROBE_SLICE_TESTS),$(OUT)/slice_rtl/probe_$(test).pass)
+probe-slice: $(foreach test,$(PROBE_SLICE_TESTS),$(SLICE_RUN)/probe_$(test).pass)
+probe-top-rtl: $(OUT)/top_rtl/probe_top.pass
+probe-top: $(TOP_RUN)/probe_top.pass
+
+# Slice bench with monitors: test, run folder, design files, their dependencies
+define probe_slice
+$(2)/probe_$(1).pass: tb/acl_slice_tb.sv tests/cases/$(1).txt tests/netsim/bank_probe.sv tests/netsim/bank_reads.py $(4)
+	mkdir -p $$(@D)
+	rm -f $$@
+	$$(call simulate,$(3) tb/acl_slice_tb.sv tests/netsim/bank_probe.sv $$(call netsim_top,acl_slice_tb) \
+	  +test=$(1) +case=tests/cases/$(1).txt,$(2)/probe_$(1))
+	$$(PROBE_CHECK) $(1) --log $(2)/probe_$(1).log --status $(2)/probe_$(1).status --case tests/cases/$(1).txt \
+	  --name $(notdir $(2)) $$(PROBE_LIMITS) > $(2)/probe_$(1).txt || { cat $(2)/probe_$(1).txt; exit 1; }
+	cat $(2)/probe_$(1).txt
+	touch $$@
+endef
+$(foreach test,$(PROBE_SLICE_TESTS),$(eval $(call probe_slice,$(test),$(OUT)/slice_rtl,\
+  $(call netsim_files,tests/netsim/slice_rtl.f) $(RTL_MODELS),$(SLICE_RTL))))
+$(foreach test,$(PROBE_SLICE_TESTS),$(eval $(call probe_slice,$(test),$(SLICE_RUN),\
+  $(SLICE_RUN)/acl_slice.v $(GATE_FILES),$(SLICE_RUN)/acl_slice.v)))
+
+# Top bench with monitors, on the keys alone of its ready test
+define probe_top
+$(1)/probe_top.pass: tb/acl_top_tb.sv tests/cases/ready.txt tests/netsim/bank_probe.sv tests/netsim/top_probe.sv \
+  tests/netsim/bank_reads.py $(3)
+	mkdir -p $$(@D)
+	rm -f $$@
+	$$(call simulate,$(2) tb/acl_top_tb.sv tests/netsim/bank_probe.sv tests/netsim/top_probe.sv \
+	  $$(call netsim_top,acl_top_tb) +test=ready,$(1)/probe_top)
+	$$(PROBE_CHECK) top --log $(1)/probe_top.log --status $(1)/probe_top.status --name $(notdir $(1)) \
+	  $$(PROBE_LIMITS) > $(1)/probe_top.txt || { cat $(1)/probe_top.txt; exit 1; }
+	cat $(1)/probe_top.txt
+	touch $$@
+endef
+$(eval $(call probe_top,$(OUT)/top_rtl,$(call netsim_files,tests/netsim/top_rtl.f) $(RTL_MODELS),$(TOP_RTL)))
+$(eval $(call probe_top,$(TOP_RUN),$(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v $(GATE_FILES),\
+  $(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v))
+
 # Bad inputs. Each check must fail on a netlist with a known fault, and for
 # that fault, so a run that cannot start does not count.
 faults: $(OUT)/faults/scan.seen $(OUT)/faults/reset.seen
+probe-faults: $(OUT)/faults/probes.seen
 
 $(OUT)/faults/scan.seen: tests/cases/netsim_gate_stuck.sed $(SLICE_SOURCE) $(SCAN_FILES)
 	mkdir -p $(@D)
@@ -122,6 +171,33 @@ $(OUT)/faults/reset.seen: tests/cases/netsim_valid_open.sed $(SLICE_SOURCE) test
 	! $(MAKE) -f flow/netsim.mk reset-slice SLICE_RUN=$(@D)/reset NETLIST_EDIT=$< > $(@D)/reset.log 2>&1
 	grep -q '^problem: res_valid failed' $(@D)/reset/reset.txt
 	grep '^problem:' $(@D)/reset/reset.txt | head -8 > $@
+
+# The monitor checks take the RTL runs' logs with wrong limits, and the benches
+# run on the RTL with a lowered promise.
+$(OUT)/faults/probes.seen: tests/cases/probe_faults.txt $(OUT)/slice_rtl/probe_ready.pass \
+  $(OUT)/slice_rtl/probe_forked.pass $(OUT)/slice_rtl/probe_prune.pass $(OUT)/top_rtl/probe_top.pass
+	mkdir -p $(@D)/probes
+	rm -f $@
+	grep -v '^#' $< | while IFS='|' read -r what arguments message; do \
+	  set -- $$what; kind=$$1; level=$$2; test=$$3; \
+	  arguments=$$(echo $$arguments); message=$$(echo $$message); \
+	  log=$(@D)/probes/$$kind.$$level.$$test; \
+	  if [ $$kind = check ]; then \
+	    if $(PROBE_CHECK) $$test --log $(OUT)/$${level}_rtl/probe_$$test.log \
+	      --status $(OUT)/$${level}_rtl/probe_$$test.status --case tests/cases/$$test.txt $$arguments > $$log.txt; then \
+	      echo "$$what passed with $$arguments" >&2; exit 1; fi; \
+	  else \
+	    files="$(call netsim_files,tests/netsim/slice_rtl.f)"; \
+	    [ $$level = top ] && files="$(call netsim_files,tests/netsim/top_rtl.f)"; \
+	    timeout $(TIME_LIMIT) $(NETSIM) $$files $(RTL_MODELS) tb/acl_$${level}_tb.sv \
+	      $(call netsim_top,acl_$${level}_tb) +test=$$test $$arguments > $$log.txt 2>&1; \
+	    if grep -q '^BENCH PASS' $$log.txt; then echo "$$what passed with $$arguments" >&2; exit 1; fi; \
+	  fi; \
+	  grep -qF -- "$$message" $$log.txt || { echo "$$what did not fail with: $$message" >&2; exit 1; }; \
+	  echo "$$what $$arguments: failed as it must"; \
+	done > $@.part
+	mv $@.part $@
+	cat $@
 
 clean:
 	rm -rf $(OUT)

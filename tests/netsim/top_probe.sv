@@ -1,0 +1,18 @@
+// Port monitor of the top, beside the slice and bank monitors
+
+module top_port_probe (
+  input logic         clk,
+  input logic         key_valid,
+  input logic [127:0] key_data,
+  input logic         res_valid
+);
+
+  always @(posedge clk) begin
+    if (key_valid === 1'b1) $display("PROBE top_key %0t %m %h", $time, key_data);
+    if (res_valid === 1'b1) $display("PROBE top_result %0t %m", $time);
+  end
+
+endmodule
+
+bind acl_top top_port_probe u_port_probe (.clk(clk), .key_valid(key_valid), .key_data(key_data),
+  .res_valid(res_valid));
