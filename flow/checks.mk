@@ -7,8 +7,8 @@ CHECK_THREADS ?= 4
 # the root, where they would leak into the slice's flow.
 ifeq ($(CHECK_SETTINGS),)
 
-.PHONY: check-flat check-bus-plan check-targets check-drc-rails check-faults
-check-flat check-bus-plan check-targets check-drc-rails check-faults:
+.PHONY: check-flat check-bus-plan check-targets check-drc-rails check-faults check-cell-counts
+check-flat check-bus-plan check-targets check-drc-rails check-faults check-cell-counts:
 	$(MAKE) --no-print-directory -f flow/checks.mk CHECK_SETTINGS=1 \
 	  LAYOUT_THREADS=$(CHECK_THREADS) $(patsubst check-%,%,$@)
 
@@ -62,7 +62,8 @@ export PHYSICAL_CELLS := $(TAP_CELL) $(FILL_CELLS)
 export SLICE_INSTANCES STATION_INSTANCES
 sram_libs = $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
 
-.PHONY: flat bus-plan targets drc-rails faults flat-faults bus-plan-faults targets-faults drc-rails-faults
+.PHONY: flat bus-plan targets drc-rails faults flat-faults bus-plan-faults targets-faults drc-rails-faults \
+  cell-counts
 
 # Estimated top
 $(OUT)/top/4_place.v $(OUT)/top/4_place.spef &: $(TOP_DEF) flow/checks/top_estimate.tcl
@@ -128,6 +129,22 @@ drc_rails = python3 flow/checks/drc_rails.py --markers $(1) --top-def $(TOP_DIR)
 
 drc-rails:
 	$(call drc_rails,$(DRC_MARKERS))
+
+# Cells of each level by kind, after synthesis, placement and routing. The
+# layout tool's databases cannot be read here, so the stages come from DEF.
+COUNT_RUNS := acl_slice:1_synth acl_slice:4_place acl_slice:6_final acl_top:1_synth acl_top:4_place acl_top:6_final
+COUNT_LEFS := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_LEF)
+
+cell-counts:
+	mkdir -p $(REPORTS) $(LOGS)
+	rm -f $(REPORTS)/cell_counts.txt
+	for run in $(COUNT_RUNS); do \
+	  level=$${run%%:*}; stage=$${run#*:}; \
+	  COUNT_LEVEL=$$level COUNT_STAGE=$$stage COUNT_LEFS="$(COUNT_LEFS)" COUNT_REPORT=$(REPORTS)/cell_counts.txt \
+	    $(VIEW) -log $(LOGS)/cell_counts_$${level}_$$stage.log flow/checks/cell_counts.tcl > /dev/null || exit 1; \
+	done
+	test $$(wc -l < $(REPORTS)/cell_counts.txt) -eq $(words $(COUNT_RUNS))
+	cat $(REPORTS)/cell_counts.txt
 
 # Each check must fail on its bad input, and for the faults that it lays on.
 # fault_run: name of the check and its faults file, make target, report

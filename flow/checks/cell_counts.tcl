@@ -1,0 +1,68 @@
+# Cells of one level by kind, from its synthesized netlist or a stage's DEF
+
+set level $::env(COUNT_LEVEL)
+set stage $::env(COUNT_STAGE)
+set folder build/$level
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(COUNT_LEFS)] {
+    read_lef $lef
+}
+
+if {$stage eq "1_synth"} {
+    set source $folder/1_synth.v
+    if {![file exists $source]} {
+        puts "no $source"
+        exit 1
+    }
+    read_verilog $source
+    link_design $level
+} else {
+    set source $folder/$stage.def
+    if {![file exists $source]} {
+        puts "no $source"
+        exit 1
+    }
+    read_def $source
+}
+
+# Kinds by the names that the flow's repair, clock tree and tap commands give
+# their cells. Everything else, restructured gates included, is logic.
+set kinds {logic taps {clock tree} {hold buffers} repeaters macros {fill and decap}}
+foreach kind $kinds {
+    set count($kind) 0
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set kind macros
+    } elseif {[string match FILLER_* $name]} {
+        set kind {fill and decap}
+    } elseif {[$master getType] eq "CORE_WELLTAP" || [regexp {^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_} $name]} {
+        set kind taps
+    } elseif {[string match clkbuf_* $name]} {
+        set kind {clock tree}
+    } elseif {[regexp {^hold[0-9]+$} $name]} {
+        set kind {hold buffers}
+    } elseif {[regexp {^(rebuffer|input|output|load_slew|max_length|split|wire)[0-9]+$} $name]} {
+        set kind repeaters
+    } else {
+        set kind logic
+    }
+    incr count($kind)
+}
+
+set total 0
+set fields {}
+foreach kind $kinds {
+    if {$kind ni {macros {fill and decap}}} {
+        incr total $count($kind)
+    }
+    lappend fields "$kind $count($kind)"
+}
+set line "$level $stage: cells $total, [join $fields {, }]"
+puts $line
+set report [open $::env(COUNT_REPORT) a]
+puts $report $line
+close $report
