@@ -20,18 +20,90 @@ Levels, clocks and modes
    * - Level
      - Module
      - Copies
-     - Planned size
+     - Cells after synthesis (planned)
      - SRAMs
    * - top
      - ``acl_top``
      - 1
-     - 10,000 cells
+     - 5,236 (10,000)
      - none of its own
    * - partition
      - ``acl_slice``
      - 8
-     - 25,000 cells
+     - 25,543 (25,000)
      - 8 ``fakeram_256x64`` (node banks), 1 ``fakeram7_256x32`` (rule list)
+
+The planned sizes were estimates. The table below gives the measured counts
+of run r15 (``make check-cell-counts``) on the routed layouts of run r10, by
+the names that the flow gives the cells it inserts. Taps include the row end
+cells. Fill and decap cells (61,275 in a slice, 111,156 at the top) and the
+macros are not counted. The top is about half its planned size after
+synthesis, because the slices hold all the search logic, but the spine's
+repeaters, the hold buffers and the taps of its long rows more than double it
+once it is laid out.
+
+.. list-table:: Measured cells by kind
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Logic
+     - Taps
+     - Clock tree
+     - Hold buffers
+     - Repeaters
+     - Total
+   * - slice
+     - synthesis
+     - 25,543
+     - 0
+     - 0
+     - 0
+     - 0
+     - 25,543
+   * - slice
+     - placed
+     - 25,569
+     - 3,803
+     - 0
+     - 0
+     - 2,146
+     - 31,518
+   * - slice
+     - routed
+     - 25,519
+     - 3,803
+     - 657
+     - 3,440
+     - 2,032
+     - 35,451
+   * - top
+     - synthesis
+     - 5,236
+     - 0
+     - 0
+     - 0
+     - 0
+     - 5,236
+   * - top
+     - placed
+     - 5,269
+     - 8,897
+     - 0
+     - 0
+     - 6,318
+     - 20,484
+   * - top
+     - routed
+     - 5,282
+     - 8,897
+     - 442
+     - 1,747
+     - 4,419
+     - 20,787
+
+With eight slices the strip holds 209,580 cells after synthesis, 272,628 as
+placed and 304,395 as routed, or 265,074 routed without the taps.
 
 .. list-table::
    :header-rows: 1

@@ -26,8 +26,9 @@ if {$stage eq "1_synth"} {
     read_def $source
 }
 
-# Kinds by the names that the flow's repair, clock tree and tap commands give
-# their cells. Everything else, restructured gates included, is logic.
+# Kinds by the names that the repair, clock tree and tap commands give their
+# cells, and by the names of the top's own clock tree (clk_trunk and so on).
+# Everything else, restructured gates included, is logic.
 set kinds {logic taps {clock tree} {hold buffers} repeaters macros {fill and decap}}
 foreach kind $kinds {
     set count($kind) 0
@@ -41,7 +42,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         set kind {fill and decap}
     } elseif {[$master getType] eq "CORE_WELLTAP" || [regexp {^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_} $name]} {
         set kind taps
-    } elseif {[string match clkbuf_* $name]} {
+    } elseif {[regexp {^(clkbuf|clknet)_} $name] || [regexp {^clk_(root|trunk|branch|tap|slices)} $name]} {
         set kind {clock tree}
     } elseif {[regexp {^hold[0-9]+$} $name]} {
         set kind {hold buffers}
