@@ -59,9 +59,9 @@ def read_log(path, status, problems):
         elif kind == "slice_result":
             run.slice_results[slice_of(scope)].append((edge, int(rest[0]), int(rest[1]), int(rest[2])))
         elif kind == "top_key":
-            run.top_keys.append((edge, int(rest[0], 16)))
+            run.top_keys.append((edge, int(rest[0], 16), int(rest[1])))
         elif kind == "top_result":
-            run.top_results.append(edge)
+            run.top_results.append((edge, int(rest[0])))
         else:
             problems.append(f"unread probe line: {line}")
     if run.exit_code == "124":
@@ -250,13 +250,17 @@ def check_prune(run, args, problems):
 
 
 def check_top(run, args, problems):
-    """Edges from the top's key port to each slice and from each slice back to the result port."""
+    """Edges from the top's key port to each slice and from each slice back to the result port.
+
+    A key taken at edge 0 reaches pair i at edge 2 + i, the pair merge samples
+    the slice's result at edge 43 + i and the receiver samples the result at 48.
+    """
     worst = 0
     count = 0
-    results = sorted(run.top_results)
-    for edge, key in run.top_keys:
-        finals = [result for result in results if result >= edge]
+    for edge, key, tag in run.top_keys:
+        finals = [result for result, result_tag in run.top_results if result_tag == tag and result > edge]
         for group in range(8):
+            pair = group // 2
             taken = [slice_edge for slice_edge, slice_key in run.slice_keys[group]
                      if slice_key == key and edge < slice_edge <= edge + 8]
             if not taken:
@@ -270,9 +274,9 @@ def check_top(run, args, problems):
             share = distribution + back
             count += 1
             worst = max(worst, share)
-            if distribution != 2 + group // 2:
-                problems.append(f"key at edge {edge}: slice {group} took it {distribution} edges later, "
-                                f"not {2 + group // 2}")
+            if distribution != 2 + pair or back != 5 - pair:
+                problems.append(f"key at edge {edge}, slice {group}: taken {distribution} edges after the key and "
+                                f"returned {back} edges before the result, not {2 + pair} and {5 - pair}")
             if share > args.share:
                 problems.append(f"key at edge {edge}, slice {group}: the top spends {share} cycles")
     if count == 0:
