@@ -1,6 +1,12 @@
 # Sheridan-ACL build
 
-.PHONY: slice top
+# Both levels and all their hand-off views. The top is built on the routed
+# slice's views, so the slice comes first.
+.PHONY: all slice top
+all:
+	$(MAKE) slice-all
+	$(MAKE) top-all
+
 slice: slice-all
 top: top-all
 

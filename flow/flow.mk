@@ -77,7 +77,7 @@ $(eval $(call stage,6_final,flow/scripts/final.tcl,$(OUTPUT_DIR)/5_4_eco.odb))
 
 $(OUTPUT_DIR)/4_place.def: $(OUTPUT_DIR)/4_place.odb
 $(OUTPUT_DIR)/5_2_global_route.def: $(OUTPUT_DIR)/5_2_global_route.odb
-$(OUTPUT_DIR)/6_final.def $(OUTPUT_DIR)/6_final.v $(OUTPUT_DIR)/6_final_SS.spef: $(OUTPUT_DIR)/6_final.odb
+$(OUTPUT_DIR)/6_final.def $(OUTPUT_DIR)/6_final.v $(OUTPUT_DIR)/6_final_SS.spef $(OUTPUT_DIR)/6_final_FF.spef: $(OUTPUT_DIR)/6_final.odb
 
 # Pictures, drawn by OpenROAD from the DEF: stage, congestion map or not
 define picture
@@ -109,31 +109,43 @@ $(OUTPUT_DIR)/6_final.gds: $(OUTPUT_DIR)/.gds.digest
 $(OUTPUT_DIR)/6_final.sdc: $(SDC_FILE)
 	cp $< $@
 
-# Hand-off views: the abstract, and Liberty at each corner from the SDC
-# without set_driving_cell
+# Hand-off views: the abstract, Liberty at each corner from the SDC without
+# set_driving_cell, and the constraints of each mode as the timer reads them
 HANDOFF_SDC := $(OUTPUT_DIR)/$(DESIGN)_views.sdc
-HANDOFF_VIEWS := $(OUTPUT_DIR)/$(DESIGN).lef $(foreach corner,SS TT FF,$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_VIEWS := $(OUTPUT_DIR)/$(DESIGN).lef \
+  $(foreach corner,SS TT FF,$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,func shift,$(OUTPUT_DIR)/$(DESIGN)_$(mode).sdc)
 SS_LIBS := $(SLOW_LIBS)
 TT_LIBS := $(TYPICAL_LIBS)
 FF_LIBS := $(FAST_LIBS)
+# The kit has one set of extraction rules, so the typical corner reads the
+# slow corner's file, which holds the same values.
+SS_SPEF := $(OUTPUT_DIR)/6_final_SS.spef
+TT_SPEF := $(OUTPUT_DIR)/6_final_SS.spef
+FF_SPEF := $(OUTPUT_DIR)/6_final_FF.spef
+CORNER_SPEFS := SS $(SS_SPEF) TT $(TT_SPEF) FF $(FF_SPEF)
 views: $(HANDOFF_VIEWS)
 
 $(HANDOFF_SDC): $(SDC_FILE)
 	grep -v '^ *set_driving_cell' $< > $@
 
+# View: name, file, parasitics read, settings of the session
 define handoff
 $(OUTPUT_DIR)/.view_$(1).digest: $(OUTPUT_DIR)/6_final.odb $(HANDOFF_SDC) FORCE
-	@$$(call digest,$(OUTPUT_DIR)/6_final.odb $(OUTPUT_DIR)/6_final_SS.spef $(HANDOFF_SDC) flow/scripts/views.tcl $(LAYOUT_SCRIPTS) $(SETTINGS),$$(LAYOUT) $(3))
+	@$$(call digest,$(OUTPUT_DIR)/6_final.odb $(3) $(SDC_FILE) $(HANDOFF_SDC) flow/scripts/views.tcl $(LAYOUT_SCRIPTS) $(SETTINGS),$$(LAYOUT) $(4))
 
 $(2): $(OUTPUT_DIR)/.view_$(1).digest
 	rm -f $$@ $(LOG_DIR)/view_$(1).log
-	HANDOFF_VIEW=$(1) HANDOFF_LIBS="$(3)" HANDOFF_SDC=$(HANDOFF_SDC) $$(call timed,view_$(1)) \
+	HANDOFF_VIEW=$(1) HANDOFF_OUTPUT=$$@ HANDOFF_SDC=$(HANDOFF_SDC) $(4) $$(call timed,view_$(1)) \
 	  $$(LAYOUT) -log $(LOG_DIR)/view_$(1).log flow/scripts/views.tcl > /dev/null
 	test -f $$@
 endef
 
-$(eval $(call handoff,lef,$(OUTPUT_DIR)/$(DESIGN).lef,))
-$(foreach corner,SS TT FF,$(eval $(call handoff,$(corner),$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib,$($(corner)_LIBS))))
+$(eval $(call handoff,lef,$(OUTPUT_DIR)/$(DESIGN).lef,,))
+$(foreach corner,SS TT FF,$(eval $(call handoff,$(corner),$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib,$($(corner)_SPEF), \
+  HANDOFF_LIBS="$($(corner)_LIBS)" HANDOFF_SPEF=$($(corner)_SPEF))))
+$(foreach mode,func shift,$(eval $(call handoff,$(mode),$(OUTPUT_DIR)/$(DESIGN)_$(mode).sdc,$(SS_SPEF) $(FF_SPEF), \
+  SIGNOFF_MODE=$(mode) HANDOFF_SPEFS="$(CORNER_SPEFS)")))
 
 # Floorplan and scan targets
 $(OUTPUT_DIR)/.check.digest: $(OUTPUT_DIR)/4_place.odb FORCE

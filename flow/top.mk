@@ -134,7 +134,7 @@ $(eval $(call stage,5_4_eco,flow/scripts/top_route_eco.tcl,$(OUTPUT_DIR)/5_3_rou
 $(eval $(call stage,6_final,flow/scripts/top_final.tcl,$(OUTPUT_DIR)/5_4_eco.odb,$(BUILT_INPUTS)))
 
 $(OUTPUT_DIR)/5_2_global_route.def: $(OUTPUT_DIR)/5_2_global_route.odb
-$(OUTPUT_DIR)/6_final.def $(OUTPUT_DIR)/6_final.v $(OUTPUT_DIR)/6_final_SS.spef: $(OUTPUT_DIR)/6_final.odb
+$(OUTPUT_DIR)/6_final.def $(OUTPUT_DIR)/6_final.v $(OUTPUT_DIR)/6_final_SS.spef $(OUTPUT_DIR)/6_final_FF.spef: $(OUTPUT_DIR)/6_final.odb
 
 # GDS, merged by KLayout from the final DEF, the slices' GDS and the kit's
 # cell layouts
@@ -164,31 +164,43 @@ endef
 $(eval $(call picture,4_place))
 $(eval $(call picture,6_final))
 
-# Hand-off views: the abstract, and Liberty at each corner from the SDC
-# without set_driving_cell
+# Hand-off views: the abstract, Liberty at each corner from the SDC without
+# set_driving_cell, and the constraints of each mode as the timer reads them
 HANDOFF_SDC := $(OUTPUT_DIR)/$(DESIGN)_views.sdc
-HANDOFF_VIEWS := $(OUTPUT_DIR)/$(DESIGN).lef $(foreach corner,SS TT FF,$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_VIEWS := $(OUTPUT_DIR)/$(DESIGN).lef \
+  $(foreach corner,SS TT FF,$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,func shift,$(OUTPUT_DIR)/$(DESIGN)_$(mode).sdc)
 SS_HANDOFF_LIBS := $(SS_LIBS) $(MACRO_LIBS)
 TT_HANDOFF_LIBS := $(TT_LIBS) $(MACRO_LIBS_TT)
 FF_HANDOFF_LIBS := $(FF_LIBS) $(MACRO_LIBS_FF)
+# The kit has one set of extraction rules, so the typical corner reads the
+# slow corner's file, which holds the same values.
+SS_SPEF := $(OUTPUT_DIR)/6_final_SS.spef
+TT_SPEF := $(OUTPUT_DIR)/6_final_SS.spef
+FF_SPEF := $(OUTPUT_DIR)/6_final_FF.spef
+CORNER_SPEFS := SS $(SS_SPEF) TT $(TT_SPEF) FF $(FF_SPEF)
 views: $(HANDOFF_VIEWS)
 
 $(HANDOFF_SDC): $(SDC_FILE)
 	grep -v '^ *set_driving_cell' $< > $@
 
+# View: name, file, files read, settings of the session
 define handoff
 $(OUTPUT_DIR)/.view_$(1).digest: $(OUTPUT_DIR)/6_final.odb $(HANDOFF_SDC) FORCE
-	@$$(call digest,$(OUTPUT_DIR)/6_final.odb $(OUTPUT_DIR)/6_final_SS.spef $(HANDOFF_SDC) $(3) flow/scripts/top_views.tcl $(LAYOUT_INPUTS),$$(LAYOUT))
+	@$$(call digest,$(OUTPUT_DIR)/6_final.odb $(3) $(HANDOFF_SDC) flow/scripts/top_views.tcl $(BUILT_INPUTS) $(LAYOUT_INPUTS),$$(LAYOUT) $(4))
 
 $(2): $(OUTPUT_DIR)/.view_$(1).digest
 	rm -f $$@ $(LOG_DIR)/view_$(1).log
-	HANDOFF_VIEW=$(1) HANDOFF_LIBS="$(3)" HANDOFF_SDC=$(HANDOFF_SDC) $$(call timed,$(LOG_DIR)/view_$(1).log) \
+	HANDOFF_VIEW=$(1) HANDOFF_OUTPUT=$$@ HANDOFF_SDC=$(HANDOFF_SDC) $(4) $$(call timed,$(LOG_DIR)/view_$(1).log) \
 	  $$(LAYOUT) -log $(LOG_DIR)/view_$(1).log flow/scripts/top_views.tcl > /dev/null
 	test -f $$@
 endef
 
-$(eval $(call handoff,lef,$(OUTPUT_DIR)/$(DESIGN).lef,))
-$(foreach corner,SS TT FF,$(eval $(call handoff,$(corner),$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib,$($(corner)_HANDOFF_LIBS))))
+$(eval $(call handoff,lef,$(OUTPUT_DIR)/$(DESIGN).lef,,))
+$(foreach corner,SS TT FF,$(eval $(call handoff,$(corner),$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib,$($(corner)_SPEF) $($(corner)_HANDOFF_LIBS), \
+  HANDOFF_LIBS="$($(corner)_HANDOFF_LIBS)" HANDOFF_SPEF=$($(corner)_SPEF))))
+$(foreach mode,func shift,$(eval $(call handoff,$(mode),$(OUTPUT_DIR)/$(DESIGN)_$(mode).sdc,$(SS_SPEF) $(FF_SPEF), \
+  SIGNOFF_MODE=$(mode) HANDOFF_SPEFS="$(CORNER_SPEFS)")))
 
 # A script of one's own in the top's settings: make -f flow/top.mk run SCRIPT=file
 run:

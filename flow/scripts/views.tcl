@@ -1,4 +1,4 @@
-# Hand-off views of the routed slice: the abstract, or the timing view of one corner
+# Hand-off views of the routed slice: the abstract, the timing view of one corner, or the constraints of one mode
 
 source flow/scripts/common.tcl
 read_lef $::env(TECH_LEF)
@@ -10,6 +10,39 @@ set view $::env(HANDOFF_VIEW)
 if {$view eq "lef"} {
     read_db $::env(OUTPUT_DIR)/6_final.odb
     write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_DIR)/$::env(DESIGN).lef
+    exit
+}
+
+# Constraints of one mode, with the port budgets resolved
+# All three corners are loaded, so that the reference register of the
+# budgets is the one nearest the mean arrival at every corner.
+if {$view in {func shift}} {
+    define_corners SS TT FF
+    foreach {corner libs} [list SS $::env(SLOW_LIBS) TT $::env(TYPICAL_LIBS) FF $::env(FAST_LIBS)] {
+        foreach lib [concat $libs $::env(MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $::env(OUTPUT_DIR)/6_final.odb
+    set ::clock_tree_built 1
+    strict_queries
+    read_sdc $::env(SDC_FILE)
+    source $::env(RC_TCL)
+    foreach {corner spef} $::env(HANDOFF_SPEFS) {
+        read_spef -corner $corner $spef
+    }
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    write_sdc -digits 3 $::env(HANDOFF_OUTPUT)
+
+    # The driving cell is written with the slow library's name, which a
+    # session of another corner lacks, so the name is dropped.
+    set file [open $::env(HANDOFF_OUTPUT)]
+    set text [read $file]
+    close $file
+    set file [open $::env(HANDOFF_OUTPUT) w]
+    puts -nonewline $file [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
+    close $file
     exit
 }
 
@@ -26,9 +59,9 @@ set ::clock_tree_built 1
 strict_queries
 read_sdc $::env(HANDOFF_SDC)
 source $::env(RC_TCL)
-read_spef $::env(OUTPUT_DIR)/6_final_SS.spef
+read_spef $::env(HANDOFF_SPEF)
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) \
-    $::env(OUTPUT_DIR)/$::env(DESIGN)_$view.lib
+    $::env(HANDOFF_OUTPUT)
