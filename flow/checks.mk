@@ -7,8 +7,8 @@ CHECK_THREADS ?= 4
 # the root, where they would leak into the slice's flow.
 ifeq ($(CHECK_SETTINGS),)
 
-.PHONY: check-flat check-bus-plan check-targets check-drc-rails check-faults
-check-flat check-bus-plan check-targets check-drc-rails check-faults:
+.PHONY: check-flat check-bus-plan check-targets check-drc-rails check-views check-faults
+check-flat check-bus-plan check-targets check-drc-rails check-views check-faults:
 	$(MAKE) --no-print-directory -f flow/checks.mk CHECK_SETTINGS=1 \
 	  LAYOUT_THREADS=$(CHECK_THREADS) $(patsubst check-%,%,$@)
 
@@ -62,7 +62,7 @@ export PHYSICAL_CELLS := $(TAP_CELL) $(FILL_CELLS)
 export SLICE_INSTANCES STATION_INSTANCES
 sram_libs = $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
 
-.PHONY: flat bus-plan targets drc-rails faults flat-faults bus-plan-faults targets-faults drc-rails-faults
+.PHONY: flat bus-plan targets drc-rails views faults flat-faults bus-plan-faults targets-faults drc-rails-faults views-faults
 
 # Estimated top
 $(OUT)/top/4_place.v $(OUT)/top/4_place.spef &: $(TOP_DEF) flow/checks/top_estimate.tcl
@@ -129,6 +129,51 @@ drc_rails = python3 flow/checks/drc_rails.py --markers $(1) --top-def $(TOP_DIR)
 drc-rails:
 	$(call drc_rails,$(DRC_MARKERS))
 
+# Written SDC of each mode against the committed one, at each level, mode and
+# sign-off corner, on the final layout. The written SDC keeps one reference
+# register for all corners, where a session of one corner picks its own, so
+# a port's slack may move by the gap between the two registers' clock
+# arrivals. That gap reached 6.8 ps on the top's pclk ports.
+VIEW_TOLERANCE := 10.0
+VIEW_CASES := $(foreach level,slice top,$(foreach mode,func shift,$(foreach corner,SS FF,$(level)_$(mode)_$(corner))))
+VIEW_TARGETS := $(addprefix views-,$(VIEW_CASES))
+.PHONY: $(VIEW_TARGETS)
+view_dir_slice := $(SLICE_DIR)
+view_dir_top := $(TOP_DIR)
+view_lefs_slice := $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+view_lefs_top := $(SLICE_LEF)
+view_libs_slice = $(call corner_libs,$(1)) $(sram_libs)
+view_libs_top = $(call corner_libs,$(1)) $(SLICE_DIR)/acl_slice_$(1).lib
+
+# view_timing: level, mode, corner, constraints, report
+define view_timing
+	SIGNOFF_MODE=$(2) VIEW_SDC=$(4) VIEW_REPORT=$(5) VIEW_DB=$(view_dir_$(1))/6_final.odb \
+	  VIEW_SPEF=$(view_dir_$(1))/6_final_$(3).spef VIEW_LEFS="$(view_lefs_$(1))" VIEW_LIBS="$(call view_libs_$(1),$(3))" \
+	  $(LAYOUT) -log $(5:.txt=.log) flow/checks/views_sdc.tcl > /dev/null
+	test -s $(5)
+endef
+
+$(VIEW_TARGETS): views-%:
+	mkdir -p $(REPORTS)/views
+	rm -f $(REPORTS)/views/$*_*
+	$(eval level := $(word 1,$(subst _, ,$*)))
+	$(eval mode := $(word 2,$(subst _, ,$*)))
+	$(eval corner := $(word 3,$(subst _, ,$*)))
+	$(call view_timing,$(level),$(mode),$(corner),constraints/acl_$(level).sdc,$(REPORTS)/views/$*_committed.txt)
+	$(call view_timing,$(level),$(mode),$(corner),$(or $(VIEW_SDC),$(view_dir_$(level))/acl_$(level)_$(mode).sdc),$(REPORTS)/views/$*_written.txt)
+	python3 flow/checks/views_sdc_compare.py --name $* --tolerance $(VIEW_TOLERANCE) \
+	  --committed $(REPORTS)/views/$*_committed.txt --written $(REPORTS)/views/$*_written.txt
+
+# Every case runs whatever failed before it.
+views:
+	@failed=0; \
+	for case in $(VIEW_CASES); do \
+	  $(MAKE) --no-print-directory -f flow/checks.mk views-$$case > $(LOGS)/views_$$case.make.log 2>&1 \
+	    || { failed=$$((failed + 1)); echo "FAIL $$case"; }; \
+	  grep -h '^pass\|^FAIL\|^  ' $(LOGS)/views_$$case.make.log || tail -4 $(LOGS)/views_$$case.make.log; \
+	done; \
+	test $$failed -eq 0
+
 # Each check must fail on its bad input, and for the faults that it lays on.
 # fault_run: name of the check and its faults file, make target, report
 FAULTS := $(OUT)/faults
@@ -143,7 +188,7 @@ define fault_run
 	grep '^FAIL' $(FAULTS)/$(1)/$(3)
 endef
 
-faults: flat-faults bus-plan-faults targets-faults drc-rails-faults
+faults: flat-faults bus-plan-faults targets-faults drc-rails-faults views-faults
 
 flat-faults: $(TOP_NETLIST) $(call top_spef,SS)
 	$(call fault_run,flat_timing,flat-func_SS,flat_func_SS.txt)
@@ -159,6 +204,19 @@ drc-rails-faults:
 	if $(call drc_rails,$(CASES)/drc_rails_faults.txt); then \
 	  echo "drc_rails passed markers off the rails"; exit 1; \
 	fi
+
+# A written SDC with one key bit's budget widened and scan_en left free
+views-faults:
+	rm -rf $(FAULTS)/views
+	mkdir -p $(FAULTS)/views
+	sed -f $(CASES)/views_sdc_faults.sed $(SLICE_DIR)/acl_slice_func.sdc > $(FAULTS)/views/acl_slice_func.sdc
+	if $(MAKE) --no-print-directory -f flow/checks.mk REPORTS=$(FAULTS)/views VIEW_SDC=$(FAULTS)/views/acl_slice_func.sdc \
+	  views-slice_func_SS > $(FAULTS)/views/make.log 2>&1; then \
+	  echo "views passed a written SDC with faults"; exit 1; \
+	fi
+	grep '^FAIL' $(FAULTS)/views/make.log
+	grep -q 'port key_data\[7\] setup' $(FAULTS)/views/make.log
+	grep -q 'port scan_en setup' $(FAULTS)/views/make.log
 
 targets-faults:
 	$(call fault_run,top_targets,targets,top_targets.txt)
