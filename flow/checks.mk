@@ -7,8 +7,8 @@ CHECK_THREADS ?= 4
 # the root, where they would leak into the slice's flow.
 ifeq ($(CHECK_SETTINGS),)
 
-.PHONY: check-flat check-bus-plan check-targets check-drc-rails check-views check-faults
-check-flat check-bus-plan check-targets check-drc-rails check-views check-faults:
+.PHONY: check-flat check-bus-plan check-targets check-drc-rails check-views check-faults budget-table
+check-flat check-bus-plan check-targets check-drc-rails check-views check-faults budget-table:
 	$(MAKE) --no-print-directory -f flow/checks.mk CHECK_SETTINGS=1 \
 	  LAYOUT_THREADS=$(CHECK_THREADS) $(patsubst check-%,%,$@)
 
@@ -173,6 +173,32 @@ views:
 	  grep -h '^pass\|^FAIL\|^  ' $(LOGS)/views_$$case.make.log || tail -4 $(LOGS)/views_$$case.make.log; \
 	done; \
 	test $$failed -eq 0
+
+# Slice port budgets by pin group, in the slice alone and in flat timing. The
+# scan groups are timed in shift mode, the others in functional mode.
+BUDGETS := $(OUT)/budgets
+LAYOUT_NAME ?= this build
+BUDGET_CASES := $(foreach scope,slice flat,$(foreach mode,func shift,$(foreach corner,SS FF,$(scope)_$(mode)_$(corner))))
+BUDGET_TARGETS := $(addprefix budgets-,$(BUDGET_CASES))
+.PHONY: budget-table $(BUDGET_TARGETS)
+budget_sdc_slice := constraints/acl_slice.sdc
+budget_sdc_flat := $(SDC_FILE)
+
+$(BUDGET_TARGETS): budgets-%: $(TOP_NETLIST) $(call top_spef,SS) $(call top_spef,FF)
+	mkdir -p $(BUDGETS) $(LOGS)
+	rm -f $(BUDGETS)/$*.txt
+	$(eval scope := $(word 1,$(subst _, ,$*)))
+	$(eval mode := $(word 2,$(subst _, ,$*)))
+	$(eval corner := $(word 3,$(subst _, ,$*)))
+	BUDGET_SCOPE=$(scope) SIGNOFF_MODE=$(mode) BUDGET_CORNER=$(corner) BUDGET_REPORT=$(BUDGETS)/$*.txt \
+	  BUDGET_SDC=$(budget_sdc_$(scope)) BUDGET_LIBS="$(call corner_libs,$(corner)) $(sram_libs)" \
+	  TOP_SPEF=$(call top_spef,$(corner)) SLICE_SPEF=$(call slice_spef,$(corner)) \
+	  $(call timed,$(LOGS)/budgets_$*.log) $(LAYOUT) -log $(LOGS)/budgets_$*.log flow/checks/slice_budgets.tcl > /dev/null
+	test -s $(BUDGETS)/$*.txt
+
+budget-table: $(BUDGET_TARGETS)
+	python3 flow/checks/budget_table.py --reports $(BUDGETS) --sdc $(SLICE_DIR)/acl_slice_func.sdc \
+	  --layout "$(LAYOUT_NAME), top $(TOP_STAGE)"
 
 # Each check must fail on its bad input, and for the faults that it lays on.
 # fault_run: name of the check and its faults file, make target, report
