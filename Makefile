@@ -50,3 +50,12 @@ runs/top_place.png: build/acl_top/4_place.png
 
 runs/top_final.png: build/acl_top/6_final.png
 	convert $< -resize 1200x -strip -colors 64 PNG8:$@
+
+# Pin order of the slice's spine edge and of the strip's edges for chip
+# integration, from the routed views and the top's placement of the slices
+.PHONY: pin-order
+pin-order:
+	python3 flow/scripts/pin_order.py --slice-lef build/acl_slice/acl_slice.lef \
+	  --top-lef build/acl_top/acl_top.lef --top-def build/acl_top/6_final.def \
+	  --slice-csv doc/pin_order_slice.csv --top-csv doc/pin_order_top.csv \
+	  --slice-png doc/spine_edge.png --top-png doc/strip_edges.png
