@@ -10,8 +10,11 @@ pipe.
 Views
 -----
 
-``make`` builds every view from a clean checkout. They land under ``build/``
-and are not kept in the repository.
+Plain ``make`` builds both levels and every view from a clean checkout, the
+slice first, because the top is built on the slice's views. The views land
+under ``build/`` and are not kept in the repository. A clean build took 4.4
+minutes at two threads (commit 27919f5), and its DEF, netlists and views were
+the same, byte for byte, as those of the r13 layouts.
 
 .. list-table::
    :header-rows: 1
@@ -19,29 +22,266 @@ and are not kept in the repository.
    * - View
      - Slice
      - Top
+     - How it is made
    * - GDS
      - ``build/acl_slice/6_final.gds``
      - ``build/acl_top/6_final.gds``
+     - KLayout merges the final DEF with the kit's cell layouts, and at the
+       top with the slice's GDS. The SRAMs stay empty cells.
    * - LEF abstract
      - ``build/acl_slice/acl_slice.lef``
      - ``build/acl_top/acl_top.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
    * - Liberty at SS, TT and FF
      - ``build/acl_slice/acl_slice_{SS,TT,FF}.lib``
      - ``build/acl_top/acl_top_{SS,TT,FF}.lib``
+     - ``write_timing_model``, one corner a session, on that corner's SPEF
    * - Netlist
      - ``build/acl_slice/6_final.v``
      - ``build/acl_top/6_final.v``
-   * - Parasitics
+     - written from the final database, fill cells left out
+   * - Parasitics at SS and FF
      - ``build/acl_slice/6_final_{SS,FF}.spef``
      - ``build/acl_top/6_final_{SS,FF}.spef``
-   * - Constraints
-     - ``constraints/acl_slice.sdc``
-     - ``constraints/acl_top.sdc``
+     - extracted from the final layout with the kit's rules
+   * - Constraints of each mode
+     - ``build/acl_slice/acl_slice_{func,shift}.sdc``
+     - ``build/acl_top/acl_top_{func,shift}.sdc``
+     - ``write_sdc`` after the committed constraints are read with the mode
+       set, on the final layout with its parasitics
 
-Each Liberty view is written in a session with only its own corner loaded,
-from the constraints without their driving-cell lines. With several corners
-loaded the fast view takes the slow clock-to-output and hides hold misses at
-the next level.
+The kit has one set of extraction rules, so the SS and FF parasitics hold the
+same values, and the TT Liberty is written from the SS file. Each Liberty view
+is written in a session with only its own corner loaded, from the constraints
+without their driving-cell lines. With several corners loaded the fast view
+takes the slow clock-to-output and hides hold misses at the next level.
+
+The Liberty views of both levels rest on the SRAMs' typical-only timing view,
+derated by 10% at SS and FF, so every arc through an SRAM in them is an
+estimate. The top's Liberty is built on the slice's, so it inherits that. The
+GDS, LEF, netlist, parasitics and constraints do not depend on the SRAM model.
+
+The written constraints stand alone: they need neither ``/opt/signoff`` nor
+the committed Tcl, and every budget is resolved to a number. The port budgets
+count from the clock arrival at a reference register (``-reference_pin``),
+which the committed constraints pick as the register nearest the mean arrival.
+The written file keeps the register that is nearest the mean at all three
+corners together, while a session of one corner, such as sign-off's, picks
+its own. A port's slack can therefore differ from sign-off's by the gap
+between the two registers' arrivals. ``make check-views`` times both levels
+in both modes at SS and FF under the committed and the written constraints,
+port by port, and allows 10 ps. On the r13 layouts the widest gap was 1.5 ps
+at the slice and 6.8 ps at the top, on the ``pclk`` ports. The written files
+carry no comments, so sign-off keeps reading the committed constraints.
+
+Slice budgets
+-------------
+
+Each slice is timed alone against the port budgets of
+``constraints/acl_slice.sdc``, which count from the mean clock arrival at the
+slice's registers. An input may arrive up to 300 ps after it, and an output
+must be ready 400 ps before the next edge. Both minimum delays are 0 ps, so
+hold is checked against the mean arrival itself. The top's station register
+drives the inputs, and its pair merge reads the outputs.
+
+The table below gives, for each pin group, how much of its budget the top
+uses and the worst slack over all eight copies. For an input the use is the
+latest arrival at the slice pin less the mean late clock arrival at that
+copy's registers. For an output it is the mean early clock arrival plus the
+period, less the setup uncertainty and the required time at the pin. The
+slice alone measures its own constraint this way, which gives the first
+figure of each pair (299.5 and 389.8 ps, a little off the budget because the
+reference register is not exactly at the mean). The second figure is from
+flat timing of the strip, both netlists linked with their extracted
+parasitics. The scan groups are timed in shift mode (100 MHz), the others in
+functional mode. Setup is at SS and hold at FF.
+
+.. Printed by flow/checks/budget_table.py (make budget-table) from layout r13 (slice and top as routed for r10), top routed.
+
+.. list-table:: Slice budgets on the r13 layouts (slice alone / flat)
+   :header-rows: 1
+
+   * - Group
+     - Direction
+     - Mode
+     - Pins
+     - Budget (ps)
+     - Use at SS (ps)
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - ``key_*``
+     - input
+     - func
+     - 135
+     - 300 after
+     - 299.5 / 339.5
+     - +360.4 / +358.0
+     - +19.7 / +69.8
+   * - ``wr_*``
+     - input
+     - func
+     - 77
+     - 300 after
+     - 299.5 / 295.1
+     - +420.0 / +449.7
+     - +15.4 / +65.1
+   * - ``rst_n``
+     - input
+     - func
+     - 1
+     - 300 after
+     - 299.5 / 208.1
+     - +92.7 / +168.5
+     - +19.5 / +79.8
+   * - ``scan_*``
+     - input
+     - shift
+     - 5
+     - 300 after
+     - 299.5 / 477.3
+     - +9411.0 / +9232.3
+     - +21.9 / +12.8
+   * - ``res_*``
+     - output
+     - func
+     - 31
+     - 400 before
+     - 389.8 / 544.5
+     - +290.1 / +115.5
+     - +28.3 / +63.5
+   * - ``scan_*``
+     - output
+     - shift
+     - 4
+     - 400 before
+     - 389.8 / 430.5
+     - +9243.6 / +9193.0
+     - +56.9 / +83.6
+
+Note that the top does not keep every budget. The latest key bit reaches its
+slice 40 ps later than the budget allows, and the pair merge takes 145 ps more
+than the 400 ps of the result budget. Flat timing still has +358 ps and
++115.5 ps on those groups, because the slice's own paths behind the key pins
+and ahead of the result pins are short. The strip is therefore closed by
+flat timing, and a change on either side of the spine edge must be checked
+flat (``make check-flat``), not against the budgets alone. The scan groups
+exceed their budgets too, which at the shift period costs nothing.
+
+The worst of each direction agrees with ``make check-flat`` on the same
+layouts (setup into the slices +168.5 ps at ``rst_n``, out of them +115.5 ps,
+hold +12.8 ps and +63.5 ps at FF). The slice-alone figures are timed on the
+flow's own extraction, and they sit a few picoseconds from sign-off's, which
+extracts again. Every figure on a path through an SRAM is an estimate.
+
+The figures above come from the r13 layouts. To update the table for another
+build, run ``make budget-table LAYOUT_NAME=...`` and paste what it prints.
+
+Pin order
+---------
+
+The slice has all 254 signal pins on M5 along its south edge, which faces the
+spine, 0.024 um wide and at least 0.192 um apart. In the strip the slices of
+even groups are placed R0 north of the spine and those of odd groups MX south
+of it. MX keeps the x order, so both copies of a pair see the same pin order
+at the same x. ``doc/pin_order_slice.csv`` lists every pin with its layer, its
+offset from the slice's origin along the edge, and its x and y in each of the
+eight copies, read from the top's DEF.
+
+.. image:: spine_edge.png
+   :alt: The slice's spine edge with its pin groups, scan at both ends, the key chunks below their levels and the write, reset, clock and result pins at the middle
+
+.. list-table:: Slice pins on the spine edge, from west to east
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Offset (um)
+     - First and last
+   * - ``scan_*``
+     - 5
+     - 2.364 to 3.132
+     - ``scan_en``, ``scan_in[3:0]``
+   * - ``key_*``
+     - 4 x 16
+     - 14.892 to 102.780
+     - ``key_data[127]`` to ``key_data[64]``, 16 below each of levels 0 to 3
+   * - ``wr_*``
+     - 77
+     - 109.212 to 123.804
+     - ``wr_valid`` to ``wr_data[0]``
+   * - ``rst_n``
+     - 1
+     - 123.996
+     -
+   * - ``key_*``
+     - 7
+     - 124.188 to 125.340
+     - ``key_valid``, ``key_ts[5:0]``
+   * - ``clk``
+     - 1
+     - 125.532
+     -
+   * - ``res_*``
+     - 31
+     - 125.724 to 131.484
+     - ``res_valid`` to ``res_action[0]``
+   * - ``key_*``
+     - 4 x 16
+     - 148.236 to 236.124
+     - ``key_data[63]`` to ``key_data[0]``, 16 below each of levels 4 to 7
+   * - ``scan_*``
+     - 4
+     - 248.076 to 248.652
+     - ``scan_out[3:0]``
+
+The slices' origins in the strip are at x = 25.056, 284.256, 543.456 and
+802.656 um for the pairs 0 to 3. The pin edge of the R0 copies lies at
+y = 117.45 um and that of the MX copies at y = 97.2 um, so the spine between
+them is 20.25 um wide. A pin's x in the strip is the pair's origin plus its
+offset (``clk`` of pair 0 is at 150.588 um).
+
+The strip has its pins on M4 on the west and east edges only, at the same
+pitch. ``doc/pin_order_top.csv`` lists them with their offsets from the
+strip's origin along the edge (y).
+
+.. image:: strip_edges.png
+   :alt: The strip's west and east edges with their pin groups, key and APB on the west edge, results and scan outputs on the east edge
+
+.. list-table:: Strip pins, from south to north
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+     - Offset (um)
+   * - west
+     - ``scan_*``
+     - 7
+     - 93.660 to 94.812
+   * - west
+     - ``key_*``
+     - 141
+     - 95.004 to 121.884
+   * - west
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - 4
+     - 122.076 to 122.652
+   * - west
+     - ``apb_*``
+     - 81
+     - 122.844 to 138.204
+   * - east
+     - ``scan_*``
+     - 6
+     - 98.076 to 99.036
+   * - east
+     - ``res_*``
+     - 43
+     - 99.228 to 107.292
+
+``make pin-order`` writes both files and both pictures again from the LEF
+views and the top's DEF in ``build/``. The files in the repository come from
+the r13 layouts.
 
 Clocks and resets
 -----------------
