@@ -13,8 +13,9 @@ Views
 Plain ``make`` builds both levels and every view from a clean checkout, the
 slice first, because the top is built on the slice's views. The views land
 under ``build/`` and are not kept in the repository. A clean build took 4.4
-minutes at two threads (commit 27919f5), and its DEF, netlists and views were
-the same, byte for byte, as those of the r13 layouts.
+minutes at two threads (commit 27919f5). Its DEF, netlists, parasitics and
+views were the same, byte for byte, as those of the r13 layouts, and the top's
+GDS differed only in the date in its header.
 
 .. list-table::
    :header-rows: 1
