@@ -165,7 +165,11 @@ than the 400 ps of the result budget. Flat timing still has +358 ps and
 +115.5 ps on those groups, because the slice's own paths behind the key pins
 and ahead of the result pins are short. The strip is therefore closed by
 flat timing, and a change on either side of the spine edge must be checked
-flat (``make check-flat``), not against the budgets alone. The scan groups
+flat (``make check-flat``), not against the budgets alone. On the worst
+result path (``res_priority[1]`` of group 1 into the merge of pair 0) the
+logic from the slice pin to the station register takes 562 ps at SS, two
+hold buffers of 63 ps included, where the plan estimated 200 to 250 ps, and
+flat timing credits 55 ps of clock reconvergence. The scan groups
 exceed their budgets too, which at the shift period costs nothing.
 
 The worst of each direction agrees with ``make check-flat`` on the same
