@@ -53,9 +53,33 @@ runs/top_final.png: build/acl_top/6_final.png
 
 # Pin order of the slice's spine edge and of the strip's edges for chip
 # integration, from the routed views and the top's placement of the slices
+pin_order_into = python3 flow/scripts/pin_order.py --slice-lef build/acl_slice/acl_slice.lef \
+  --top-lef build/acl_top/acl_top.lef --top-def build/acl_top/6_final.def \
+  --slice-csv $(1)/pin_order_slice.csv --top-csv $(1)/pin_order_top.csv \
+  --slice-png $(1)/spine_edge.png --top-png $(1)/strip_edges.png
+
 .PHONY: pin-order
 pin-order:
-	python3 flow/scripts/pin_order.py --slice-lef build/acl_slice/acl_slice.lef \
-	  --top-lef build/acl_top/acl_top.lef --top-def build/acl_top/6_final.def \
-	  --slice-csv doc/pin_order_slice.csv --top-csv doc/pin_order_top.csv \
-	  --slice-png doc/spine_edge.png --top-png doc/strip_edges.png
+	$(call pin_order_into,doc)
+
+# The committed pin-order files must match the views in build/. The faults
+# case moves one pin of the committed file, which the check must find.
+PIN_CHECK := build/pin_order
+
+.PHONY: check-pin-order pin-order-faults
+check-pin-order:
+	rm -rf $(PIN_CHECK)
+	mkdir -p $(PIN_CHECK)
+	$(call pin_order_into,$(PIN_CHECK))
+	diff $(or $(PIN_FILES),doc)/pin_order_slice.csv $(PIN_CHECK)/pin_order_slice.csv
+	diff $(or $(PIN_FILES),doc)/pin_order_top.csv $(PIN_CHECK)/pin_order_top.csv
+
+pin-order-faults:
+	rm -rf $(PIN_CHECK)_faults
+	mkdir -p $(PIN_CHECK)_faults
+	sed -f tests/cases/pin_order_faults.sed doc/pin_order_slice.csv > $(PIN_CHECK)_faults/pin_order_slice.csv
+	cp doc/pin_order_top.csv $(PIN_CHECK)_faults/
+	if $(MAKE) --no-print-directory check-pin-order PIN_FILES=$(PIN_CHECK)_faults > $(PIN_CHECK)_faults/make.log 2>&1; then \
+	  echo "check-pin-order passed a moved pin"; exit 1; \
+	fi
+	grep '^< clk,' $(PIN_CHECK)_faults/make.log

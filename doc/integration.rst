@@ -286,7 +286,10 @@ strip's origin along the edge (y).
 
 ``make pin-order`` writes both files and both pictures again from the LEF
 views and the top's DEF in ``build/``. The files in the repository come from
-the r13 layouts.
+the r13 layouts. ``make check-pin-order`` fails when the committed files no
+longer match the build, and ``make pin-order-faults`` shows it failing on a
+copy with ``clk`` moved by one pitch. It compares with the views only, not
+with the pin plan of the slice's settings.
 
 Clocks and resets
 -----------------
