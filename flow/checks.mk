@@ -104,10 +104,11 @@ flat:
 	test $$failed -eq 0
 
 # Spine bus plan, from the top's layout and its own timing
+BUS_SPEF ?= $(call top_spef,SS)
 bus-plan: $(call top_spef,SS)
 	mkdir -p $(REPORTS) $(LOGS)
 	rm -f $(REPORTS)/bus_plan.txt $(REPORTS)/bus_plan.rst
-	BUS_REPORT=$(REPORTS)/bus_plan.txt TOP_SPEF=$(call top_spef,SS) \
+	BUS_REPORT=$(REPORTS)/bus_plan.txt TOP_SPEF=$(BUS_SPEF) \
 	  $(call timed,$(LOGS)/bus_plan.log) $(LAYOUT) -log $(LOGS)/bus_plan.log flow/checks/bus_plan.tcl > /dev/null; \
 	  status=$$?; cat $(REPORTS)/bus_plan.txt || tail $(LOGS)/bus_plan.log; exit $$status
 
@@ -152,8 +153,16 @@ flat-faults: $(TOP_NETLIST) $(call top_spef,SS)
 
 bus-plan-faults: $(call top_spef,SS)
 	$(call fault_run,bus_plan,bus-plan,bus_plan.txt)
-	grep -q '^FAIL .*negative slack' $(FAULTS)/bus_plan/bus_plan.txt
+	grep -q '^FAIL .*non-positive slack' $(FAULTS)/bus_plan/bus_plan.txt
 	grep -q '^FAIL .*no registers of' $(FAULTS)/bus_plan/bus_plan.txt
+	grep -q '^FAIL unread wire line' $(FAULTS)/bus_plan/bus_plan.txt
+	rm -rf $(FAULTS)/bus_plan_input
+	mkdir -p $(FAULTS)/bus_plan_input
+	if $(MAKE) --no-print-directory -f flow/checks.mk REPORTS=$(FAULTS)/bus_plan_input \
+	  BUS_SPEF=$(FAULTS)/bus_plan_input/missing.spef bus-plan > $(FAULTS)/bus_plan_input/make.log 2>&1; then \
+	  echo "bus_plan passed without parasitics"; exit 1; \
+	fi
+	grep '^FAIL input missing' $(FAULTS)/bus_plan_input/bus_plan.txt
 
 drc-rails-faults:
 	if $(call drc_rails,$(CASES)/drc_rails_faults.txt); then \

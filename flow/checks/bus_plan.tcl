@@ -1,15 +1,6 @@
 # Spine bus plan of the strip
 
 source flow/scripts/common.tcl
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(SLICE_LEF)] {
-    read_lef $lef
-}
-foreach lib [concat $::env(SLOW_LIBS) $::env(SLICE_LIB)] {
-    read_liberty $lib
-}
-read_def $::env(TOP_DEF)
-set routed [expr {$::env(TOP_STAGE) eq "routed"}]
 set faults {}
 set lines {}
 
@@ -23,17 +14,63 @@ proc fault {text} {
     lappend faults "FAIL $text"
 }
 
+proc write_report {} {
+    global lines faults
+    set file [open $::env(BUS_REPORT) w]
+    puts $file [join [concat $lines $faults [list "bus plan: [expr {[llength $faults] ? "FAIL" : "PASS"}]"]] \n]
+    close $file
+}
+
+# An input that is missing or cannot be read ends the check with a report
+proc give_up {text} {
+    fault $text
+    write_report
+    error "bus plan failed: $text"
+}
+
+set routed [expr {$::env(TOP_STAGE) eq "routed"}]
+set inputs [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(SLICE_LEF) $::env(SLOW_LIBS) $::env(SLICE_LIB) \
+    $::env(TOP_DEF) $::env(SDC_FILE) $::env(RC_TCL)]
+if {$routed} {
+    lappend inputs $::env(TOP_SPEF)
+}
+foreach input $inputs {
+    if {![file readable $input] || [file size $input] == 0} {
+        give_up "input missing or empty: $input"
+    }
+}
+
+if {[catch {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(SLICE_LEF)] {
+        read_lef $lef
+    }
+    foreach lib [concat $::env(SLOW_LIBS) $::env(SLICE_LIB)] {
+        read_liberty $lib
+    }
+    read_def $::env(TOP_DEF)
+} message]} {
+    give_up "libraries or layout unreadable: $message"
+}
+if {[ord::get_db_block] eq "NULL" || ![llength [[block] getInsts]]} {
+    give_up "no design in $::env(TOP_DEF)"
+}
+
 # Timing at SS in functional mode, on extracted wires once routed
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(RC_TCL)
 if {$routed} {
     set ::clock_tree_built 1
-    read_spef $::env(TOP_SPEF)
+    if {[catch {read_spef $::env(TOP_SPEF)} message]} {
+        give_up "parasitics unreadable: $message"
+    }
 } else {
     estimate_parasitics -placement
 }
 strict_queries
-read_sdc $::env(SDC_FILE)
+if {[catch {read_sdc $::env(SDC_FILE)} message]} {
+    give_up "constraints unreadable: $message"
+}
 if {$routed} {
     set_propagated_clock [all_clocks]
 }
@@ -51,6 +88,21 @@ set buses {
     {write "Table write (valids, bank, address, data)" {write_*} {write_launch.*} {}}
     {result "Result" {pair_result*} {} {east_output.*}}
 }
+
+# Layers that the plan gives the long runs, and the routing layers reported
+set plan_layers {M4 M6}
+set tech_layers [lmap layer [[ord::get_db_tech] getLayers] {
+    expr {[$layer getType] eq "ROUTING" ? $layer : [continue]}
+}]
+set lowest [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set highest [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set columns [lmap layer $tech_layers {
+    expr {[$layer getRoutingLevel] >= $lowest && [$layer getRoutingLevel] <= $highest ? [$layer getName] : [continue]}
+}]
+set horizontal [lmap layer $tech_layers {
+    expr {[$layer getName] in $columns && [$layer getDirection] eq "HORIZONTAL" ? [$layer getName] : [continue]}
+}]
+set wire_file $::env(TOP_DEF)
 
 # A file of faults can be laid onto the design, to see the check fail
 if {[info exists ::env(CHECK_FAULTS)] && $::env(CHECK_FAULTS) ne ""} {
@@ -239,52 +291,171 @@ proc segment_slack {args} {
     return [tcl::mathfunc::min {*}$slacks]
 }
 
-# Layers that each net's wires use in the DEF, escapes taken off the names
-proc def_layers {file} {
-    set layers {}
-    set channel [open $file]
+# Wire length of each net on each layer, in database units, from the NETS of
+# the DEF. Vias and patches add no length. A line that cannot be read is a
+# fault, so that no wire is left out without notice.
+proc def_wires {file} {
+    global units
+    set wires {}
     set inside 0
+    set ended 0
     set net ""
+    set unread {}
+    set number {^-?\d+$}
+    set channel [open $file]
     while {[gets $channel line] >= 0} {
         if {!$inside} {
+            regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units
             set inside [regexp {^NETS\s} $line]
             continue
         }
-        if {[regexp {^END NETS} $line]} break
+        if {[regexp {^END NETS} $line]} {
+            set ended 1
+            break
+        }
         if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
-            set net [regsub -all {\\(.)} $name {\1}]
+            set net [plain $name]
+            dict set wires $net {}
+            continue
         }
-        foreach {all layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)} $line] {
-            dict set layers $net $layer 1
+        if {![regexp {^\s*(?:\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD)|NEW)\s+(\S+)\s+(.*)$} $line -> layer path]} {
+            if {![regexp {^\s*(\(|\+\s+[A-Z]+|;\s*$)} $line] && [string trim $line] ne ""} {
+                lappend unread $line
+            }
+            continue
         }
+        if {$net eq ""} {
+            lappend unread $line
+            continue
+        }
+
+        # Points and vias of one path; after a via the path would go on in
+        # another layer, which the DEF of the flow never writes.
+        set path [regsub {\s*;\s*$} $path {}]
+        set path [regsub {^(TAPER|TAPERRULE\s+\S+|STYLE\s+\d+)\s+} $path {}]
+        set items [regexp -all -inline {\([^)]*\)|\S+} $path]
+        set last {}
+        set length 0
+        set good 1
+        set via 0
+        for {set index 0} {$index < [llength $items]} {incr index} {
+            set item [lindex $items $index]
+            if {$item eq "RECT"} {
+                incr index
+                if {![regexp {^\(\s*-?\d+\s+-?\d+\s+-?\d+\s+-?\d+\s*\)$} [lindex $items $index]]} {
+                    set good 0
+                }
+                continue
+            }
+            if {[string index $item 0] ne "("} {
+                if {$item eq "MASK"} {
+                    incr index
+                    continue
+                }
+                if {$via || ![llength $last]} {
+                    set good 0
+                }
+                set via 1
+                continue
+            }
+            set point [string trim $item "() \t"]
+            if {[llength $point] < 2 || [llength $point] > 3 || $via} {
+                set good 0
+                break
+            }
+            lassign $point x y
+            if {$x eq "*"} {
+                set x [lindex $last 0]
+            }
+            if {$y eq "*"} {
+                set y [lindex $last 1]
+            }
+            if {![regexp $number $x] || ![regexp $number $y]} {
+                set good 0
+                break
+            }
+            if {[llength $last]} {
+                incr length [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+            }
+            set last [list $x $y]
+        }
+        if {!$good || ![llength $last]} {
+            lappend unread $line
+            continue
+        }
+        set net_wires [dict get $wires $net]
+        dict incr net_wires $layer $length
+        dict set wires $net $net_wires
     }
     close $channel
-    return $layers
+    if {!$ended} {
+        give_up "no complete NETS section in $file"
+    }
+    if {$units eq ""} {
+        give_up "no distance units in $file"
+    }
+    foreach line [lrange $unread 0 4] {
+        fault "unread wire line in $file: [string trim $line]"
+    }
+    if {[llength $unread] > 5} {
+        fault "[expr {[llength $unread] - 5}] more unread wire lines in $file"
+    }
+    return $wires
 }
-set wiring [def_layers $::env(TOP_DEF)]
+set units ""
+set wiring [def_wires $wire_file]
 
-# Layers of a segment's nets, which must all have wires once routed
-proc segment_layers {bus segment nets} {
-    global wiring routed bus_layers
-    set layers {}
+# Length of a segment's nets on each layer in um, whole nets with their drops
+# to the slices. Every net must have wires once routed.
+proc segment_wires {bus segment nets} {
+    global wiring routed units
+    set lengths {}
     set bare 0
     foreach net $nets {
-        if {[dict exists $wiring $net]} {
-            foreach layer [dict keys [dict get $wiring $net]] {
-                dict set layers $layer 1
-                dict set bus_layers $layer 1
-            }
-        } else {
+        if {![dict exists $wiring $net] || ![dict size [dict get $wiring $net]]} {
             incr bare
+            continue
+        }
+        dict for {layer length} [dict get $wiring $net] {
+            dict incr lengths $layer $length
         }
     }
-    if {!$routed} {
-        return "not routed"
-    }
-    if {$bare} {
+    if {$routed && $bare} {
         fault "$bus bus, $segment: $bare of [llength $nets] nets have no wires"
     }
-    return [join [lsort -dictionary [dict keys $layers]] ", "]
+    dict for {layer length} $lengths {
+        dict set lengths $layer [expr {double($length) / $units}]
+    }
+    return $lengths
+}
+
+proc length_cells {lengths} {
+    global columns routed
+    if {!$routed} {
+        return [lrepeat [llength $columns] "-"]
+    }
+    return [lmap layer $columns {
+        format %.0f [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0}]
+    }]
+}
+
+# Share of the horizontal wire that lies on the plan's layers
+proc plan_share {lengths} {
+    global horizontal plan_layers routed
+    set all 0.0
+    set planned 0.0
+    foreach layer $horizontal {
+        if {[dict exists $lengths $layer]} {
+            set all [expr {$all + [dict get $lengths $layer]}]
+            if {$layer in $plan_layers} {
+                set planned [expr {$planned + [dict get $lengths $layer]}]
+            }
+        }
+    }
+    if {!$routed || $all == 0} {
+        return "-"
+    }
+    return [format %.0f%% [expr {100.0 * $planned / $all}]]
 }
 
 # Segments of one bus: for each stop, the earlier stops that reach its
@@ -307,7 +478,7 @@ foreach bus $buses {
     set width 0
     set repeaters {}
     set worst ""
-    set bus_layers {}
+    set bus_nets {}
     set feedthroughs 0
     set stations {}
     foreach stop [lrange $stop_list 1 end] {
@@ -361,7 +532,8 @@ foreach bus $buses {
                     }
                 }
             }
-            set layer_text [segment_layers $name "$from to $label" [dict keys $nets]]
+            set lengths [segment_wires $name "$from to $label" [dict keys $nets]]
+            set bus_nets [dict merge $bus_nets $nets]
 
             set slack [segment_slack -from [lmap inst $sources {sta::db_inst_to_sta $inst}] \
                 -to [lmap inst $reached {sta::db_inst_to_sta $inst}]]
@@ -370,8 +542,8 @@ foreach bus $buses {
                 set slack_text "none"
             } else {
                 set slack_text [format %+.1f $slack]
-                if {$slack < 0} {
-                    fault "$name bus, $from to $label: negative slack $slack ps"
+                if {$slack <= 0} {
+                    fault "$name bus, $from to $label: non-positive slack $slack ps"
                 }
                 if {$worst eq "" || $slack < $worst} {
                     set worst $slack
@@ -381,7 +553,7 @@ foreach bus $buses {
             lassign [centre $reached] x1 y1
             set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
             lappend rows [list $name "$from to $label" $bits [format %.0f $length] $buffers $logic \
-                $slice_pins $layer_text $slack_text]
+                $slice_pins {*}[length_cells $lengths] [plan_share $lengths] $slack_text]
             lappend repeaters $buffers
             incr feedthroughs $slice_pins
             set width [expr {max($width, $bits)}]
@@ -405,8 +577,8 @@ foreach bus $buses {
         fault "$name bus: no segment found"
         continue
     }
-    lappend summaries [list $title $width \
-        [expr {$routed ? [join [lsort -dictionary [dict keys $bus_layers]] ", "] : "not routed"}] \
+    set lengths [segment_wires $name all [dict keys $bus_nets]]
+    lappend summaries [list $title $width $lengths \
         $stations [join $repeaters ", "] $feedthroughs [expr {$worst eq "" ? "none" : [format %+.1f $worst]}]]
 }
 
@@ -436,7 +608,7 @@ set ends [lmap port [[block] getBTerms] {
 }]
 lappend hops [list $previous east [lmap port $ends {$port getNet}] [lmap port $ends {get_ports [$port getName]}]]
 
-set bus_layers {}
+set bus_nets {}
 set repeaters {}
 set worst ""
 set width 0
@@ -457,7 +629,10 @@ foreach hop $hops {
     set buffers [llength [lmap gate [dict values $gates] {expr {[repeater $gate] ? 1 : [continue]}}]]
     set logic [expr {[dict size $gates] - $buffers}]
     set segment_nets [lmap net [concat $nets [output_nets [dict values $gates]]] {plain [$net getName]}]
-    set layer_text [segment_layers scan "$from_label to $to_label" [lsort -unique $segment_nets]]
+    set lengths [segment_wires scan "$from_label to $to_label" [lsort -unique $segment_nets]]
+    foreach net $segment_nets {
+        dict set bus_nets $net 1
+    }
     if {$from eq "west"} {
         set names [lmap source $sources {regsub {^port } $source {}}]
         set through [lmap port [get_ports scan_in*] {expr {[get_name $port] in $names ? $port : [continue]}}]
@@ -472,8 +647,8 @@ foreach hop $hops {
         set slack_text none
     } else {
         set slack_text [format %+.1f $slack]
-        if {$slack < 0} {
-            fault "scan bus, $from_label to $to_label: negative slack $slack ps"
+        if {$slack <= 0} {
+            fault "scan bus, $from_label to $to_label: non-positive slack $slack ps"
         }
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
@@ -490,14 +665,14 @@ foreach hop $hops {
     lassign [box_centre $source_boxes] x0 y0
     lassign [box_centre $sink_boxes] x1 y1
     set length [format %.0f [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
-    lappend rows [list scan "$from_label to $to_label" [llength $sources] $length $buffers $logic $feedthrough $layer_text $slack_text]
+    lappend rows [list scan "$from_label to $to_label" [llength $sources] $length $buffers $logic $feedthrough \
+        {*}[length_cells $lengths] [plan_share $lengths] $slack_text]
     lappend repeaters $buffers
     incr feedthroughs $feedthrough
     set width [expr {max($width, [llength $sources])}]
 }
 if {[llength $repeaters]} {
-    lappend summaries [list "Scan (chains through the slices)" $width \
-        [expr {$routed ? [join [lsort -dictionary [dict keys $bus_layers]] ", "] : "not routed"}] \
+    lappend summaries [list "Scan (chains through the slices)" $width [segment_wires scan all [dict keys $bus_nets]] \
         {} [join $repeaters ", "] $feedthroughs [expr {$worst eq "" ? "none" : [format %+.1f $worst]}]]
 }
 
@@ -506,11 +681,27 @@ note [expr {$routed ? "Slack at SS in functional mode on extracted wires ($::env
     "Slack at SS in functional mode on wires estimated from placement, ideal clocks: estimates"}]
 note "Scan hops are timed at the functional clock, ten times the shift rate."
 note "Repeaters are the buffers and inverters between the registers of two stops, logic the other gates."
+note "Span is the distance between the centres of two stops. Wire is the routed length on each layer, in um,"
+note "of the nets of a segment, drops to the slices included. Plan is the share of the horizontal wire"
+note "([join $horizontal {, }]) that lies on [join $plan_layers { and }]."
 note ""
-set format "%-7s %-24s %5s %7s %10s %6s %12s %-18s %9s"
-note [format $format Bus Segment Bits "um" Repeaters Logic Feedthrough Layers "Slack ps"]
+set format "%-7s %-20s %5s %5s %10s %6s %12s[string repeat { %6s} [llength $columns]] %5s %9s"
+note [format $format Bus Segment Bits Span Repeaters Logic Feedthrough {*}$columns Plan "Slack ps"]
 foreach row $rows {
     note [format $format {*}$row]
+}
+note ""
+note "Whole buses, each net once"
+set format "%-42s[string repeat { %6s} [llength $columns]] %5s"
+note [format $format Bus {*}$columns Plan]
+foreach summary $summaries {
+    lassign $summary title width lengths
+    note [format $format $title {*}[length_cells $lengths] [plan_share $lengths]]
+    dict for {layer length} $lengths {
+        if {$layer ni $columns && $length > 0} {
+            note [format "  and %.1f um on %s, outside the routing layers" $length $layer]
+        }
+    }
 }
 note ""
 note "Stations"
@@ -519,35 +710,42 @@ foreach summary $summaries {
     note "  [lindex $summary 0]: [expr {[llength $stations] ? [join $stations {; }] : {none}}]"
 }
 
-# Table for the documents
+# Tables for the documents
+proc table_row {file cells} {
+    puts $file "   * - [lindex $cells 0]"
+    foreach cell [lrange $cells 1 end] {
+        puts $file "     - $cell"
+    }
+}
+
 set file [open [file rootname $::env(BUS_REPORT)].rst w]
+set layer_headings [lmap layer $columns {string cat "$layer (um)"}]
 puts $file ".. list-table:: Spine buses, [expr {$routed ? {routed, slack on extracted wires at SS} : {placed, slack on estimated wires at SS}}]"
 puts $file "   :header-rows: 1\n"
-foreach heading {Bus Bits Layers Stations "Repeaters by segment" Feedthroughs "Worst segment slack (ps)"} {
-    puts $file "   [expr {$heading eq "Bus" ? "* -" : "  -"}] $heading"
-}
+table_row $file [list Bus Bits Stations Repeaters Feedthroughs {*}$layer_headings \
+    "Horizontal wire on [join $plan_layers { and }]" "Worst segment slack (ps)"]
 foreach summary $summaries {
-    lassign $summary title width layers stations repeaters feedthroughs worst
-    puts $file "   * - $title"
-    puts $file "     - $width"
-    puts $file "     - $layers"
-    puts $file "     - [llength $stations]"
-    puts $file "     - $repeaters"
-    puts $file "     - $feedthroughs"
-    puts $file "     - $worst"
+    lassign $summary title width lengths stations repeaters feedthroughs worst
+    table_row $file [list $title $width [llength $stations] [tcl::mathop::+ {*}[split $repeaters ,]] $feedthroughs \
+        {*}[length_cells $lengths] [plan_share $lengths] $worst]
+}
+puts $file ""
+puts $file ".. list-table:: Spine segments, [expr {$routed ? {routed wire and slack on extracted wires at SS} : {placed, slack on estimated wires at SS}}]"
+puts $file "   :header-rows: 1\n"
+table_row $file [list Bus Segment Bits Repeaters Feedthroughs {*}$layer_headings \
+    "Horizontal wire on [join $plan_layers { and }]" "Slack (ps)"]
+set previous ""
+foreach row $rows {
+    lassign $row name segment bits span buffers logic slice_pins
+    table_row $file [list [expr {$name eq $previous ? "" : $name}] $segment $bits $buffers $slice_pins {*}[lrange $row 7 end]]
+    set previous $name
 }
 close $file
 
 if {[info exists faults_file]} {
     note "faults laid on from $faults_file"
 }
-foreach line $faults {
-    note $line
-}
-note "bus plan: [expr {[llength $faults] ? "FAIL" : "PASS"}]"
-set file [open $::env(BUS_REPORT) w]
-puts $file [join $lines \n]
-close $file
+write_report
 if {[llength $faults]} {
     error "bus plan failed: [llength $faults] faults"
 }

@@ -16,3 +16,19 @@ foreach inst [[block] getInsts] {
         $inst rename [string map {station.tag station.spare_tag} [$inst getName]]
     }
 }
+
+# The wires read from a copy of the DEF in which one wire has lost its end
+set damaged [file join [file dirname $::env(BUS_REPORT)] damaged.def]
+set source [open $::env(TOP_DEF)]
+set copy [open $damaged w]
+set cut 0
+while {[gets $source line] >= 0} {
+    if {!$cut && [regexp {^(\s*NEW M4 \( \d+ \d+ \) \( \d+) \* \)\s*$} $line -> head]} {
+        set line $head
+        set cut 1
+    }
+    puts $copy $line
+}
+close $source
+close $copy
+set wire_file $damaged
