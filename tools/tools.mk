@@ -12,6 +12,9 @@ SYNTH = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 LAYOUT_EXE := laypnr
 LAYOUT = $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_init -no_splash -exit
 
+# Layout commands of the tool's own, sourced by the flow's scripts
+export LAYOUT_HOOKS := tools/net_layers.tcl
+
 # Pictures from DEF; the layout tool's database is not readable here
 VIEW_EXE := openroad
 VIEW = env QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -threads $(THREADS) -no_init -no_splash -exit
