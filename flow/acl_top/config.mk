@@ -72,6 +72,11 @@ export PLACE_SETUP_MARGIN := 50
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 export ROUTING_ADJUSTMENT := 0.25
+# Nets whose pins lie at least SPINE_RUN um apart along the strip are routed
+# in SPINE_LAYERS, which keeps the spine's long runs off M2 and M3. Port
+# paths keep the full range.
+export SPINE_LAYERS := M4-M7
+export SPINE_RUN := 20
 
 # Scan, chains 0 to 3 run through the slices in the RTL
 export SCAN_CHAINS := 6

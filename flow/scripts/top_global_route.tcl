@@ -3,6 +3,40 @@
 source flow/scripts/top_common.tcl
 load_top_built_design $::env(OUTPUT_DIR)/5_1_cts.odb
 
+# Spine runs
+# Long nets are held to the plan's layers. Ports' nets and the nets behind
+# their buffers keep all layers, because a port path held to M4-M7 lost the
+# hold buffer that it needs. Pin access may still leave the range, and
+# buffers added by repair carry it over to their nets.
+source $::env(LAYOUT_HOOKS)
+set port_cells {}
+foreach port [[block] getBTerms] {
+    if {[$port getNet] eq "NULL" || [[$port getNet] getSigType] ne "SIGNAL"} continue
+    foreach term [[$port getNet] getITerms] {
+        dict set port_cells [[$term getInst] getName] 1
+    }
+}
+set spine_nets {}
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set xs {}
+    set port_path 0
+    foreach term [$net getITerms] {
+        if {[dict exists $port_cells [[$term getInst] getName]]} {
+            set port_path 1
+        }
+        lassign [$term getAvgXY] placed x
+        if {$placed} {
+            lappend xs $x
+        }
+    }
+    if {!$port_path && [llength $xs] > 1 && [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] >= $::env(SPINE_RUN)} {
+        lappend spine_nets [$net getName]
+    }
+}
+hold_net_layers $spine_nets $::env(SPINE_LAYERS)
+puts "spine runs: [llength $spine_nets] nets held to $::env(SPINE_LAYERS)"
+
 # Route
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_global.rpt
