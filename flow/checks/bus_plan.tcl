@@ -429,6 +429,14 @@ proc segment_wires {bus segment nets} {
     return $lengths
 }
 
+# A slack with its sign, which expr would drop
+proc signed {slack} {
+    if {$slack eq ""} {
+        return none
+    }
+    return [format %+.1f $slack]
+}
+
 proc length_cells {lengths} {
     global columns routed
     if {!$routed} {
@@ -579,7 +587,7 @@ foreach bus $buses {
     }
     set lengths [segment_wires $name all [dict keys $bus_nets]]
     lappend summaries [list $title $width $lengths \
-        $stations [join $repeaters ", "] $feedthroughs [expr {$worst eq "" ? "none" : [format %+.1f $worst]}]]
+        $stations [join $repeaters ", "] $feedthroughs [signed $worst]]
 }
 
 # Scan: the slices' chains in group order, with no stations. The top's own
@@ -673,7 +681,7 @@ foreach hop $hops {
 }
 if {[llength $repeaters]} {
     lappend summaries [list "Scan (chains through the slices)" $width [segment_wires scan all [dict keys $bus_nets]] \
-        {} [join $repeaters ", "] $feedthroughs [expr {$worst eq "" ? "none" : [format %+.1f $worst]}]]
+        {} [join $repeaters ", "] $feedthroughs [signed $worst]]
 }
 
 note "Spine buses of $::env(DESIGN), $::env(TOP_STAGE) ($::env(TOP_DEF))"
