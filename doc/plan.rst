@@ -313,57 +313,502 @@ in ASAP7 and carries only drops to the slice pins, the clock and supply vias
 (DR-11). A 20 um spine gives about 310 M6 and 410 M4 tracks against about 370
 wires at its busiest point. Each station-to-station segment is about 255 um
 and gets repeaters placed by the flow. The bus plan report gives each
-segment's slack from extracted parasitics.
+segment's routed wire on every layer and its slack from extracted parasitics,
+and fails on a segment whose slack is not positive.
 
-The table below is the bus plan report of run r10 (commit 273d829), written
-by ``make check-bus-plan`` from the routed top. A feedthrough would be a path
-of a segment through a slice's pins, which the plan does not allow.
+The tables below are the bus plan report of the r13 layouts, written by
+``make check-bus-plan`` from the routed top. The wire of a segment is the
+whole length of its nets, so a station's drops to its slices count in the
+segment that leaves the station. The last but one column is the share of the
+horizontal wire (M2, M4 and M6) that lies on M4 and M6. A feedthrough would
+be a path of a segment through a slice's pins, which the plan does not allow.
 
 .. list-table:: Spine buses, routed, slack on extracted wires at SS
    :header-rows: 1
 
    * - Bus
      - Bits
-     - Layers
      - Stations
-     - Repeaters by segment
+     - Repeaters
      - Feedthroughs
+     - M2 (um)
+     - M3 (um)
+     - M4 (um)
+     - M5 (um)
+     - M6 (um)
+     - M7 (um)
+     - Horizontal wire on M4 and M6
      - Worst segment slack (ps)
    * - Key (valids, timestamp, data, reset)
      - 143
-     - M1, M2, M3, M4, M5, M6, M7
      - 4
-     - 296, 556, 551, 550
+     - 1953
      - 0
-     - 299.7
+     - 38829
+     - 2649
+     - 48789
+     - 3970
+     - 44773
+     - 3274
+     - 71%
+     - +299.7
    * - Tag and search flags
      - 14
-     - M1, M2, M3, M4, M5, M6, M7
      - 4
-     - 52, 49, 50, 56, 62
+     - 269
      - 0
-     - 380.9
+     - 2324
+     - 301
+     - 6965
+     - 381
+     - 8766
+     - 477
+     - 87%
+     - +380.9
    * - Table write (valids, bank, address, data)
      - 84
-     - M1, M2, M3, M4, M5, M6, M7
      - 4
-     - 174, 318, 314, 313
+     - 1119
      - 0
-     - 273.0
+     - 20114
+     - 2225
+     - 22972
+     - 3193
+     - 29053
+     - 1356
+     - 72%
+     - +273.0
    * - Result
      - 31
-     - M1, M2, M3, M4, M5, M6, M7
      - 7
-     - 116, 105, 90, 71, 37, 124, 48
+     - 591
      - 0
-     - 149.3
+     - 4432
+     - 541
+     - 10682
+     - 210
+     - 13208
+     - 169
+     - 84%
+     - +149.3
    * - Scan (chains through the slices)
      - 4
-     - M1, M2, M3, M4, M5, M6, M7
      - 0
-     - 6, 12, 0, 12, 0, 12, 0, 12, 26
+     - 80
      - 0
-     - 171.5
+     - 592
+     - 155
+     - 1414
+     - 345
+     - 2592
+     - 210
+     - 87%
+     - +171.5
+
+.. list-table:: Spine segments, routed wire and slack on extracted wires at SS
+   :header-rows: 1
+
+   * - Bus
+     - Segment
+     - Bits
+     - Repeaters
+     - Feedthroughs
+     - M2 (um)
+     - M3 (um)
+     - M4 (um)
+     - M5 (um)
+     - M6 (um)
+     - M7 (um)
+     - Horizontal wire on M4 and M6
+     - Slack (ps)
+   * - key
+     - west to pair 0
+     - 143
+     - 296
+     - 0
+     - 6432
+     - 665
+     - 5330
+     - 211
+     - 4014
+     - 269
+     - 59%
+     - +299.7
+   * - 
+     - pair 0 to pair 1
+     - 141
+     - 556
+     - 0
+     - 11913
+     - 678
+     - 14163
+     - 1240
+     - 13411
+     - 1104
+     - 70%
+     - +354.6
+   * - 
+     - pair 1 to pair 2
+     - 139
+     - 551
+     - 0
+     - 13054
+     - 758
+     - 14249
+     - 1112
+     - 11618
+     - 910
+     - 66%
+     - +307.6
+   * - 
+     - pair 2 to pair 3
+     - 137
+     - 550
+     - 0
+     - 7430
+     - 548
+     - 15048
+     - 1406
+     - 15730
+     - 992
+     - 81%
+     - +336.3
+   * - tag
+     - west to pair 0
+     - 14
+     - 52
+     - 0
+     - 486
+     - 115
+     - 459
+     - 272
+     - 1157
+     - 391
+     - 77%
+     - +552.3
+   * - 
+     - pair 0 to pair 1
+     - 14
+     - 49
+     - 0
+     - 540
+     - 31
+     - 1614
+     - 28
+     - 1410
+     - 26
+     - 85%
+     - +463.5
+   * - 
+     - pair 1 to pair 2
+     - 14
+     - 50
+     - 0
+     - 434
+     - 31
+     - 1289
+     - 16
+     - 1930
+     - 27
+     - 88%
+     - +435.8
+   * - 
+     - pair 2 to pair 3
+     - 14
+     - 56
+     - 0
+     - 411
+     - 45
+     - 1277
+     - 22
+     - 1869
+     - 12
+     - 88%
+     - +484.1
+   * - 
+     - pair 3 to east
+     - 14
+     - 62
+     - 0
+     - 454
+     - 79
+     - 2326
+     - 43
+     - 2399
+     - 21
+     - 91%
+     - +380.9
+   * - write
+     - west to pair 0
+     - 84
+     - 174
+     - 0
+     - 2315
+     - 314
+     - 2886
+     - 116
+     - 1717
+     - 136
+     - 67%
+     - +415.0
+   * - 
+     - pair 0 to pair 1
+     - 82
+     - 318
+     - 0
+     - 6985
+     - 627
+     - 6320
+     - 1043
+     - 8976
+     - 436
+     - 69%
+     - +273.0
+   * - 
+     - pair 1 to pair 2
+     - 80
+     - 314
+     - 0
+     - 6235
+     - 636
+     - 6439
+     - 935
+     - 9058
+     - 413
+     - 71%
+     - +307.7
+   * - 
+     - pair 2 to pair 3
+     - 78
+     - 313
+     - 0
+     - 4579
+     - 648
+     - 7326
+     - 1100
+     - 9301
+     - 370
+     - 78%
+     - +378.2
+   * - result
+     - pair 0 to chain 0
+     - 31
+     - 116
+     - 0
+     - 1001
+     - 72
+     - 2664
+     - 72
+     - 4101
+     - 73
+     - 87%
+     - +491.4
+   * - 
+     - chain 0 to chain 1
+     - 31
+     - 105
+     - 0
+     - 616
+     - 96
+     - 2880
+     - 42
+     - 3658
+     - 42
+     - 91%
+     - +149.3
+   * - 
+     - pair 1 to chain 1
+     - 31
+     - 90
+     - 0
+     - 664
+     - 76
+     - 2721
+     - 38
+     - 3484
+     - 41
+     - 90%
+     - +163.9
+   * - 
+     - chain 1 to chain 2
+     - 31
+     - 71
+     - 0
+     - 1266
+     - 153
+     - 1703
+     - 24
+     - 1184
+     - 11
+     - 70%
+     - +232.5
+   * - 
+     - pair 2 to chain 2
+     - 31
+     - 37
+     - 0
+     - 1047
+     - 107
+     - 1206
+     - 17
+     - 740
+     - 5
+     - 65%
+     - +233.7
+   * - 
+     - chain 2 to east
+     - 30
+     - 124
+     - 0
+     - 1262
+     - 104
+     - 3154
+     - 71
+     - 4266
+     - 44
+     - 85%
+     - +210.1
+   * - 
+     - pair 3 to east
+     - 30
+     - 48
+     - 0
+     - 208
+     - 88
+     - 1565
+     - 26
+     - 1890
+     - 16
+     - 94%
+     - +262.9
+   * - scan
+     - west to slice 0
+     - 4
+     - 6
+     - 0
+     - 23
+     - 9
+     - 67
+     - 65
+     - 20
+     - 21
+     - 79%
+     - +281.1
+   * - 
+     - slice 0 to slice 1
+     - 4
+     - 12
+     - 0
+     - 338
+     - 61
+     - 230
+     - 21
+     - 271
+     - 23
+     - 60%
+     - +232.1
+   * - 
+     - slice 1 to slice 2
+     - 4
+     - 0
+     - 0
+     - 0
+     - 2
+     - 19
+     - 55
+     - 35
+     - 24
+     - 100%
+     - +439.6
+   * - 
+     - slice 2 to slice 3
+     - 4
+     - 12
+     - 0
+     - 22
+     - 37
+     - 334
+     - 44
+     - 484
+     - 3
+     - 97%
+     - +251.2
+   * - 
+     - slice 3 to slice 4
+     - 4
+     - 0
+     - 0
+     - 8
+     - 16
+     - 16
+     - 42
+     - 30
+     - 24
+     - 85%
+     - +424.4
+   * - 
+     - slice 4 to slice 5
+     - 4
+     - 12
+     - 0
+     - 89
+     - 20
+     - 250
+     - 24
+     - 500
+     - 35
+     - 89%
+     - +260.7
+   * - 
+     - slice 5 to slice 6
+     - 4
+     - 0
+     - 0
+     - 0
+     - 0
+     - 6
+     - 56
+     - 49
+     - 25
+     - 100%
+     - +434.0
+   * - 
+     - slice 6 to slice 7
+     - 4
+     - 12
+     - 0
+     - 37
+     - 8
+     - 328
+     - 35
+     - 474
+     - 37
+     - 96%
+     - +258.1
+   * - 
+     - slice 7 to east
+     - 4
+     - 26
+     - 0
+     - 76
+     - 3
+     - 165
+     - 2
+     - 729
+     - 18
+     - 92%
+     - +171.5
+
+In the r13 layouts the plan's layers did not fully hold. 29% of the key bus's
+horizontal wire and 28% of the write bus's ran on M2, with runs of up to 90 um,
+most of them in the 60 um west of each station, where the buses close in on
+the station's registers and cross the drops to the slices. From run r16 on,
+the top's global route gives M4 to M7 to every net that spans 20 um or more of
+the strip (``SPINE_LAYERS`` and ``SPINE_RUN``), except the nets of ports and
+their buffers, which keep every layer for hold repair. The share on M4 and M6
+is then 97% to 99% for every bus, and every segment keeps positive slack (worst
++168.0 ps), as ``runs/r16_bus_layers.rst`` records. A segment never reaches
+100%, because the pins' access on M2 counts with its nets.
 
 Clocking
 --------
