@@ -16,4 +16,5 @@ signoff-top: signoff-slice top
 	signoff run signoff/acl_top.toml -j $(SIGNOFF_JOBS)
 
 signoff-checks: signoff-top
-	$(MAKE) netsim-all check-flat check-bus-plan check-targets check-drc-rails check-views check-pin-order check-faults
+	$(MAKE) netsim-all netsim-probes netsim-probe-faults check-flat check-bus-plan check-targets check-drc-rails \
+	  check-views check-pin-order pin-order-faults check-cell-counts check-faults

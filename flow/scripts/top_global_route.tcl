@@ -39,6 +39,12 @@ puts "spine runs: [llength $spine_nets] nets held to $::env(SPINE_LAYERS)"
 
 # Route
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+# M4, M6 and M7 hold no cell or slice pins in the spine, so they keep a
+# smaller reserve. With the spine's runs held to M4-M7, the full reserve left
+# too few tracks beside the supply stacks at the stations.
+foreach layer {M4 M6 M7} {
+    set_global_routing_layer_adjustment $layer $::env(UPPER_ROUTING_ADJUSTMENT)
+}
 # A route without overflow writes no report, so an old one must not stay.
 file delete $::env(REPORTS_DIR)/congestion_global.rpt
 global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_global.rpt
