@@ -29,7 +29,7 @@ netsim-%:
 # Continuous integration: make ci
 include flow/ci.mk
 
-# Checks across both levels: check-flat, check-bus-plan, check-targets, check-drc-rails, check-faults
+# Checks across both levels: check-flat, check-bus-plan, check-targets, check-views, check-cell-counts, check-faults
 include flow/checks.mk
 
 # Whole sign-off of both levels and the checks across them: make signoff

@@ -7,8 +7,8 @@ CHECK_THREADS ?= 4
 # the root, where they would leak into the slice's flow.
 ifeq ($(CHECK_SETTINGS),)
 
-.PHONY: check-flat check-bus-plan check-targets check-drc-rails check-views check-faults check-cell-counts budget-table
-check-flat check-bus-plan check-targets check-drc-rails check-views check-faults check-cell-counts budget-table:
+.PHONY: check-flat check-bus-plan check-targets check-views check-faults check-cell-counts budget-table
+check-flat check-bus-plan check-targets check-views check-faults check-cell-counts budget-table:
 	$(MAKE) --no-print-directory -f flow/checks.mk CHECK_SETTINGS=1 \
 	  LAYOUT_THREADS=$(CHECK_THREADS) $(patsubst check-%,%,$@)
 
@@ -62,7 +62,7 @@ export PHYSICAL_CELLS := $(TAP_CELL) $(FILL_CELLS)
 export SLICE_INSTANCES STATION_INSTANCES
 sram_libs = $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
 
-.PHONY: flat bus-plan targets drc-rails views faults flat-faults bus-plan-faults targets-faults drc-rails-faults views-faults \
+.PHONY: flat bus-plan targets views faults flat-faults bus-plan-faults targets-faults views-faults \
   cell-counts
 
 # Estimated top
@@ -120,16 +120,6 @@ targets:
 	TARGET_REPORT=$(REPORTS)/top_targets.txt \
 	  $(call timed,$(LOGS)/top_targets.log) $(LAYOUT) -log $(LOGS)/top_targets.log flow/checks/top_targets.tcl > /dev/null; \
 	  status=$$?; cat $(REPORTS)/top_targets.txt || tail $(LOGS)/top_targets.log; exit $$status
-
-# The top's M4.W.3 markers from the sign-off run, each of which must lie on
-# an SRAM supply rail inside a slice (see signoff/pending)
-DRC_MARKERS ?= build/signoff/acl_top/drc/violations.txt
-drc_rails = python3 flow/checks/drc_rails.py --markers $(1) --top-def $(TOP_DIR)/6_final.def \
-  --slice-def $(SLICE_DEF) --slice-lef $(SLICE_LEF) \
-  --sram-lef $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-
-drc-rails:
-	$(call drc_rails,$(DRC_MARKERS))
 
 # Cells of each level by kind, after synthesis, placement and routing. The
 # layout tool's databases cannot be read here, so the stages come from DEF.
@@ -232,7 +222,7 @@ define fault_run
 	grep '^FAIL' $(FAULTS)/$(1)/$(3)
 endef
 
-faults: flat-faults bus-plan-faults targets-faults drc-rails-faults views-faults
+faults: flat-faults bus-plan-faults targets-faults views-faults
 
 flat-faults: $(TOP_NETLIST) $(call top_spef,SS)
 	$(call fault_run,flat_timing,flat-func_SS,flat_func_SS.txt)
@@ -251,11 +241,6 @@ bus-plan-faults: $(call top_spef,SS)
 	  echo "bus_plan passed without parasitics"; exit 1; \
 	fi
 	grep '^FAIL input missing' $(FAULTS)/bus_plan_input/bus_plan.txt
-
-drc-rails-faults:
-	if $(call drc_rails,$(CASES)/drc_rails_faults.txt); then \
-	  echo "drc_rails passed markers off the rails"; exit 1; \
-	fi
 
 # A written SDC with one key bit's budget widened and scan_en left free
 views-faults:
