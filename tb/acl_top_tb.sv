@@ -126,9 +126,9 @@ module acl_top_tb;
   int pattern_count = 0;
   int pattern_offset[64];
   int pattern_searched[64];
-  int set_size[8];
-  logic [127:0] case_key[8][MAX_CASE_KEYS];
-  logic [31:0] case_code[8][MAX_CASE_KEYS][MAX_VERSIONS];
+  int set_size[10];
+  logic [127:0] case_key[10][MAX_CASE_KEYS];
+  logic [31:0] case_code[10][MAX_CASE_KEYS][MAX_VERSIONS];
 
   task automatic read_case(input string name);
     int fd;
@@ -848,6 +848,12 @@ module acl_top_tb;
     idle(40);
   endtask
 
+  // slice of each run, so that every slice's six runs meet six ring places
+  // and the four slices of a batch differ
+  function automatic int queue_group(input int run);
+    return (run / 6 + run % 6) % 8;
+  endfunction
+
   task automatic one_slice_decides();
     next_case("tests/cases/slices.txt");
 
@@ -913,12 +919,63 @@ module acl_top_tb;
     end
     drain();
 
+    // Three race keys two edges apart in one slice. The second reads the
+    // 9-word level-1 node behind the first until its reader goes stale, and
+    // the third waits at the queue head until it goes stale there.
+    for (int group = 0; group < 8; group++) begin
+      offer_key(0, group, 0, NO_EXPECT);
+      idle(2);
+      offer_key(0, 8 + group, 0, MUST_TIMEOUT);
+      idle(2);
+      offer_key(0, 16 + group, 0, MUST_TIMEOUT);
+      idle(2);
+    end
+    drain();
+
     // ROOT_COUNT 256: every root visit stops at the invalid word 1
     apply_version(1, 0);
     wait_not_busy();
     idle(10);
     for (int number = 0; number < 32; number++) begin
       offer_key(0, number * 3 % set_size[0], 1, NO_EXPECT);
+      idle(4);
+    end
+    drain();
+
+    // ROOT_COUNT 4 and the queue tables below root word 1
+    apply_version(2, 0);
+    wait_not_busy();
+    idle(10);
+
+    // A key of child 2, 3 or 4 waits in the level-5 ring while child 0 holds
+    // the reader, so its result is lost with any ring entry.
+    for (int round = 0; round < 6; round++) begin
+      for (int group = 0; group < 8; group++) begin
+        offer_key(8, (4 - round % 3) * 8 + group, 2, NO_EXPECT);
+        idle(6);
+      end
+    end
+    drain();
+
+    // A key hits child 0's rule, the last leaf word that its slice reads for
+    // a while. Exactly 64 edges later the third of three keys two edges apart
+    // waits one cycle in the root ring with the same timestamp, while no hit
+    // is broadcast. Each run of three adds one entry to the root ring of every
+    // slice, and queue_group gives each slice its six runs at six different
+    // ring places. Four slices take turns in a batch of 128 edges.
+    for (int batch = 0; batch < 12; batch++) begin
+      for (int turn = 0; turn < 4; turn++) begin
+        offer_key(8, queue_group(batch * 4 + turn), 2, NO_EXPECT);
+        idle(turn < 3 ? 16 : 12);
+      end
+      for (int turn = 0; turn < 4; turn++) begin
+        offer_key(9, queue_group(batch * 4 + turn), 2, NO_EXPECT);
+        idle(2);
+        offer_key(9, queue_group(batch * 4 + turn), 2, NO_EXPECT);
+        idle(2);
+        offer_key(8, 32 + queue_group(batch * 4 + turn), 2, NO_EXPECT);
+        idle(12);
+      end
       idle(4);
     end
   endtask
@@ -1493,6 +1550,12 @@ module acl_top_tb;
       apb_write(ADDR_WTARGET, target_word(8, 15, addr), status);
       if (status != 0) fail($sformatf("WTARGET to bank 15 address %0d failed", addr));
     end
+
+    // Straight after a WTARGET write busy is still 1, which holds only the
+    // staging registers. A write to another address ends at once.
+    apb_write(unmapped[0], 32'h1234_5678, status);
+    if (status != 1) fail($sformatf("write of unmapped %03h after WTARGET ended with status %0d", unmapped[0], status));
+    if (apb_wait_cycles != 0) fail($sformatf("write of unmapped %03h after WTARGET was held", unmapped[0]));
     wait_not_busy();
     traffic(1, 40, 1, toggle_state);
     drain();

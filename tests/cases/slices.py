@@ -29,6 +29,10 @@ STALE_WORDS = 12
 RING_TOPS = {6: 1700, 7: 1500}
 RING_CHILDREN = 5
 RING_LONG = 0x1234
+QUEUE_TOPS = (2000, 1990, 1980, 1970, 1960)
+QUEUE_PICK = 0x0A0A
+QUEUE_WORDS = 5
+WIDE_ROOT_COUNT = 4
 # chunk 1 of the keys of each structure
 BRANCHES = {"race_a": 0xCC00, "race_b": 0xCC00, "fan": 0xFA00, "short": 0xD500, "stall": 0x5700,
             "deep": 0xDE00, "ring6": 0x5906, "ring7": 0x5907, "stale": 0x5200}
@@ -37,6 +41,15 @@ BRANCHES = {"race_a": 0xCC00, "race_b": 0xCC00, "fan": 0xFA00, "short": 0xD500, 
 def slice_root(group):
     """Chunk 0 of a key that only slice group follows."""
     return 0x5000 | group << 8
+
+
+def queue_root(group):
+    """Chunk 0 of a key that takes root word 1 of slice group in version 2."""
+    return 0x6000 | group << 8
+
+
+def queue_chunk(child):
+    return 0x5C00 | child
 
 
 def build(args):
@@ -154,7 +167,50 @@ def build(args):
     wide = [own.copy() for own in slices]
     for own in wide:
         own.root_count = 256
-    versions = [slices, wide]
+    # Version 2: root words 1 to 3 and ROOT_COUNT 4, so keys two edges apart
+    # back up the root queue. Root word 1 leads through a level-1 edge that
+    # only QUEUE_PICK matches to a level-4 fork of five children. Child 0 holds
+    # the level-5 reader for five words while the others queue, and the key's
+    # level-5 chunk picks the one child whose rule it matches.
+    extra = Tables()
+    extra.next_free = list(tables.next_free)
+    children = []
+    for position, top in enumerate(QUEUE_TOPS):
+        rule = extra.allocate(8, 1)
+        extra.put(8, rule, rule_word(top, 0x0C00 | position))
+        node = chain(extra, 6, 7, (rule, 1), top)
+        words = QUEUE_WORDS if position == 0 else 1
+        addr = extra.allocate(5, words)
+        extra.put(5, addr, edge_word(queue_chunk(position), 0xFFFF, node[0], node[1] - 1, top))
+        for index in range(1, words):
+            extra.put(5, addr + index, edge_word(0x7777, 0xFFFF, 0, 0, top - index))
+        children.append((addr, words))
+    fork = extra.allocate(4, len(QUEUE_TOPS))
+    for position, (top, child) in enumerate(zip(QUEUE_TOPS, children)):
+        extra.put(4, fork + position, edge_word(0, 0, child[0], child[1] - 1, top))
+    node = chain(extra, 2, 3, (fork, len(QUEUE_TOPS)), QUEUE_TOPS[0])
+    pick = extra.allocate(1, 1)
+    extra.put(1, pick, edge_word(QUEUE_PICK, 0xFFFF, node[0], node[1] - 1, QUEUE_TOPS[0]))
+    for bank, addr, word in extra.writes():
+        case.updates.append((2, 8, bank, addr, word))
+    filler = [edge_word(0xFFFF, 0xFFFF, 0, 0, 2), edge_word(0xFFFF, 0xFFFF, 0, 0, 1)]
+    for addr, word in zip((2, 3), filler):
+        case.updates.append((2, 8, 0, addr, word))
+    queued = []
+    for group, own in enumerate(slices):
+        own = own.copy()
+        for bank, addr, word in extra.writes():
+            own.put(bank, addr, word)
+        root = edge_word(queue_root(group), 0xFF00, pick, 0, QUEUE_TOPS[0])
+        case.updates.append((2, group, 0, 1, root))
+        own.put(0, 1, root)
+        for addr, word in zip((2, 3), filler):
+            own.put(0, addr, word)
+        own.root_count = WIDE_ROOT_COUNT
+        queued.append(own)
+    case.updates.append((2, 8, REG_BANK, 0, WIDE_ROOT_COUNT))
+    case.versions = 3
+    versions = [slices, wide, queued]
 
     def codes(key, strict=False):
         return [expect(version, key, strict) for version in versions]
@@ -208,6 +264,21 @@ def build(args):
     for number in range(32):
         key = key_for(number % GROUPS, BRANCHES["stale"])
         case.key(6, key, codes(key))
+
+    # set 8: queue keys (index = child, then slice); set 9: keys that only
+    # read the root and level-1 words of version 2 (index = slice)
+    def queue_key(group, chunk1, chunk5):
+        chunks = [queue_root(group) | rng.getrandbits(8), chunk1, *[rng.getrandbits(16) for _ in range(3)],
+                  chunk5, rng.getrandbits(16), rng.getrandbits(16)]
+        return key_of(chunks)
+
+    for position in range(len(QUEUE_TOPS)):
+        for group in range(GROUPS):
+            key = queue_key(group, QUEUE_PICK, queue_chunk(position))
+            case.key(8, key, codes(key, strict=True))
+    for group in range(GROUPS):
+        key = queue_key(group, QUEUE_PICK ^ 0x0100, rng.getrandbits(16))
+        case.key(9, key, codes(key, strict=True))
     return case
 
 
