@@ -375,6 +375,13 @@ module acl_slice_tb;
         idle(50 + 4 * round);
       end
     end
+
+    // Ring keys of version 1, alone. A key of child 2, 3 or 4 waits in the
+    // ring of its level while child 0 holds the reader, and takes one, two or
+    // three ring entries, so the keys of child 2 decide in every entry.
+    apply_version(1);
+    idle(4);
+    for (int number = 0; number < set_size[3]; number++) alone(3, number, 1);
   endtask
 
   // switch to another case file between tests of one run
@@ -464,6 +471,16 @@ module acl_slice_tb;
           offer(0, changed, round == 0 ? 2 : 1, NO_EXPECT, NO_EXPECT);
           idle(LATENCY + 4);
         end
+
+        // ROOT_COUNT 0: every key misses, at odd and even edges
+        write_word(15, 0, 64'd0);
+        idle(2);
+        for (int number = 0; number < 8; number++) begin
+          offer(0, number, 0, 32'h0, NO_EXPECT);
+          idle(3);
+        end
+        idle(LATENCY + 4);
+        write_word(15, 0, 64'd2);
         apply_version(2);
         idle(1);
         offer(0, 3, 2, NO_EXPECT, NO_EXPECT);
@@ -527,6 +544,20 @@ module acl_slice_tb;
         budget(32'd30);
         idle(60);
         for (int number = 0; number < 16; number++) alone(0, number, 0);
+
+        // Below budget 38 the result is read back from the slot table, an odd
+        // or even number of edges after the collect edge. Keys 50 edges apart
+        // take every slot twice, once after a timeout and once after a hit,
+        // with the other outcome.
+        for (int value = 30; value <= 31; value++) begin
+          budget(value);
+          idle(60);
+          for (int number = 0; number < 64; number++) begin
+            if ((number + number / 32) % 2 == 0) offer(5, TIMED_38, 0, MUST_TIMEOUT, NO_EXPECT);
+            else offer(0, number % 16, 0, NO_EXPECT, NO_EXPECT);
+            idle(50);
+          end
+        end
         budget(32'd38);
         idle(60);
         traffic(40, 2, 0);

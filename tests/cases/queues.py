@@ -8,7 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
-from acl_compile import LEVELS, Rule, Tables, compile_subtree, decode_rule, edge_word, rule_word
+from acl_compile import LEVELS, REG_BANK, Rule, Tables, compile_subtree, decode_rule, edge_word, rule_word
 from acl_gen import Case, key_of, pattern
 from acl_model import expect
 
@@ -17,6 +17,9 @@ SHORT_ROOT = (0x0D00, 0xFF00)
 LOW_ROOT = (0xE000, 0xF000)
 SHORT_WORDS = 8
 DELAY_WORDS = 14
+RING_LEVELS = (2, 3, 4, 5, 6, 7)
+RING_CHILDREN = 5
+RING_WORDS = 5
 
 # chunk choices of the fan levels; X and Y share the prefix, Z does not
 FAN_CHUNKS = [(0xA5A5, 0xFFFF), (0xA0F0, 0xFFFF), (0xA000, 0xF000), (0x0000, 0x0000), (0x5A5A, 0xFFFF)]
@@ -56,6 +59,18 @@ def loosen(tables, rng, share):
             value = rng.choice(choices)
             used.add(value)
             tables.put(8, addr, rule_word(value, rule["action"]))
+
+
+def ring_root(level):
+    return 0x8000 | level << 8
+
+
+def ring_chunk(child):
+    return 0x5C00 | child
+
+
+def ring_top(level):
+    return 3800 - 100 * level
 
 
 def chain(tables, first, last, node, bound):
@@ -103,20 +118,67 @@ def build(args):
     tables.root_count = 3
     case.load(0, tables)
 
+    # Version 1: below a root edge of its own for each level L, a fork at
+    # level L-1 of five children. Child 0 holds the level-L reader for five
+    # words while the others queue in the ring, and the key's level-L chunk
+    # picks the one child whose rule it matches. The old root words follow.
+    ring = tables.copy()
+    roots = []
+    for level in RING_LEVELS:
+        top = ring_top(level)
+        children = []
+        for position in range(RING_CHILDREN):
+            bound = top - 10 * position
+            rule = ring.allocate(8, 1)
+            ring.put(8, rule, rule_word(bound, 0x0C00 | level << 4 | position))
+            node = chain(ring, level + 1, 7, (rule, 1), bound) if level < 7 else (rule, 1)
+            words = RING_WORDS if position == 0 else 1
+            addr = ring.allocate(level, words)
+            ring.put(level, addr, edge_word(ring_chunk(position), 0xFFFF, node[0], node[1] - 1, bound))
+            for index in range(1, words):
+                ring.put(level, addr + index, edge_word(0x7777, 0xFFFF, 0, 0, bound - index))
+            children.append((addr, words, bound))
+        fork = ring.allocate(level - 1, RING_CHILDREN)
+        for position, (addr, words, bound) in enumerate(children):
+            ring.put(level - 1, fork + position, edge_word(0, 0, addr, words - 1, bound))
+        node = (fork, RING_CHILDREN)
+        if level > 2:
+            node = chain(ring, 1, level - 2, node, top)
+        roots.append(edge_word(ring_root(level), 0xFF00, node[0], node[1] - 1, top))
+    roots += [tables.word(0, addr) for addr in range(tables.root_count)]
+    for addr, word in enumerate(roots):
+        ring.put(0, addr, word)
+    ring.root_count = len(roots)
+    for bank, addr, word in ring.writes():
+        if tables.banks[bank].get(addr) != word:
+            case.updates.append((1, 0, bank, addr, word))
+    case.updates.append((1, 0, REG_BANK, 0, ring.root_count))
+    case.versions = 2
+    versions = [[tables], [ring]]
+
     # set 0: fan keys; set 1: short-visit keys; set 2: low keys
     for _ in range(args.keys):
         chunks = [0xF000 | rng.getrandbits(12)] + [rng.getrandbits(16) for _ in range(4)]
         chunks += [rng.choice(KEY_CHUNKS) for _ in range(3)]
         key = key_of(chunks)
-        case.key(0, key, [expect([tables], key)])
+        case.key(0, key, [expect(version, key) for version in versions])
     for index in range(DELAY_WORDS):
         key = key_of([0x0D00 | rng.getrandbits(8)] + [rng.getrandbits(16) for _ in range(4)]
                      + [0x5500 + index, 0, rng.getrandbits(16)])
-        case.key(1, key, [expect([tables], key, strict=True)])
+        case.key(1, key, [expect(version, key, strict=True) for version in versions])
     for index in range(16):
         second = (0x2222, 0x1111, 0x3333)[index % 3]
         key = key_of([0xE000 | rng.getrandbits(12), second] + [rng.getrandbits(16) for _ in range(6)])
-        case.key(2, key, [expect([tables], key)])
+        case.key(2, key, [expect(version, key) for version in versions])
+
+    # set 3: ring keys (index = level, then child 2 to 4, then eight keys)
+    for level in RING_LEVELS:
+        for position in range(2, RING_CHILDREN):
+            for _ in range(8):
+                chunks = [ring_root(level) | rng.getrandbits(8)] + [rng.getrandbits(16) for _ in range(7)]
+                chunks[level] = ring_chunk(position)
+                key = key_of(chunks)
+                case.key(3, key, [expect(version, key, strict=True) for version in versions])
     return case
 
 
