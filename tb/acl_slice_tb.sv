@@ -378,10 +378,24 @@ module acl_slice_tb;
 
     // Ring keys of version 1, alone. A key of child 2, 3 or 4 waits in the
     // ring of its level while child 0 holds the reader, and takes one, two or
-    // three ring entries, so the keys of child 2 decide in every entry.
+    // three ring entries, so the keys of child 2 decide in every entry. A
+    // write to an unused word stalls the root visit of nine words and then
+    // the bank of the key's level, at a different edge for each key.
     apply_version(1);
     idle(4);
-    for (int number = 0; number < set_size[3]; number++) alone(3, number, 1);
+    for (int number = 0; number < set_size[3]; number++) begin
+      stall_bank = 2 + number / 24;
+      offer(3, number, 1, NO_EXPECT, NO_EXPECT);
+      for (int cycle = 0; cycle < 50; cycle++) begin
+        if (cycle == 3 + number % 5 || cycle == 2 * stall_bank + 4 + number % 8) begin
+          wr_valid = 1'b1;
+          wr_bank = 4'(cycle == 3 + number % 5 ? 0 : stall_bank);
+          wr_addr = 8'd255;
+          wr_data = '0;
+        end
+        step();
+      end
+    end
   endtask
 
   // switch to another case file between tests of one run
