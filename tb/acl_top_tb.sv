@@ -1135,6 +1135,21 @@ module acl_top_tb;
     probe_budget(32'd63, 1, 1, 1);
     probe_budget(32'd3, 0, 0, 0);
 
+    // After a pause longer than 41 edges a written budget applies as soon as
+    // it lands. Two pause lengths put the slices' idle counts at different
+    // values when the write lands.
+    for (int pause = 100; pause <= 117; pause += 17) begin
+      idle(pause);
+      budget_write(8, 32'd37);
+      idle(10);
+      offer_key(1, TIMED_38, 0, MUST_TIMEOUT);
+      idle(pause);
+      budget_write(8, 32'd38);
+      idle(10);
+      offer_key(1, TIMED_38, 0, NO_EXPECT);
+      idle(44);
+    end
+
     // budget 30 everywhere: keys alone are answered
     budget_write(8, 32'd30);
     wait_not_busy();
