@@ -1,7 +1,7 @@
 # Continuous integration and the checks it runs
 
 CI_DIR := build/ci
-SIGNOFF_JOBS := 4
+CI_SIGNOFF_JOBS := 4
 
 # The top's mutants take longest, so that lane gets the most jobs.
 SLICE_BENCH_JOBS := 3
@@ -104,8 +104,8 @@ ci-top-synth:
 # Early sign-off of both levels
 ci-early-slice:
 	$(MAKE) slice-place
-	signoff run signoff/acl_slice.toml --early build/acl_slice/4_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_slice
+	signoff run signoff/acl_slice.toml --early build/acl_slice/4_place.def -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/early_slice
 
 ci-early-top: ci-top-synth
 	signoff run signoff/acl_top.toml --early build/acl_top/1_synth.v -D slice_views=$(TOP_VIEWS) \
-	  -j $(SIGNOFF_JOBS) --out $(CI_DIR)/early_top
+	  -j $(CI_SIGNOFF_JOBS) --out $(CI_DIR)/early_top

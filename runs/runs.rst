@@ -184,3 +184,43 @@ command wrote them with ``--record``.
      - 139
      - 5,882 (M4.W.3, on SRAM rails)
      - 11,890 cells
+   * - r14
+     - 65517fd
+     - both
+     - benches and mutants at three draws
+     -
+     -
+     -
+     -
+     -
+     - top 26 of 30 and 17 of 20, slice 27 and 17 (default draw)
+   * - r15
+     - dafd83e
+     - both
+     - requirement monitors on RTL and netlists
+     -
+     -
+     -
+     -
+     -
+     - ready in 39 cycles, 7 of 8 top cycles
+   * - r16
+     - ea86935
+     - top
+     - spine runs held to M4-M7 (r13 placement)
+     - +69.9
+     - 0
+     - +11.7
+     - 43
+     -
+     - 97 to 99% of bus wire on M4 and M6
+   * - r17
+     - 67ef539
+     - both
+     - rail via pads, gates fenced with their drivers
+     - +78.7 (flow)
+     - 0
+     - +9.2 (flow)
+     - 0
+     - 0 (M4.W.3 gone)
+     - top 20,576 cells routed
