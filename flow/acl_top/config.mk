@@ -72,7 +72,7 @@ export PLACE_SETUP_MARGIN := 50
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 export ROUTING_ADJUSTMENT := 0.25
-export UPPER_ROUTING_ADJUSTMENT := 0.15
+export UPPER_ROUTING_ADJUSTMENT := 0.10
 # Nets whose pins lie at least SPINE_RUN um apart along the strip are routed
 # in SPINE_LAYERS, which keeps the spine's long runs off M2 and M3. Port
 # paths keep the full range.

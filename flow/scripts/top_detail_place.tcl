@@ -6,8 +6,42 @@ load_design $::env(OUTPUT_DIR)/4_2_scan_stitch.odb
 check_constrained
 estimate_parasitics -placement
 
-# Repair
+# Port buffers
+# Timing-driven placement put buffers of its own on some port nets, and
+# buffer_ports passes over a port that drives a buffer. Repair later joined
+# logic to such a port net beside its buffer (rst_n, apb_pwdata[11]). Those
+# buffers go, every port gets its own, and the port nets are kept from repair.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set clock_ports [get_full_name $source] 1
+    }
+}
+set placed_buffers {}
+foreach port [[block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $clock_ports [$port getName]]} {
+        continue
+    }
+    foreach term [$net getITerms] {
+        if {[string match BUF* [[[$term getInst] getMaster] getName]]} {
+            lappend placed_buffers [[$term getInst] getName]
+        }
+    }
+}
+puts "[llength $placed_buffers] placement buffers on port nets removed"
+if {[llength $placed_buffers]} {
+    remove_buffers {*}$placed_buffers
+}
 buffer_ports -inputs -outputs
+foreach port [[block] getBTerms] {
+    set net [$port getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $clock_ports [$port getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
+# Repair
 repair_design
 repair_tie_fanout -separation 1 [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_HIGH) 1]
 repair_tie_fanout -separation 1 [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LOW) 1]

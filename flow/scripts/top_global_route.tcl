@@ -41,7 +41,8 @@ puts "spine runs: [llength $spine_nets] nets held to $::env(SPINE_LAYERS)"
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 # M4, M6 and M7 hold no cell or slice pins in the spine, so they keep a
 # smaller reserve. With the spine's runs held to M4-M7, the full reserve left
-# too few tracks beside the supply stacks at the stations.
+# too few tracks beside the supply stacks at the stations, and 0.15 still
+# left single tracks over there after small changes of the placement.
 foreach layer {M4 M6 M7} {
     set_global_routing_layer_adjustment $layer $::env(UPPER_ROUTING_ADJUSTMENT)
 }
