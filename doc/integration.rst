@@ -72,7 +72,12 @@ its own. A port's slack can therefore differ from sign-off's by the gap
 between the two registers' arrivals. ``make check-views`` times both levels
 in both modes at SS and FF under the committed and the written constraints,
 port by port, and allows 10 ps. On the r13 layouts the widest gap was 1.5 ps
-at the slice and 6.8 ps at the top, on the ``pclk`` ports. The written files
+at the slice and 6.8 ps at the top, on the ``pclk`` ports. On the release
+layouts (r18) the slice stays within 1.5 ps and the top within 4.2 ps at FF,
+but at SS the top's ``res_*`` ports differ by up to 25 ps in both modes, so
+``make check-views`` fails there. Until the written SDC picks its reference
+register for each corner, the top's written constraints are off by that much
+at SS and the committed ones are the reference. The written files
 carry no comments, so sign-off keeps reading the committed constraints.
 
 Slice budgets
@@ -97,9 +102,9 @@ flat timing of the strip, both netlists linked with their extracted
 parasitics. The scan groups are timed in shift mode (100 MHz), the others in
 functional mode. Setup is at SS and hold at FF.
 
-.. Printed by flow/checks/budget_table.py (make budget-table) from layout r13 (slice and top as routed for r10), top routed.
+.. Printed by flow/checks/budget_table.py (make budget-table) from layout r18 (commit 908f219), top routed.
 
-.. list-table:: Slice budgets on the r13 layouts (slice alone / flat)
+.. list-table:: Slice budgets on the release layouts, r18 (slice alone / flat)
    :header-rows: 1
 
    * - Group
@@ -115,70 +120,70 @@ functional mode. Setup is at SS and hold at FF.
      - func
      - 135
      - 300 after
-     - 299.5 / 339.5
-     - +360.4 / +358.0
-     - +19.7 / +69.8
+     - 299.5 / 342.8
+     - +360.4 / +353.9
+     - +19.7 / +59.8
    * - ``wr_*``
      - input
      - func
      - 77
      - 300 after
-     - 299.5 / 295.1
-     - +420.0 / +449.7
-     - +15.4 / +65.1
+     - 299.5 / 231.6
+     - +420.0 / +517.5
+     - +15.4 / +55.2
    * - ``rst_n``
      - input
      - func
      - 1
      - 300 after
-     - 299.5 / 208.1
-     - +92.7 / +168.5
-     - +19.5 / +79.8
+     - 299.5 / 214.9
+     - +92.7 / +157.7
+     - +19.5 / +63.7
    * - ``scan_*``
      - input
      - shift
      - 5
      - 300 after
-     - 299.5 / 477.3
-     - +9411.0 / +9232.3
-     - +21.9 / +12.8
+     - 299.5 / 494.6
+     - +9411.0 / +9235.6
+     - +21.9 / +13.6
    * - ``res_*``
      - output
      - func
      - 31
      - 400 before
-     - 389.8 / 544.5
-     - +290.1 / +115.5
-     - +28.3 / +63.5
+     - 389.8 / 566.2
+     - +290.1 / +91.3
+     - +28.3 / +66.9
    * - ``scan_*``
      - output
      - shift
      - 4
      - 400 before
-     - 389.8 / 430.5
-     - +9243.6 / +9193.0
-     - +56.9 / +83.6
+     - 389.8 / 442.4
+     - +9243.6 / +9185.6
+     - +56.9 / +77.3
 
 Note that the top does not keep every budget. The latest key bit reaches its
-slice 40 ps later than the budget allows, and the pair merge takes 145 ps more
-than the 400 ps of the result budget. Flat timing still has +358 ps and
-+115.5 ps on those groups, because the slice's own paths behind the key pins
+slice 43 ps later than the budget allows, and the pair merge takes 166 ps more
+than the 400 ps of the result budget. Flat timing still has +353.9 ps and
++91.3 ps on those groups, because the slice's own paths behind the key pins
 and ahead of the result pins are short. The strip is therefore closed by
 flat timing, and a change on either side of the spine edge must be checked
-flat (``make check-flat``), not against the budgets alone. On the worst
-result path (``res_priority[1]`` of group 1 into the merge of pair 0) the
+flat (``make check-flat``), not against the budgets alone. In the r13
+layouts, on the worst result path (``res_priority[1]`` of group 1 into the merge of pair 0) the
 logic from the slice pin to the station register takes 562 ps at SS, two
 hold buffers of 63 ps included, where the plan estimated 200 to 250 ps, and
 flat timing credits 55 ps of clock reconvergence. The scan groups
 exceed their budgets too, which at the shift period costs nothing.
 
-The worst of each direction agrees with ``make check-flat`` on the same
-layouts (setup into the slices +168.5 ps at ``rst_n``, out of them +115.5 ps,
+In the r13 layouts the worst of each direction agreed with ``make
+check-flat`` on the same layouts (setup into the slices +168.5 ps at ``rst_n``, out of them +115.5 ps,
 hold +12.8 ps and +63.5 ps at FF). The slice-alone figures are timed on the
 flow's own extraction, and they sit a few picoseconds from sign-off's, which
 extracts again. Every figure on a path through an SRAM is an estimate.
 
-The figures above come from the r13 layouts. To update the table for another
+The table comes from the release layouts (run r18). To update the table for another
 build, run ``make budget-table LAYOUT_NAME=...`` and paste what it prints.
 
 Pin order
@@ -286,7 +291,7 @@ strip's origin along the edge (y).
 
 ``make pin-order`` writes both files and both pictures again from the LEF
 views and the top's DEF in ``build/``. The files in the repository come from
-the r13 layouts. ``make check-pin-order`` fails when the committed files no
+the r13 layouts and match the release layouts (r18). ``make check-pin-order`` fails when the committed files no
 longer match the build, and ``make pin-order-faults`` shows it failing on a
 copy with ``clk`` moved by one pitch. It compares with the views only, not
 with the pin plan of the slice's settings.

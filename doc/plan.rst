@@ -34,9 +34,9 @@ Levels, clocks and modes
      - 8 ``fakeram_256x64`` (node banks), 1 ``fakeram7_256x32`` (rule list)
 
 The planned sizes were estimates. The table below gives the measured counts
-of run r15 (``make check-cell-counts``) on the routed layouts of run r10, by
+of the release build (run r18, ``make check-cell-counts``), by
 the names that the flow gives the cells it inserts. Taps include the row end
-cells. Fill and decap cells (61,275 in a slice, 111,156 at the top) and the
+cells. Fill and decap cells (61,275 in a slice, 111,869 at the top) and the
 macros are not counted. The top is about half its planned size after
 synthesis, because the slices hold all the search logic, but the spine's
 repeaters, the hold buffers and the taps of its long rows more than double it
@@ -87,23 +87,23 @@ once it is laid out.
      - 5,236
    * - top
      - placed
-     - 5,269
+     - 5,233
      - 8,897
      - 0
      - 0
-     - 6,318
-     - 20,484
+     - 5,565
+     - 19,695
    * - top
      - routed
-     - 5,282
+     - 5,241
      - 8,897
-     - 442
-     - 1,747
-     - 4,419
-     - 20,787
+     - 532
+     - 1,917
+     - 3,883
+     - 20,470
 
-With eight slices the strip holds 209,580 cells after synthesis, 272,628 as
-placed and 304,395 as routed, or 265,074 routed without the taps.
+With eight slices the strip holds 209,580 cells after synthesis, 271,839 as
+placed and 304,078 as routed, or 264,757 routed without the taps.
 
 .. list-table::
    :header-rows: 1
@@ -388,12 +388,14 @@ and gets repeaters placed by the flow. The bus plan report gives each
 segment's routed wire on every layer and its slack from extracted parasitics,
 and fails on a segment whose slack is not positive.
 
-The tables below are the bus plan report of the r13 layouts, written by
+The tables below are the bus plan report of the release layouts (run r18, commit 908f219), written by
 ``make check-bus-plan`` from the routed top. The wire of a segment is the
 whole length of its nets, so a station's drops to its slices count in the
 segment that leaves the station. The last but one column is the share of the
 horizontal wire (M2, M4 and M6) that lies on M4 and M6. A feedthrough would
 be a path of a segment through a slice's pins, which the plan does not allow.
+
+.. Written by make check-bus-plan (flow/checks/bus_plan.tcl) from run r18.
 
 .. list-table:: Spine buses, routed, slack on extracted wires at SS
    :header-rows: 1
@@ -414,68 +416,68 @@ be a path of a segment through a slice's pins, which the plan does not allow.
    * - Key (valids, timestamp, data, reset)
      - 143
      - 4
-     - 1953
+     - 1973
      - 0
-     - 38829
-     - 2649
-     - 48789
-     - 3970
-     - 44773
-     - 3274
-     - 71%
-     - +299.7
+     - 2356
+     - 647
+     - 63247
+     - 5378
+     - 59347
+     - 3347
+     - 98%
+     - +234.6
    * - Tag and search flags
      - 14
      - 4
-     - 269
+     - 265
      - 0
-     - 2324
-     - 301
-     - 6965
-     - 381
-     - 8766
-     - 477
-     - 87%
-     - +380.9
+     - 218
+     - 74
+     - 9341
+     - 398
+     - 8460
+     - 314
+     - 99%
+     - +341.6
    * - Table write (valids, bank, address, data)
      - 84
      - 4
-     - 1119
+     - 1150
      - 0
-     - 20114
-     - 2225
-     - 22972
-     - 3193
-     - 29053
-     - 1356
-     - 72%
-     - +273.0
+     - 958
+     - 1364
+     - 39296
+     - 4230
+     - 31505
+     - 1450
+     - 99%
+     - +262.5
    * - Result
      - 31
      - 7
-     - 591
+     - 521
      - 0
-     - 4432
-     - 541
-     - 10682
-     - 210
-     - 13208
-     - 169
-     - 84%
-     - +149.3
+     - 650
+     - 276
+     - 14971
+     - 688
+     - 12691
+     - 165
+     - 98%
+     - +179.9
    * - Scan (chains through the slices)
      - 4
      - 0
      - 80
      - 0
-     - 592
-     - 155
-     - 1414
-     - 345
-     - 2592
-     - 210
-     - 87%
-     - +171.5
+     - 27
+     - 50
+     - 2041
+     - 391
+     - 2557
+     - 247
+     - 99%
+     - +165.4
 
 .. list-table:: Spine segments, routed wire and slack on extracted wires at SS
    :header-rows: 1
@@ -496,380 +498,380 @@ be a path of a segment through a slice's pins, which the plan does not allow.
    * - key
      - west to pair 0
      - 143
-     - 296
+     - 257
      - 0
-     - 6432
-     - 665
-     - 5330
-     - 211
-     - 4014
-     - 269
-     - 59%
-     - +299.7
+     - 782
+     - 197
+     - 6049
+     - 320
+     - 4562
+     - 94
+     - 93%
+     - +302.5
    * - 
      - pair 0 to pair 1
      - 141
-     - 556
+     - 584
      - 0
-     - 11913
-     - 678
-     - 14163
-     - 1240
-     - 13411
-     - 1104
-     - 70%
-     - +354.6
+     - 519
+     - 139
+     - 19679
+     - 1757
+     - 18188
+     - 1169
+     - 99%
+     - +258.5
    * - 
      - pair 1 to pair 2
      - 139
-     - 551
+     - 573
      - 0
-     - 13054
-     - 758
-     - 14249
-     - 1112
-     - 11618
-     - 910
-     - 66%
-     - +307.6
+     - 610
+     - 162
+     - 19136
+     - 1626
+     - 18088
+     - 1074
+     - 98%
+     - +234.6
    * - 
      - pair 2 to pair 3
      - 137
-     - 550
+     - 559
      - 0
-     - 7430
-     - 548
-     - 15048
-     - 1406
-     - 15730
-     - 992
-     - 81%
-     - +336.3
+     - 444
+     - 149
+     - 18383
+     - 1676
+     - 18508
+     - 1011
+     - 99%
+     - +307.1
    * - tag
      - west to pair 0
      - 14
-     - 52
+     - 50
      - 0
-     - 486
-     - 115
-     - 459
-     - 272
-     - 1157
-     - 391
-     - 77%
-     - +552.3
+     - 35
+     - 15
+     - 1040
+     - 128
+     - 946
+     - 246
+     - 98%
+     - +533.6
    * - 
      - pair 0 to pair 1
      - 14
-     - 49
+     - 53
      - 0
-     - 540
-     - 31
-     - 1614
      - 28
-     - 1410
+     - 7
+     - 1765
+     - 45
+     - 1820
      - 26
-     - 85%
-     - +463.5
+     - 99%
+     - +499.1
    * - 
      - pair 1 to pair 2
-     - 14
-     - 50
-     - 0
-     - 434
-     - 31
-     - 1289
-     - 16
-     - 1930
-     - 27
-     - 88%
-     - +435.8
-   * - 
-     - pair 2 to pair 3
      - 14
      - 56
      - 0
-     - 411
-     - 45
-     - 1277
+     - 43
+     - 7
+     - 2056
+     - 83
+     - 1532
+     - 18
+     - 99%
+     - +460.3
+   * - 
+     - pair 2 to pair 3
+     - 14
+     - 55
+     - 0
      - 22
-     - 1869
-     - 12
-     - 88%
-     - +484.1
+     - 10
+     - 1966
+     - 75
+     - 1625
+     - 19
+     - 99%
+     - +518.5
    * - 
      - pair 3 to east
      - 14
-     - 62
+     - 51
      - 0
-     - 454
-     - 79
-     - 2326
-     - 43
-     - 2399
-     - 21
-     - 91%
-     - +380.9
+     - 90
+     - 35
+     - 2514
+     - 68
+     - 2537
+     - 5
+     - 98%
+     - +341.6
    * - write
      - west to pair 0
      - 84
-     - 174
+     - 153
      - 0
-     - 2315
-     - 314
-     - 2886
-     - 116
-     - 1717
-     - 136
-     - 67%
-     - +415.0
+     - 372
+     - 147
+     - 3807
+     - 206
+     - 3424
+     - 56
+     - 95%
+     - +496.7
    * - 
      - pair 0 to pair 1
      - 82
-     - 318
+     - 366
      - 0
-     - 6985
-     - 627
-     - 6320
-     - 1043
-     - 8976
-     - 436
-     - 69%
-     - +273.0
+     - 213
+     - 356
+     - 11888
+     - 1317
+     - 9824
+     - 434
+     - 99%
+     - +262.5
    * - 
      - pair 1 to pair 2
      - 80
-     - 314
+     - 317
      - 0
-     - 6235
-     - 636
-     - 6439
-     - 935
-     - 9058
-     - 413
-     - 71%
-     - +307.7
+     - 185
+     - 472
+     - 11687
+     - 1322
+     - 9461
+     - 410
+     - 99%
+     - +303.2
    * - 
      - pair 2 to pair 3
      - 78
-     - 313
+     - 314
      - 0
-     - 4579
-     - 648
-     - 7326
-     - 1100
-     - 9301
-     - 370
-     - 78%
-     - +378.2
+     - 187
+     - 389
+     - 11914
+     - 1386
+     - 8796
+     - 550
+     - 99%
+     - +298.0
    * - result
      - pair 0 to chain 0
      - 31
-     - 116
+     - 100
      - 0
-     - 1001
+     - 78
+     - 18
+     - 4165
+     - 279
+     - 3079
      - 72
-     - 2664
-     - 72
-     - 4101
-     - 73
-     - 87%
-     - +491.4
+     - 99%
+     - +532.3
    * - 
      - chain 0 to chain 1
      - 31
-     - 105
+     - 98
      - 0
-     - 616
-     - 96
-     - 2880
-     - 42
-     - 3658
-     - 42
-     - 91%
-     - +149.3
+     - 146
+     - 41
+     - 4042
+     - 140
+     - 2932
+     - 27
+     - 98%
+     - +181.8
    * - 
      - pair 1 to chain 1
      - 31
-     - 90
+     - 79
      - 0
-     - 664
-     - 76
-     - 2721
-     - 38
-     - 3484
-     - 41
-     - 90%
-     - +163.9
+     - 210
+     - 60
+     - 3738
+     - 109
+     - 2466
+     - 17
+     - 97%
+     - +184.9
    * - 
      - chain 1 to chain 2
      - 31
-     - 71
+     - 55
      - 0
-     - 1266
-     - 153
-     - 1703
-     - 24
-     - 1184
-     - 11
-     - 70%
-     - +232.5
+     - 115
+     - 48
+     - 2038
+     - 87
+     - 1666
+     - 14
+     - 97%
+     - +209.1
    * - 
      - pair 2 to chain 2
      - 31
-     - 37
+     - 22
      - 0
-     - 1047
-     - 107
-     - 1206
-     - 17
-     - 740
+     - 122
+     - 97
+     - 1344
+     - 46
+     - 733
      - 5
-     - 65%
-     - +233.7
+     - 94%
+     - +282.5
    * - 
      - chain 2 to east
      - 30
-     - 124
+     - 129
      - 0
-     - 1262
-     - 104
-     - 3154
-     - 71
-     - 4266
-     - 44
-     - 85%
-     - +210.1
+     - 77
+     - 39
+     - 4459
+     - 180
+     - 4952
+     - 52
+     - 99%
+     - +179.9
    * - 
      - pair 3 to east
      - 30
-     - 48
+     - 38
      - 0
-     - 208
-     - 88
-     - 1565
-     - 26
-     - 1890
-     - 16
-     - 94%
-     - +262.9
+     - 102
+     - 61
+     - 1803
+     - 47
+     - 1820
+     - 2
+     - 97%
+     - +253.1
    * - scan
      - west to slice 0
      - 4
      - 6
      - 0
-     - 23
-     - 9
-     - 67
-     - 65
-     - 20
-     - 21
-     - 79%
-     - +281.1
+     - 22
+     - 8
+     - 39
+     - 27
+     - 50
+     - 61
+     - 80%
+     - +276.2
    * - 
      - slice 0 to slice 1
      - 4
      - 12
      - 0
-     - 338
-     - 61
-     - 230
-     - 21
-     - 271
-     - 23
-     - 60%
-     - +232.1
+     - 0
+     - 0
+     - 395
+     - 70
+     - 444
+     - 16
+     - 100%
+     - +259.2
    * - 
      - slice 1 to slice 2
      - 4
      - 0
      - 0
      - 0
-     - 2
      - 19
-     - 55
-     - 35
-     - 24
+     - 17
+     - 42
+     - 38
+     - 21
      - 100%
-     - +439.6
+     - +446.4
    * - 
      - slice 2 to slice 3
      - 4
      - 12
      - 0
-     - 22
-     - 37
-     - 334
-     - 44
-     - 484
-     - 3
-     - 97%
-     - +251.2
+     - 0
+     - 0
+     - 390
+     - 63
+     - 448
+     - 19
+     - 100%
+     - +234.9
    * - 
      - slice 3 to slice 4
      - 4
      - 0
      - 0
-     - 8
+     - 0
+     - 0
+     - 38
+     - 62
      - 16
-     - 16
-     - 42
-     - 30
-     - 24
-     - 85%
-     - +424.4
+     - 20
+     - 100%
+     - +421.1
    * - 
      - slice 4 to slice 5
      - 4
      - 12
      - 0
-     - 89
-     - 20
-     - 250
-     - 24
-     - 500
-     - 35
-     - 89%
-     - +260.7
+     - 0
+     - 0
+     - 227
+     - 36
+     - 612
+     - 51
+     - 100%
+     - +240.3
    * - 
      - slice 5 to slice 6
      - 4
      - 0
      - 0
      - 0
-     - 0
-     - 6
-     - 56
-     - 49
-     - 25
+     - 20
+     - 33
+     - 41
+     - 22
+     - 21
      - 100%
-     - +434.0
+     - +448.0
    * - 
      - slice 6 to slice 7
      - 4
      - 12
      - 0
+     - 0
+     - 0
+     - 245
+     - 42
+     - 593
      - 37
-     - 8
-     - 328
-     - 35
-     - 474
-     - 37
-     - 96%
-     - +258.1
+     - 100%
+     - +264.2
    * - 
      - slice 7 to east
      - 4
      - 26
      - 0
-     - 76
-     - 3
-     - 165
+     - 4
      - 2
-     - 729
-     - 18
-     - 92%
-     - +171.5
+     - 656
+     - 8
+     - 333
+     - 2
+     - 100%
+     - +165.4
 
 In the r13 layouts the plan's layers did not fully hold. 29% of the key bus's
 horizontal wire and 28% of the write bus's ran on M2, with runs of up to 90 um,
@@ -879,7 +881,8 @@ the top's global route gives M4 to M7 to every net that spans 20 um or more of
 the strip (``SPINE_LAYERS`` and ``SPINE_RUN``), except the nets of ports and
 their buffers, which keep every layer for hold repair. The share on M4 and M6
 is then 97% to 99% for every bus, and every segment keeps positive slack (worst
-+168.0 ps), as ``runs/r16_bus_layers.rst`` records. A segment never reaches
++168.0 ps), as ``runs/r16_bus_layers.rst`` records. In the release layouts
+(r18) the shares are 98% to 99% and the worst segment has +165.4 ps. A segment never reaches
 100%, because the pins' access on M2 counts with its nets.
 
 Clocking

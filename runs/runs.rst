@@ -8,7 +8,7 @@ estimate. Hold before the clock tree is with ideal clocks. Overflow is the
 count of global-route edges over their adjusted capacity in the congestion
 estimate after placement, and for the top from r08 on the tracks over the
 adjusted capacity at the end of global routing (no edge was short of real
-tracks). ``runs/signoff.csv`` holds the main figures of r13 as the sign-off
+tracks). ``runs/signoff.csv`` holds the main figures of r18 as the sign-off
 command wrote them with ``--record``.
 
 .. list-table::
@@ -224,3 +224,23 @@ command wrote them with ``--record``.
      - 0
      - 0 (M4.W.3 gone)
      - top 20,576 cells routed
+   * - r18
+     - 908f219
+     - slice
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +82.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 52.5%, 31,648 cells
+   * - r18
+     - 908f219
+     - top
+     - make signoff from a clean checkout: SIGNOFF PASS
+     - +93.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 11,573 cells

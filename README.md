@@ -12,63 +12,87 @@ ASAP7 with 72 SRAMs.
 
 ## Status
 
-Both levels are routed to GDS from the committed scripts, and the sign-off
-command has run whole on each (run r13, commit 8cecf59, with the layouts of
-r10 and the GDS merge of r11). The slice is signed off: SIGNOFF PASS. The top
-ends SIGNOFF OPEN, with one open item, the DRC rule M4.W.3, which is a
-limitation of the sign-off tool and is explained below. Figures that involve
-an SRAM pin rest on the SRAMs' typical-only timing views (derated by 10% at
-SS and FF), so they are estimates.
+Release 1.0 is built from commit 908f219, from a clean checkout and an empty
+build folder, by `make signoff` (run r18). Both levels are routed to GDS and
+the sign-off command ran whole on each: the slice and the top both end
+SIGNOFF PASS, with nothing pending. The release runs of the sign-off command
+(`--release`) ran on the same build at f39bd4f, which adds only the recorded
+figures in `runs/signoff.csv`, and tag `v1.0` is on f39bd4f. Flat timing with
+extracted parasitics, the bus plan, the requirement monitors, scan shift and
+four-state reset simulations and the strip's targets pass on the same build.
+One of the project's own checks fails there, `make check-views` on the top's
+written constraints (see Open). Figures that involve an SRAM pin rest on the
+SRAMs' typical-only timing views (derated by 10% at SS and FF), so they are
+estimates.
 
-| Target | Measured (r13, flat and bus plan r10) |
+| Target | Measured (r18, commit 908f219) |
 | --- | --- |
-| 1.0 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | slice +82.4 ps, top +66.0 ps, flat across both levels +71.4 ps |
-| Hold at FF, 10 ps uncertainty | slice +7.7 ps, top +8.3 ps, flat +7.9 ps |
-| Scan shift at 100 MHz | slice +9.06 ns, flat +5.34 ns; every chain of both levels shifts in simulation |
+| 1.0 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | slice +82.4 ps, top +93.0 ps, flat across both levels +71.4 ps |
+| Hold at FF, 10 ps uncertainty | slice +7.7 ps, top +8.2 ps, flat +7.9 ps |
+| Scan shift at 100 MHz | slice +9.08 ns, flat +5.49 ns; every chain of both levels shifts in simulation |
 | Each result exactly 48 cycles after its key | 48 in every bench run, on the RTL and on both netlists of each level |
-| One key every two cycles (500 M lookups/s) | 500.0 lookups per us in the workload run |
+| One key every two cycles (500 M lookups/s) | 500.0 lookups per us in the workload run, RTL and netlists |
+| Without contention, a result ready within 40 cycles | 39 cycles: keys alone are answered down to a search budget of 29, on the RTL and the netlists of both levels (r15) |
+| Key distribution, result return and merging in at most 8 of those | 7 cycles: a key reaches pair i 2 + i edges after it is taken and its result comes back 5 - i edges later, in all 952 slice visits (r15) |
+| A leaf hit's priority reaches every prune check on the next cycle | no bank read later than the edge after the winning rule's read, in 8 directed keys (r15) |
+| At most two edges examined per level per key | at most 2 reads a level for 16 forked keys in full-rate traffic (r15) |
 | Key input 450 ps, result output 500 ps, APB 2.0 ns | met in the top's sign-off timing |
-| Clock arrival of port registers within 50 ps of the mean | slice 15.7 ps, top 14.8 ps |
+| Clock arrival of port registers within 50 ps of the mean | slice 15.7 ps, top 17.4 ps |
 | Static IR drop 3% per rail (1% slice, 2% top) | slice 0.46%, top 1.19% (TT, 2.0 and 1.5 mW per bank) |
 | SLVT at most 25% of cells | 0% |
-| Slice utilization 52% | 52.50% (cells, taps and macros) |
-| 5:1 strip, channels of at most 10 um | 1,078.7 x 214.65 um (5.025:1), channels 8.21 um |
+| Slice utilization 52%, outline 251.0 x 97.2 um | 52.50% (cells, taps and macros), 250.992 x 97.2 um (24,396 um2) |
+| 5:1 strip, channels of at most 10 um | 1,078.7 x 214.65 um (5.025:1, 231,544 um2), channels 8.21 um |
 | Slices route to M5, the top to M7, power on M8 and M9 | as built, checked by sign-off and `make check-targets` |
-| About 210,000 cells: 25,000 a slice and 10,000 at the top | 209,465 after synthesis (25,543 a slice, 5,236 at the top); 265,074 placed with taps, buffers and clock trees (31,648 a slice, 11,890 at the top) |
+| No global-route overflow before detailed routing | 0 tracks at both levels, 0 detailed-route violations |
+| Spine buses on M4 and M6 (DR-11), positive slack on every segment | 98% to 99% of each bus's horizontal wire on M4 and M6; worst segment +165.4 ps (extracted, SS) |
+| About 210,000 cells: 25,000 a slice and 10,000 at the top | 209,580 after synthesis (25,543 a slice, 5,236 at the top); routed 264,757 (31,648 a slice, 11,573 at the top) without taps and fill |
 | 72 SRAMs | 72 (8 x 8 node banks, 8 leaf banks) |
-| Every spine segment with positive slack (extracted, SS) | worst +149.3 ps (result, chain 0 to chain 1) |
-| Mutants: 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 17 of 20; top 26 of 30 and 14 of 20 |
-| Line and branch coverage 90% | slice 99.1% and 98.9%; top 100% and 100% |
+| Mutants: 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 17 of 20; top 26 of 30 and 17 of 20 (default draw) |
+| Line and branch coverage 90% | 100% and 100% at both levels |
 
 Closed: synthesis, scan, floorplan, power grid, placement, clock trees,
-routing, ECO, GDS, LVS, timing and electrical checks at all corners in both
-modes, IR drop, equivalence, crossings, gate simulation, coverage, mutants,
-flat timing, the bus plan and the floorplan targets, and DRC of the slice.
+routing with no global-route overflow, ECO, GDS, LVS, DRC of both levels,
+timing and electrical checks at all corners in both modes, IR drop,
+equivalence, crossings, gate simulation, coverage, mutants at the default
+draw, flat timing, the bus plan with its layers, the floorplan targets and
+the requirement monitors.
 
 Open:
 
-- The top's DRC reports 5,882 markers of rule M4.W.3 in r11 and r13. Each
-  is the M4 pad of a two-row M4 to M5 via inside a slice, sitting exactly on
-  an SRAM's 0.096 um supply rail. In the slice's own run the SRAMs, which
-  have no layout, are taken as their LEF pins, the pads merge with the rails
-  and the rule passes. At the top the SRAMs inside the slices stay empty, so
-  the pads look like lone 0.096 um shapes. The item stands in
-  `signoff/pending` with a reason starting 'tool:', and `make
-  check-drc-rails` stands in for it: it fails unless every marker lies on an
-  SRAM supply rail (it does, 5,882 of 5,882).
-- The top's global route ends with 139 tracks over the adjusted capacity,
-  at the west end of the spine. No edge is short of real tracks and detailed
-  routing ends with no violation, but the flow's rule is no overflow before
-  detailed routing.
-- The mutant bars are met at the top with nothing to spare. Survivors that a
-  port could show but no case reaches are listed in
-  [runs/r12_mutants.rst](runs/r12_mutants.rst).
+- Mutants at other draws. At `--seed 2` and `--seed 3` the top caught 25
+  and 21 of 30 (13 of 20 in control logic at seed 3), and the slice 22 of 30
+  at seed 2, under the bars of 26 and 14. At the default draw the top has no
+  margin over the bar of 26. The survivors that a port could show but no
+  case reaches are listed in [runs/r14_mutants.rst](runs/r14_mutants.rst).
+- The sign-off's DRC judges a sample of windows (52 of 260 in the slice,
+  476 of 2,376 at the top). Four more draws ran clean in the slice, but only
+  two at the top (seeds 2 and 4); draws 3 and 5 of the top were stopped
+  unfinished. See [runs/r18_release.rst](runs/r18_release.rst).
+- The top spends more of the slice's key and result budgets than they
+  allow (342.8 of 300 ps and 566.2 of 400 ps in r18). Flat timing keeps
+  them positive (+353.9 and +91.3 ps), see
+  [doc/integration.rst](doc/integration.rst).
+- `make check-views` fails on the top's written SDCs at SS. They keep one
+  reference register for the port budgets at every corner, while sign-off
+  picks the register nearest the mean arrival at each corner, and at SS the
+  two differ by up to 25 ps on the `res_*` ports (96 figures). The slice's
+  written SDCs agree within 1.5 ps, and the top's within 4.2 ps at FF. Until
+  this is mended, the committed constraints are the reference at the top.
+- A single track of global-route overflow at a station came and went with
+  small placement changes, so the top's margin there is thin.
 
 The RTL is frozen at commit 20b9169 and has not changed since. From here an
 RTL change needs a reason from a report, a review or a failing test.
 
 Run records are in [runs/](runs/runs.rst), with the last verdicts in
 `runs/signoff/`.
+
+## Releases
+
+- 1.0, tag `v1.0` on commit f39bd4f. Its figures come from `make signoff`
+  at 908f219 (run r18), which differs only in `runs/signoff.csv`. The
+  sign-off command's release runs end SIGNOFF PASS at the slice (29 checks)
+  and at the top (30 checks). See [runs/r18_release.rst](runs/r18_release.rst).
 
 ## Documents
 
@@ -91,8 +115,9 @@ The project needs the ASAP7 kit with OpenROAD-flow-scripts' platform files
 in [tools/README.rst](tools/README.rst), Verilator, KLayout, and the
 installed sign-off command `signoff`, which is the project's sign-off.
 
-`make ci` passed all 11 of its steps in 12 minutes on 15 cores, from an empty
-build folder and an empty HOME, at commit b9f9baf.
+`make ci` passed all 11 of its steps in 13 minutes on 15 cores (with the
+sign-off of r18 running beside it), from an empty build folder and an empty
+HOME, at commit 908f219.
 
 | Command | What it does |
 | --- | --- |
