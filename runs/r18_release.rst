@@ -5,6 +5,17 @@ r18 Release 1.0: whole sign-off of the final layouts
 checkout with an empty build folder. It built both levels to GDS (slice in
 about 3 minutes, top in about 2), ran the sign-off command whole on each and
 then the project's checks across the levels. The whole run took 48 minutes.
+A first run at 41e7324 was stopped after the slice had passed, because the
+top's electrical check failed: ``rst_n`` and ``apb_pwdata[11]`` met logic
+with no buffer between. Timing-driven placement had put buffers of its own
+on those port nets, ``buffer_ports`` passed over ports that already drove a
+buffer, and later repair joined logic to the port net beside it. The flow
+now removes placement's buffers on port nets before every port gets its own
+buffer, and keeps the port nets from repair (908f219). With that placement
+the reserve of 0.15 on M4, M6 and M7 of r17 left one track over at station
+2, so it is 0.10 now. The run was then made again from an empty build
+folder.
+
 The figures that ``--record`` wrote are committed in ``runs/signoff.csv``
 (f39bd4f), which is the only change between the two commits.
 
