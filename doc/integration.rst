@@ -45,11 +45,12 @@ GDS differed only in the date in its header.
      - ``build/acl_slice/6_final_{SS,FF}.spef``
      - ``build/acl_top/6_final_{SS,FF}.spef``
      - extracted from the final layout with the kit's rules
-   * - Constraints of each mode
-     - ``build/acl_slice/acl_slice_{func,shift}.sdc``
-     - ``build/acl_top/acl_top_{func,shift}.sdc``
+   * - Constraints of each mode at SS, TT and FF
+     - ``build/acl_slice/acl_slice_{func,shift}_{SS,TT,FF}.sdc``
+     - ``build/acl_top/acl_top_{func,shift}_{SS,TT,FF}.sdc``
      - ``write_sdc`` after the committed constraints are read with the mode
-       set, on the final layout with its parasitics
+       set, one corner a session, on the final layout with that corner's
+       parasitics
 
 The kit has one set of extraction rules, so the SS and FF parasitics hold the
 same values, and the TT Liberty is written from the SS file. Each Liberty view
@@ -66,19 +67,18 @@ The written constraints stand alone: they need neither ``/opt/signoff`` nor
 the committed Tcl, and every budget is resolved to a number. The port budgets
 count from the clock arrival at a reference register (``-reference_pin``),
 which the committed constraints pick as the register nearest the mean arrival.
-The written file keeps the register that is nearest the mean at all three
-corners together, while a session of one corner, such as sign-off's, picks
-its own. A port's slack can therefore differ from sign-off's by the gap
-between the two registers' arrivals. ``make check-views`` times both levels
-in both modes at SS and FF under the committed and the written constraints,
-port by port, and allows 10 ps. On the r13 layouts the widest gap was 1.5 ps
-at the slice and 6.8 ps at the top, on the ``pclk`` ports. On the release
-layouts (r18) the slice stays within 1.5 ps and the top within 4.2 ps at FF,
-but at SS the top's ``res_*`` ports differ by up to 25 ps in both modes, so
-``make check-views`` fails there. Until the written SDC picks its reference
-register for each corner, the top's written constraints are off by that much
-at SS and the committed ones are the reference. The written files
-carry no comments, so sign-off keeps reading the committed constraints.
+That register can differ from corner to corner, so each corner has its own
+file, written in a session with only that corner loaded, as sign-off times
+it. ``make check-views`` times both levels in both modes at SS and FF under
+the committed constraints and under the written file of that corner, port by
+port, and allows 10 ps.
+
+An earlier version wrote one file a mode with all three corners loaded, which
+kept the register nearest the mean at all corners together. On the release
+layouts (r18) the top's ``res_*`` ports then differed from sign-off's by up to
+25 ps at SS. With one file a corner, every figure of both levels agrees to
+0.0 ps on the same layouts. The written files carry no comments, so sign-off
+keeps reading the committed constraints.
 
 Slice budgets
 -------------

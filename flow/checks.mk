@@ -168,13 +168,13 @@ $(VIEW_TARGETS): views-%:
 	$(eval mode := $(word 2,$(subst _, ,$*)))
 	$(eval corner := $(word 3,$(subst _, ,$*)))
 	$(call view_timing,$(level),$(mode),$(corner),constraints/acl_$(level).sdc,$(REPORTS)/views/$*_committed.txt)
-	$(call view_timing,$(level),$(mode),$(corner),$(or $(VIEW_SDC),$(view_dir_$(level))/acl_$(level)_$(mode).sdc),$(REPORTS)/views/$*_written.txt)
+	$(call view_timing,$(level),$(mode),$(corner),$(or $(VIEW_SDC),$(view_dir_$(level))/acl_$(level)_$(mode)_$(corner).sdc),$(REPORTS)/views/$*_written.txt)
 	python3 flow/checks/views_sdc_compare.py --name $* --tolerance $(VIEW_TOLERANCE) \
 	  --committed $(REPORTS)/views/$*_committed.txt --written $(REPORTS)/views/$*_written.txt
 
 # Every case runs whatever failed before it.
 views:
-	@failed=0; \
+	@mkdir -p $(LOGS); failed=0; \
 	for case in $(VIEW_CASES); do \
 	  $(MAKE) --no-print-directory -f flow/checks.mk views-$$case > $(LOGS)/views_$$case.make.log 2>&1 \
 	    || { failed=$$((failed + 1)); echo "FAIL $$case"; }; \
@@ -205,7 +205,7 @@ $(BUDGET_TARGETS): budgets-%: $(TOP_NETLIST) $(call top_spef,SS) $(call top_spef
 	test -s $(BUDGETS)/$*.txt
 
 budget-table: $(BUDGET_TARGETS)
-	python3 flow/checks/budget_table.py --reports $(BUDGETS) --sdc $(SLICE_DIR)/acl_slice_func.sdc \
+	python3 flow/checks/budget_table.py --reports $(BUDGETS) --sdc $(SLICE_DIR)/acl_slice_func_SS.sdc \
 	  --layout "$(LAYOUT_NAME), top $(TOP_STAGE)"
 
 # Each check must fail on its bad input, and for the faults that it lays on.
@@ -246,8 +246,8 @@ bus-plan-faults: $(call top_spef,SS)
 views-faults:
 	rm -rf $(FAULTS)/views
 	mkdir -p $(FAULTS)/views
-	sed -f $(CASES)/views_sdc_faults.sed $(SLICE_DIR)/acl_slice_func.sdc > $(FAULTS)/views/acl_slice_func.sdc
-	if $(MAKE) --no-print-directory -f flow/checks.mk REPORTS=$(FAULTS)/views VIEW_SDC=$(FAULTS)/views/acl_slice_func.sdc \
+	sed -f $(CASES)/views_sdc_faults.sed $(SLICE_DIR)/acl_slice_func_SS.sdc > $(FAULTS)/views/acl_slice_func_SS.sdc
+	if $(MAKE) --no-print-directory -f flow/checks.mk REPORTS=$(FAULTS)/views VIEW_SDC=$(FAULTS)/views/acl_slice_func_SS.sdc \
 	  views-slice_func_SS > $(FAULTS)/views/make.log 2>&1; then \
 	  echo "views passed a written SDC with faults"; exit 1; \
 	fi

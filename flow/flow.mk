@@ -110,11 +110,12 @@ $(OUTPUT_DIR)/6_final.sdc: $(SDC_FILE)
 	cp $< $@
 
 # Hand-off views: the abstract, Liberty at each corner from the SDC without
-# set_driving_cell, and the constraints of each mode as the timer reads them
+# set_driving_cell, and the constraints of each mode at each corner as the
+# timer reads them
 HANDOFF_SDC := $(OUTPUT_DIR)/$(DESIGN)_views.sdc
 HANDOFF_VIEWS := $(OUTPUT_DIR)/$(DESIGN).lef \
   $(foreach corner,SS TT FF,$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib) \
-  $(foreach mode,func shift,$(OUTPUT_DIR)/$(DESIGN)_$(mode).sdc)
+  $(foreach mode,func shift,$(foreach corner,SS TT FF,$(OUTPUT_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 SS_LIBS := $(SLOW_LIBS)
 TT_LIBS := $(TYPICAL_LIBS)
 FF_LIBS := $(FAST_LIBS)
@@ -123,7 +124,6 @@ FF_LIBS := $(FAST_LIBS)
 SS_SPEF := $(OUTPUT_DIR)/6_final_SS.spef
 TT_SPEF := $(OUTPUT_DIR)/6_final_SS.spef
 FF_SPEF := $(OUTPUT_DIR)/6_final_FF.spef
-CORNER_SPEFS := SS $(SS_SPEF) TT $(TT_SPEF) FF $(FF_SPEF)
 views: $(HANDOFF_VIEWS)
 
 $(HANDOFF_SDC): $(SDC_FILE)
@@ -144,8 +144,9 @@ endef
 $(eval $(call handoff,lef,$(OUTPUT_DIR)/$(DESIGN).lef,,))
 $(foreach corner,SS TT FF,$(eval $(call handoff,$(corner),$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib,$($(corner)_SPEF), \
   HANDOFF_LIBS="$($(corner)_LIBS)" HANDOFF_SPEF=$($(corner)_SPEF))))
-$(foreach mode,func shift,$(eval $(call handoff,$(mode),$(OUTPUT_DIR)/$(DESIGN)_$(mode).sdc,$(SS_SPEF) $(FF_SPEF), \
-  SIGNOFF_MODE=$(mode) HANDOFF_SPEFS="$(CORNER_SPEFS)")))
+$(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call handoff,$(mode)_$(corner), \
+  $(OUTPUT_DIR)/$(DESIGN)_$(mode)_$(corner).sdc,$($(corner)_SPEF), \
+  SIGNOFF_MODE=$(mode) HANDOFF_LIBS="$($(corner)_LIBS)" HANDOFF_SPEF=$($(corner)_SPEF)))))
 
 # Floorplan and scan targets
 $(OUTPUT_DIR)/.check.digest: $(OUTPUT_DIR)/4_place.odb FORCE

@@ -167,11 +167,12 @@ $(eval $(call picture,5_2_global_route))
 $(eval $(call picture,6_final))
 
 # Hand-off views: the abstract, Liberty at each corner from the SDC without
-# set_driving_cell, and the constraints of each mode as the timer reads them
+# set_driving_cell, and the constraints of each mode at each corner as the
+# timer reads them
 HANDOFF_SDC := $(OUTPUT_DIR)/$(DESIGN)_views.sdc
 HANDOFF_VIEWS := $(OUTPUT_DIR)/$(DESIGN).lef \
   $(foreach corner,SS TT FF,$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib) \
-  $(foreach mode,func shift,$(OUTPUT_DIR)/$(DESIGN)_$(mode).sdc)
+  $(foreach mode,func shift,$(foreach corner,SS TT FF,$(OUTPUT_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 SS_HANDOFF_LIBS := $(SS_LIBS) $(MACRO_LIBS)
 TT_HANDOFF_LIBS := $(TT_LIBS) $(MACRO_LIBS_TT)
 FF_HANDOFF_LIBS := $(FF_LIBS) $(MACRO_LIBS_FF)
@@ -180,7 +181,6 @@ FF_HANDOFF_LIBS := $(FF_LIBS) $(MACRO_LIBS_FF)
 SS_SPEF := $(OUTPUT_DIR)/6_final_SS.spef
 TT_SPEF := $(OUTPUT_DIR)/6_final_SS.spef
 FF_SPEF := $(OUTPUT_DIR)/6_final_FF.spef
-CORNER_SPEFS := SS $(SS_SPEF) TT $(TT_SPEF) FF $(FF_SPEF)
 views: $(HANDOFF_VIEWS)
 
 $(HANDOFF_SDC): $(SDC_FILE)
@@ -201,8 +201,9 @@ endef
 $(eval $(call handoff,lef,$(OUTPUT_DIR)/$(DESIGN).lef,,))
 $(foreach corner,SS TT FF,$(eval $(call handoff,$(corner),$(OUTPUT_DIR)/$(DESIGN)_$(corner).lib,$($(corner)_SPEF) $($(corner)_HANDOFF_LIBS), \
   HANDOFF_LIBS="$($(corner)_HANDOFF_LIBS)" HANDOFF_SPEF=$($(corner)_SPEF))))
-$(foreach mode,func shift,$(eval $(call handoff,$(mode),$(OUTPUT_DIR)/$(DESIGN)_$(mode).sdc,$(SS_SPEF) $(FF_SPEF), \
-  SIGNOFF_MODE=$(mode) HANDOFF_SPEFS="$(CORNER_SPEFS)")))
+$(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call handoff,$(mode)_$(corner), \
+  $(OUTPUT_DIR)/$(DESIGN)_$(mode)_$(corner).sdc,$($(corner)_SPEF) $($(corner)_HANDOFF_LIBS), \
+  SIGNOFF_MODE=$(mode) HANDOFF_LIBS="$($(corner)_HANDOFF_LIBS)" HANDOFF_SPEF=$($(corner)_SPEF)))))
 
 # A script of one's own in the top's settings: make -f flow/top.mk run SCRIPT=file
 run:

@@ -13,34 +13,26 @@ if {$view eq "lef"} {
     exit
 }
 
-# Constraints of one mode, with the port budgets resolved
-# All three corners are loaded, the slices with their view of each, so that
-# the reference registers of the budgets are the ones nearest the mean
-# arrival at every corner.
-if {$view in {func shift}} {
-    define_corners SS TT FF
-    set views [list SS $::env(SLOW_LIBS) $::env(MACRO_LIBS) \
-        TT $::env(TYPICAL_LIBS) $::env(MACRO_LIBS_TT) \
-        FF $::env(FAST_LIBS) $::env(MACRO_LIBS_FF)]
-    foreach {corner libs slice} $views {
-        foreach lib [concat $libs $slice] {
-            read_liberty -corner $corner $lib
-        }
+# Constraints of one mode at one corner, with the port budgets resolved
+# The budgets take their reference registers from the clock arrivals, which
+# differ by corner, so each corner has its own file, written with only that
+# corner and the slices' view of it loaded, as the sign-off times it.
+if {[regexp {^(func|shift)_(SS|TT|FF)$} $view]} {
+    foreach lib $::env(HANDOFF_LIBS) {
+        read_liberty $lib
     }
     read_db $::env(OUTPUT_DIR)/6_final.odb
     set ::clock_tree_built 1
     strict_queries
     read_sdc $::env(SDC_FILE)
     source $::env(RC_TCL)
-    foreach {corner spef} $::env(HANDOFF_SPEFS) {
-        read_spef -corner $corner $spef
-    }
+    read_spef $::env(HANDOFF_SPEF)
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
     write_sdc -digits 3 $::env(HANDOFF_OUTPUT)
 
-    # The driving cell is written with the slow library's name, which a
-    # session of another corner lacks, so the name is dropped.
+    # The driving cell is written with the library's name, which a session
+    # of another corner lacks, so the name is dropped.
     set file [open $::env(HANDOFF_OUTPUT)]
     set text [read $file]
     close $file

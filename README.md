@@ -123,11 +123,11 @@ HOME, at commit 908f219.
 | --- | --- |
 | `make ci` | the test command: model tests, sign-off of the lock, design, benches, coverage and mutants of both levels, the slice flow through placement with its floorplan check, the equivalence check, and the early sign-off of both levels |
 | `make` | both levels from RTL to GDS with all their hand-off views, the slice first (see [doc/integration.rst](doc/integration.rst)) |
-| `make slice` | the slice from RTL to GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, an SDC for each mode) |
+| `make slice` | the slice from RTL to GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, an SDC for each mode and corner) |
 | `make top-all` | the strip top on the routed slice's views, to GDS and its own views |
 | `make signoff` | both levels, the sign-off command on each, then the checks across levels |
 | `make check-flat check-bus-plan check-targets` | flat timing across both levels, the bus plan report and the strip's floorplan targets |
-| `make check-views` | the written SDC of each mode against the committed constraints, at both levels |
+| `make check-views` | the written SDC of each mode and corner against the committed constraints, at both levels |
 | `make budget-table pin-order` | the slice budget table and the pin-order files and pictures of doc/integration.rst |
 | `make pictures` | the small layout pictures in runs/ |
 | `make netsim-all` | scan shift and four-state reset simulations |
