@@ -51,7 +51,8 @@
       "+test=reset",
       "+test=ready +case=tests/cases/ready.txt",
       "+test=forked +case=tests/cases/forked.txt",
-      "+test=prune +case=tests/cases/prune.txt"
+      "+test=prune +case=tests/cases/prune.txt",
+      "+test=holders +case=tests/cases/slice_holders.txt"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,7 +4,7 @@ module acl_slice_tb;
   localparam int LATENCY = 41;
   localparam int MAX_KEYS = 8192;
   localparam int MAX_CASE_KEYS = 256;
-  localparam int MAX_VERSIONS = 8;
+  localparam int MAX_VERSIONS = 24;
   localparam logic [31:0] MAY_TIMEOUT = 32'h4000_0000;
   localparam logic [31:0] MUST_TIMEOUT = 32'h2000_0000;
   localparam logic [31:0] NO_EXPECT = 32'hFFFF_FFFF;
@@ -398,6 +398,127 @@ module acl_slice_tb;
     end
   endtask
 
+  // Holds a bank with writes to its unused word 255, so that no search read
+  // of it is taken at slice edges first to last of the first key. Keys follow
+  // two edges apart.
+  task automatic offer_held(input int set, input int index, input int version, input logic [31:0] fixed,
+                            input int count, input int bank, input int first, input int last, input int span);
+    for (int cycle = 0; cycle < span; cycle++) begin
+      if (cycle < 2 * count && cycle % 2 == 0) offer(set, index, version, fixed, NO_EXPECT);
+      if (cycle >= first - 1 && cycle <= last - 1) begin
+        wr_valid = 1'b1;
+        wr_bank = 4'(bank);
+        wr_addr = 8'd255;
+        wr_data = '0;
+      end
+      step();
+    end
+  endtask
+
+  // slice edge of the first read of level L, one-word nodes below the root
+  function automatic int head_edge(input int level);
+    return level == 0 ? 2 : 2 * level + 3;
+  endfunction
+
+  // The two-word nodes of version 12 are read at slice edges 3L+2 and 3L+3.
+  // A held head path must still be read at b - 3(9-L) and a held reader one
+  // edge later, and a key held one edge past that times out. Every later
+  // level is then reached at its own limit. The one-word nodes of version 11
+  // check the head alone, with two edges a level after it.
+  task automatic stale_edges(input int value);
+    int limit;
+    budget(value);
+    apply_version(11);
+    idle(50);
+    for (int level = 0; level <= 8; level++) begin
+      for (int late = 0; late < 2; late++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          limit = value - 3 * (9 - level);
+          if (edge_now[0] != parity[0]) idle(1);
+          offer_held(0, 0, 11, late ? MUST_TIMEOUT : NO_EXPECT, 1, level, head_edge(level), limit - 1 + late, 46);
+        end
+      end
+    end
+    apply_version(12);
+    idle(4);
+    for (int level = 0; level <= 8; level++) begin
+      for (int reader = 0; reader < 2; reader++) begin
+        for (int late = 0; late < 2; late++) begin
+          for (int parity = 0; parity < 2; parity++) begin
+            limit = value - 3 * (9 - level) + reader;
+            if (edge_now[0] != parity[0]) idle(1);
+            offer_held(0, 0, 12, late ? MUST_TIMEOUT : NO_EXPECT, 1, level, 3 * level + 2 + reader,
+                       limit - 1 + late, 46);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Two keys walk one-word nodes whose bounds are all 2^v, and level L is held
+  // while the second waits in the ring behind the first. Six rounds a level
+  // put the second key once into every ring entry.
+  task automatic ring_bounds();
+    for (int version = 0; version < 12; version++) begin
+      apply_version(version);
+      idle(4);
+      for (int level = 1; level <= 8; level++) begin
+        for (int round = 0; round < 6; round++) begin
+          offer_held(0, 0, version, NO_EXPECT, 2, level, head_edge(level), head_edge(level) + 3, 24);
+        end
+      end
+    end
+    idle(LATENCY);
+  endtask
+
+  // A key 64 edges after the same key has its timestamp, while the leaf's
+  // broadcast register still holds the first key's hit. Only a valid
+  // broadcast may raise a best, so the second key must be answered as well,
+  // held at level L in the head or, six times, behind a third key in the ring.
+  task automatic repeated_keys();
+    int count;
+    apply_version(11);
+    idle(4);
+    for (int level = 0; level <= 8; level++) begin
+      for (int round = 0; round < 7; round++) begin
+        count = round == 0 ? 1 : 2;
+        offer(0, 0, 11, NO_EXPECT, NO_EXPECT);
+        idle(66 - 2 * count);
+        offer_held(0, 0, 11, NO_EXPECT, count, level, head_edge(level), head_edge(level) + 3, 50);
+      end
+    end
+  endtask
+
+  // A fork above level L sends its first child to a hit at slice edge 20,
+  // while level L is held with the third child waiting in the ring behind the
+  // filler child (24 keys, so in every ring entry), or in the head (8 keys).
+  // The hit must prune it. Keys are taken at every timestamp modulo 8.
+  task automatic late_paths();
+    for (int level = 5; level <= 8; level++) begin
+      apply_version(level + 8);
+      idle(4);
+      for (int number = 0; number < 32; number++) begin
+        while (edge_now[2:0] != 3'(number)) idle(1);
+        offer_held(1, 2 * (level - 5) + (number < 24 ? 0 : 1), level + 8, NO_EXPECT, 1, level, 2 * level + 4, 22,
+                   50);
+      end
+    end
+  endtask
+
+  // A fork above level L sends its first child to a hit at slice edge 21,
+  // and level L is held until the hit is known (one edge later for every
+  // other key) with the second child in its head. That child's visit must
+  // then stop at its second word, because the eight edges after it cannot win.
+  task automatic late_stops();
+    for (int level = 4; level <= 7; level++) begin
+      apply_version(level + 13);
+      idle(4);
+      for (int number = 0; number < 8; number++) begin
+        offer_held(2, level - 4, level + 13, NO_EXPECT, 1, level, 2 * level + 5, 21 + number % 2, 50);
+      end
+    end
+  endtask
+
   // switch to another case file between tests of one run
   task automatic next_case(input string name);
     load_count = 0;
@@ -609,6 +730,15 @@ module acl_slice_tb;
             else offer(0, number % 16, 0, NO_EXPECT, NO_EXPECT);
             idle(50);
           end
+
+          // The key whose result leaves is read from the slot table while
+          // the key 38 - b edges after it is collected, with the other outcome.
+          for (int number = 0; number < 16; number++) begin
+            offer(0, number, 0, NO_EXPECT, NO_EXPECT);
+            idle(38 - value);
+            offer(5, TIMED_38, 0, MUST_TIMEOUT, NO_EXPECT);
+            idle(50);
+          end
         end
         budget(32'd38);
         idle(60);
@@ -661,6 +791,14 @@ module acl_slice_tb;
         idle(2);
         offer(0, 5, 0, MUST_TIMEOUT, NO_EXPECT);
         idle(60);
+      end
+      "holders": begin
+        late_paths();
+        late_stops();
+        repeated_keys();
+        ring_bounds();
+        stale_edges(38);
+        stale_edges(31);
       end
       "ready": ready_sweep();
       "forked": begin
