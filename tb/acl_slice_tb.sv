@@ -4,7 +4,7 @@ module acl_slice_tb;
   localparam int LATENCY = 41;
   localparam int MAX_KEYS = 8192;
   localparam int MAX_CASE_KEYS = 256;
-  localparam int MAX_VERSIONS = 24;
+  localparam int MAX_VERSIONS = 32;
   localparam logic [31:0] MAY_TIMEOUT = 32'h4000_0000;
   localparam logic [31:0] MUST_TIMEOUT = 32'h2000_0000;
   localparam logic [31:0] NO_EXPECT = 32'hFFFF_FFFF;
@@ -519,6 +519,26 @@ module acl_slice_tb;
     end
   endtask
 
+  // An invalid word ends a visit, so the next word, whose read is already
+  // issued, must not start a path (versions 21 to 28, every key misses).
+  task automatic invalid_words();
+    for (int level = 1; level <= 8; level++) begin
+      apply_version(level + 20);
+      idle(4);
+      alone(0, 0, level + 20);
+    end
+  endtask
+
+  // Version 29 sends its third child to the leaf at slice edge 24 with the
+  // key's best of 2500, behind the second child, which the leaf's head holds
+  // while bank 8 is held. Its rule of 2450 must not overwrite the best. Six
+  // rounds put it once into every ring entry.
+  task automatic loose_leaf();
+    apply_version(29);
+    idle(4);
+    for (int round = 0; round < 6; round++) offer_held(0, 0, 29, NO_EXPECT, 1, 8, 24, 26, 50);
+  endtask
+
   // switch to another case file between tests of one run
   task automatic next_case(input string name);
     load_count = 0;
@@ -795,6 +815,8 @@ module acl_slice_tb;
       "holders": begin
         late_paths();
         late_stops();
+        invalid_words();
+        loose_leaf();
         repeated_keys();
         ring_bounds();
         stale_edges(38);

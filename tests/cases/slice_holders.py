@@ -26,6 +26,11 @@ STOP_FIRST = 3000
 STOP_SECOND = 2900
 STOP_WORDS = 8
 STOP_LOW = 2000
+INVALID_TOP = 1500
+LOOSE_TOP = 2700
+LOOSE_FILLER = 2650
+LOOSE_SECOND = 2600
+LOOSE_RULE = 2450
 ROOT_WORDS = 2
 
 
@@ -108,6 +113,47 @@ def late_stop(tables, level):
     return chain_above(tables, level - 1, (fork, 2), STOP_FIRST)
 
 
+def invalid_first(tables, level):
+    """A node at level whose first word is invalid, so no key gets past it, though its second word matches all."""
+    beyond = rules(tables, [INVALID_TOP], 0x0C00 | level << 4)
+    if level < LEVELS:
+        beyond = chain(tables, level + 1, beyond, INVALID_TOP, 1)
+    addr = tables.allocate(level, 2)
+    if level < LEVELS:
+        tables.put(level, addr, edge_word(0, 0, beyond[0], 0, INVALID_TOP, valid=0))
+        tables.put(level, addr + 1, edge_word(0, 0, beyond[0], 0, INVALID_TOP))
+    else:
+        tables.put(level, addr, rule_word(INVALID_TOP, 0x0C80, valid=0))
+        tables.put(level, addr + 1, rule_word(INVALID_TOP - 1, 0x0C81))
+    return chain_above(tables, level, (addr, 2), INVALID_TOP)
+
+
+def loose_leaf(tables):
+    """A fork above level 7 whose first child hits at LATE_HIGH and whose third
+    child reaches the leaf behind the second with a bound above LATE_HIGH over
+    a rule between LATE_HIGH - 64 and LATE_HIGH.
+
+    Bounds above every rule beneath keep the search exact; the visit rule only
+    needs them not below.
+    """
+    def words(level, entries):
+        addr = tables.allocate(level, len(entries))
+        for index, (value, mask, child, bound) in enumerate(entries):
+            tables.put(level, addr + index, edge_word(value, mask, child[0], child[1] - 1, bound))
+        return addr, len(entries)
+
+    def rule(priority, action):
+        return rules(tables, [priority], action)
+
+    first = words(7, [(NO_MATCH, 0xFFFF, rule(LOOSE_TOP, 0x0D00), LOOSE_TOP),
+                      (0, 0, rule(LATE_HIGH, 0x0D01), LATE_HIGH)])
+    filler = words(7, [(NO_MATCH, 0xFFFF, rule(LOOSE_FILLER - index, 0x0D10 | index), LOOSE_FILLER - index)
+                       for index in range(3)] + [(0, 0, rule(LATE_FILLER, 0x0D13), LOOSE_FILLER - 10)])
+    second = words(7, [(0, 0, rule(LOOSE_RULE, 0x0D20), LOOSE_SECOND)])
+    fork = words(6, [(0, 0, first, LOOSE_TOP), (0, 0, filler, LOOSE_FILLER), (0, 0, second, LOOSE_SECOND)])
+    return chain_above(tables, 6, fork, LOOSE_TOP)
+
+
 def chain_above(tables, level, child, bound=LATE_HIGH):
     for upper in range(level - 1, 0, -1):
         child = node(tables, upper, child, bound, 1)
@@ -137,6 +183,13 @@ def build(args):
     # versions 17 to 20: forks above levels 4 to 7 whose second child stops early
     for level in STOP_LEVELS:
         roots.append(root_words(late_stop(tables, level), STOP_FIRST))
+
+    # versions 21 to 28: an invalid first word at levels 1 to 8
+    for level in range(1, LEVELS + 1):
+        roots.append(root_words(invalid_first(tables, level), INVALID_TOP))
+
+    # version 29: the loose leaf fork
+    roots.append(root_words(loose_leaf(tables), LOOSE_TOP))
 
     for addr, word in enumerate(roots[0]):
         tables.put(0, addr, word)
@@ -175,7 +228,7 @@ def build(args):
         key = key_of([any_chunk() for _ in range(LEVELS)])
         case.key(2, key, [expect(version, key, strict=True) for version in versions])
     case.notes.append("versions 0 to 11: bound 2^v; 12: two-word nodes; 13 to 16: late forks above levels 5 to 8; "
-                      "17 to 20: stopping forks above levels 4 to 7")
+                      "17 to 20: stopping forks above levels 4 to 7; 21 to 28: an invalid first word at levels 1 to 8; 29: the loose leaf fork")
     case.notes.append("set 1: late-fork keys by level, with and without the filler child")
     return case
 
