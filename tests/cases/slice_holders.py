@@ -129,12 +129,12 @@ def invalid_first(tables, level):
 
 
 def loose_leaf(tables):
-    """A fork above level 7 whose first child hits at LATE_HIGH and whose third
-    child reaches the leaf behind the second with a bound above LATE_HIGH over
-    a rule between LATE_HIGH - 64 and LATE_HIGH.
+    """A fork above level 7 whose first child hits at LATE_HIGH.
 
-    Bounds above every rule beneath keep the search exact; the visit rule only
-    needs them not below.
+    The third child reaches the leaf behind the second, with a bound above
+    LATE_HIGH over a rule between LATE_HIGH - 64 and LATE_HIGH. A bound above
+    every rule beneath keeps the search exact, because the visit rule only
+    needs it not below them.
     """
     def words(level, entries):
         addr = tables.allocate(level, len(entries))
@@ -210,7 +210,7 @@ def build(args):
             value = rng.getrandbits(16)
         return value
 
-    # set 0: the key of versions 0 to 12
+    # set 0: the key of versions 0 to 12 and 21 to 29
     key = key_of([any_chunk() for _ in range(LEVELS)])
     case.key(0, key, [expect(version, key, strict=True) for version in versions])
 
@@ -227,8 +227,9 @@ def build(args):
     for level in STOP_LEVELS:
         key = key_of([any_chunk() for _ in range(LEVELS)])
         case.key(2, key, [expect(version, key, strict=True) for version in versions])
-    case.notes.append("versions 0 to 11: bound 2^v; 12: two-word nodes; 13 to 16: late forks above levels 5 to 8; "
-                      "17 to 20: stopping forks above levels 4 to 7; 21 to 28: an invalid first word at levels 1 to 8; 29: the loose leaf fork")
+    case.notes.append("versions 0 to 11: bound 2^v; 12: two-word nodes; 13 to 16: late forks above levels 5 to 8")
+    case.notes.append("versions 17 to 20: stopping forks above levels 4 to 7; 21 to 28: an invalid first word "
+                      "at levels 1 to 8; 29: the loose leaf fork")
     case.notes.append("set 1: late-fork keys by level, with and without the filler child")
     return case
 
