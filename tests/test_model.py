@@ -155,3 +155,26 @@ def test_each_shared_rule_has_one_owner():
         assert len(set(words)) == 2
         owner = max(words, key=lambda word: word & 0xFFF)
         assert words.count(owner) == 1
+
+
+def test_top_groups_keys_end_at_their_deciding_rule():
+    sys.path.insert(0, str(Path(__file__).resolve().parent / "cases"))
+    import argparse
+    import top_groups
+    case = top_groups.build(argparse.Namespace(seed=1, command="test"))
+    keys = {}
+    for key_set, key, codes in case.keys:
+        keys.setdefault(key_set, []).append(codes[0])
+
+    def hit(priority):
+        return 1 << 28 | priority << 16
+
+    stops = [hit(top_groups.stop_priority(level)) for level in top_groups.STOP_LEVELS for _ in range(8)]
+    assert [code & 0x1FFF0000 for code in keys[0]] == stops
+    rings = [hit(top_groups.ring_priority(level, 2 + kind if kind < 3 else 2))
+             for level in top_groups.RING_LEVELS for kind in range(4) for _ in range(8)]
+    assert [code & 0x1FFF0000 for code in keys[1]] == rings
+    assert keys[3] == [0] * 8
+    leaves = [hit(max(order)) for order in top_groups.LEAF_PRIORITIES for _ in range(16)]
+    assert [code & 0x1FFF0000 for code in keys[4]] == leaves
+    assert [code & 0x1FFF0000 for code in keys[5]] == [hit(top_groups.QUEUE_PRIORITY)] * 8
