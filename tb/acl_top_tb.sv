@@ -1150,6 +1150,16 @@ module acl_top_tb;
       idle(44);
     end
 
+    // Each slice alone takes 37 over keys in flight, with 38 kept everywhere
+    // else, so the timed key's timeout can come from that slice only.
+    for (int group = 0; group < 8; group++) begin
+      spaced_write(group, 32'd37, NO_EXPECT);
+      key_after(41, 1, TIMED_38, NO_EXPECT);
+      key_after(42, 1, TIMED_38, MUST_TIMEOUT);
+      budget_write(group, 32'd38);
+      key_after(42, 1, TIMED_38, NO_EXPECT);
+    end
+
     // budget 30 everywhere: keys alone are answered
     budget_write(8, 32'd30);
     wait_not_busy();
