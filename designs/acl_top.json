@@ -61,7 +61,8 @@
       "+test=budget",
       "+test=paths",
       "+test=reset",
-      "+test=ready"
+      "+test=ready",
+      "+test=groups"
     ]
   },
   "spec": "doc/interface.rst",

@@ -981,6 +981,126 @@ module acl_top_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // groups: the same queue and prune situations in every slice
+
+  localparam int STOP_LEVELS = 4;
+  localparam int RING_LEVELS = 2;
+  localparam int STALE_LEVELS = 5;
+
+  // Each stale key loses its path at one level, where its queued children go
+  // stale while the first child reads 20 words. A miss key of the same slice,
+  // taken 12 edges later, is still in flight when that happens. Every key
+  // reads four root words in every slice, so keys four edges apart keep the
+  // root bank busy without a backlog.
+  task automatic stale_pass(input int level);
+    for (int step = 0; step <= 8; step++) begin
+      if (step < 8) offer_key(2, level * 8 + step, 0, MUST_TIMEOUT);
+      idle(4);
+      if (step > 0) offer_key(3, step - 1, 0, NO_EXPECT);
+      idle(4);
+    end
+  endtask
+
+  task automatic run_groups();
+    int status;
+    read_case("tests/cases/top_groups.txt");
+    start_up();
+    load_tables();
+    wait_not_busy();
+    idle(60);
+
+    // A visit must stop on the first word whose bound equals the best, once
+    // the fast path's hit is broadcast.
+    for (int level = 0; level < STOP_LEVELS; level++) begin
+      for (int group = 0; group < 8; group++) begin
+        offer_key(0, level * 8 + group, 0, NO_EXPECT);
+        idle(6);
+      end
+    end
+
+    // Ring keys at levels 3 and 4 in every slice. A round of one long and two
+    // short keys moves the ring's tail on by five entries, so six rounds give
+    // each deciding child six ring places.
+    for (int round = 0; round < 6; round++) begin
+      for (int level = 0; level < RING_LEVELS; level++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          for (int group = 0; group < 8; group++) begin
+            offer_key(1, (level * 4 + (kind == 0 ? round % 3 : 3)) * 8 + group, 0, NO_EXPECT);
+            idle(4);
+          end
+        end
+      end
+    end
+
+    // Leaf keys: in the first fork child 2 decides from the leaf ring, in the
+    // second child 1 from the head register. A long key queues two ring
+    // entries and a short key one.
+    for (int round = 0; round < 6; round++) begin
+      for (int kind = 0; kind < (round < 2 ? 4 : 2); kind++) begin
+        for (int group = 0; group < 8; group++) begin
+          offer_key(4, kind * 8 + group, 0, NO_EXPECT);
+          idle(4);
+        end
+      end
+    end
+
+    // Queue keys: each follows a miss key of its own slice by two edges, so
+    // its second level-1 path waits in the ring while the first waits in the
+    // head register. Six rounds give it six ring places.
+    for (int round = 0; round < 6; round++) begin
+      for (int group = 0; group < 8; group++) begin
+        offer_key(3, group, 0, NO_EXPECT);
+        idle(2);
+        offer_key(5, group, 0, NO_EXPECT);
+        idle(6);
+      end
+    end
+    drain();
+
+    // A lost path flags only its own slot, so the level-7 passes are repeated
+    // until the miss keys have taken every slot, each five slots on.
+    for (int level = 0; level < STALE_LEVELS - 1; level++) stale_pass(level);
+    for (int pass = 0; pass < 32; pass++) begin
+      stale_pass(STALE_LEVELS - 1);
+      idle(2);
+    end
+    drain();
+
+    // Below budget 38 each result is read back from the slot table, where
+    // every slice now collects a timeout and a miss in turn.
+    budget_write(8, 32'd36);
+    wait_not_busy();
+    idle(50);
+    for (int pass = 0; pass < 8; pass++) stale_pass(pass % STALE_LEVELS);
+    drain();
+    budget_write(8, 32'd38);
+    wait_not_busy();
+    idle(50);
+
+    // With one root word, a key that misses at the root is still in its root
+    // visit at collect edge 3 and done by edge 4. Budget 3 is set in one slice
+    // at a time, so the timeout can come from that slice alone.
+    table_write(8, 15, 0, 64'd1, -1, status);
+    if (status != 0) fail("ROOT_COUNT write failed");
+    wait_not_busy();
+    for (int group = 0; group < 8; group++) begin
+      budget_write(group, 32'd3);
+      idle(44);
+      offer_key(3, group, 0, MUST_TIMEOUT);
+      idle(4);
+      budget_write(group, 32'd38);
+      idle(44);
+    end
+    budget_write(8, 32'd4);
+    idle(44);
+    offer_key(3, 0, 0, NO_EXPECT);
+    idle(4);
+    budget_write(8, 32'd38);
+    idle(44);
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
   // writes: table updates during full-rate traffic
 
   bit traffic_run = 0;
@@ -1682,6 +1802,7 @@ module acl_top_tb;
       "paths": run_paths();
       "reset": run_reset();
       "ready": run_ready();
+      "groups": run_groups();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
