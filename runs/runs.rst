@@ -9,7 +9,8 @@ count of global-route edges over their adjusted capacity in the congestion
 estimate after placement, and for the top from r08 on the tracks over the
 adjusted capacity at the end of global routing (no edge was short of real
 tracks). ``runs/signoff.csv`` holds the main figures of r18 as the sign-off
-command wrote them with ``--record``.
+command wrote them with ``--record``, and r20's release runs found them
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -243,4 +244,34 @@ command wrote them with ``--record``.
      - +8.2
      - 0
      - 0
+     - 11,573 cells
+   * - r19
+     - 52efb9e, 96f1f5c
+     - both
+     - benches for the mutant survivors: 28 of 30 at the default draw, at least 26 at seeds 2 and 3
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r20
+     - 7be9980
+     - slice
+     - make signoff with the release bars from a clean checkout: SIGNOFF PASS (release 1.1)
+     - +82.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 52.5%, 31,648 cells
+   * - r20
+     - 7be9980
+     - top
+     - make signoff with the release bars from a clean checkout: SIGNOFF PASS (release 1.1)
+     - +93.0
+     - 0
+     - +8.2
+     - 0
+     - 0, and 0 at four more DRC draws
      - 11,573 cells

@@ -12,20 +12,19 @@ ASAP7 with 72 SRAMs.
 
 ## Status
 
-Release 1.0 is built from commit 908f219, from a clean checkout and an empty
-build folder, by `make signoff` (run r18). Both levels are routed to GDS and
-the sign-off command ran whole on each: the slice and the top both end
-SIGNOFF PASS, with nothing pending. The release runs of the sign-off command
-(`--release`) ran on the same build at f39bd4f, which adds only the recorded
-figures in `runs/signoff.csv`, and tag `v1.0` is on f39bd4f. Flat timing with
-extracted parasitics, the bus plan, the requirement monitors, scan shift and
-four-state reset simulations and the strip's targets pass on the same build.
-One of the project's own checks fails there, `make check-views` on the top's
-written constraints (see Open). Figures that involve an SRAM pin rest on the
-SRAMs' typical-only timing views (derated by 10% at SS and FF), so they are
-estimates.
+Release 1.1 is built from commit 7be9980, from a clean checkout and an empty
+build folder, by `make signoff SIGNOFF_FLAGS=--release` (run r20), so the
+whole sign-off of each level is also its release run. Both levels are routed
+to GDS and end SIGNOFF PASS under the release bars, with nothing pending.
+Flat timing with extracted parasitics, the bus plan, the requirement
+monitors, scan shift and four-state reset simulations, the written
+constraints and the strip's targets pass on the same build. The layouts are
+those of release 1.0 (r18): the DEFs and netlists of both levels came out
+byte for byte the same, and the GDS files the same apart from their dates.
+Figures that involve an SRAM pin rest on the SRAMs' typical-only timing
+views (derated by 10% at SS and FF), so they are estimates.
 
-| Target | Measured (r18, commit 908f219) |
+| Target | Measured (r20, commit 7be9980) |
 | --- | --- |
 | 1.0 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | slice +82.4 ps, top +93.0 ps, flat across both levels +71.4 ps |
 | Hold at FF, 10 ps uncertainty | slice +7.7 ps, top +8.2 ps, flat +7.9 ps |
@@ -47,37 +46,41 @@ estimates.
 | Spine buses on M4 and M6 (DR-11), positive slack on every segment | 98% to 99% of each bus's horizontal wire on M4 and M6; worst segment +165.4 ps (extracted, SS) |
 | About 210,000 cells: 25,000 a slice and 10,000 at the top | 209,580 after synthesis (25,543 a slice, 5,236 at the top); routed 264,757 (31,648 a slice, 11,573 at the top) without taps and fill |
 | 72 SRAMs | 72 (8 x 8 node banks, 8 leaf banks) |
-| Mutants: 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 17 of 20; top 26 of 30 and 17 of 20 (default draw) |
+| Mutants: 26 of 30, and 14 of 20 in control logic | default draw: slice 28 and 18, top 28 and 18; seed 2: slice 26 and 16, top 28 and 15; seed 3: slice 30 and 20, top 26 and 16 (r19) |
 | Line and branch coverage 90% | 100% and 100% at both levels |
 
 Closed: synthesis, scan, floorplan, power grid, placement, clock trees,
-routing with no global-route overflow, ECO, GDS, LVS, DRC of both levels,
-timing and electrical checks at all corners in both modes, IR drop,
-equivalence, crossings, gate simulation, coverage, mutants at the default
-draw, flat timing, the bus plan with its layers, the floorplan targets and
-the requirement monitors.
+routing with no global-route overflow, ECO, GDS, LVS, DRC of both levels at
+the default and four more draws, timing and electrical checks at all corners
+in both modes, IR drop, equivalence, crossings, gate simulation, coverage,
+mutants at three draws, flat timing, the bus plan with its layers, the
+written constraints of each corner, the floorplan targets and the
+requirement monitors.
 
 Open:
 
-- Mutants at other draws. At `--seed 2` and `--seed 3` the top caught 25
-  and 21 of 30 (13 of 20 in control logic at seed 3), and the slice 22 of 30
-  at seed 2, under the bars of 26 and 14. At the default draw the top has no
-  margin over the bar of 26. The survivors that a port could show but no
-  case reaches are listed in [runs/r14_mutants.rst](runs/r14_mutants.rst).
-- The sign-off's DRC judges a sample of windows (52 of 260 in the slice,
-  476 of 2,376 at the top). Four more draws ran clean in the slice, but only
-  two at the top (seeds 2 and 4); draws 3 and 5 of the top were stopped
-  unfinished. See [runs/r18_release.rst](runs/r18_release.rst).
+- The mutant bars hold at all three draws, but the slice at `--seed 2` and
+  the top at `--seed 3` are exactly at 26 of 30. Their survivors are argued
+  to be out of reach of any port, and a few at the top are not analysed to
+  the end ([runs/r19_top_mutants.rst](runs/r19_top_mutants.rst),
+  [runs/r19_slice_mutants.rst](runs/r19_slice_mutants.rst)). Some new cases
+  are placed a few edges from the plan's stale ages, so a change of the
+  stage pipeline would move them.
+- The benches have little room left. The top's runs take 32.4 s of the 40 s
+  that the sign-off allows together (r20), and the slice's bench has 12
+  runs, the sign-off's maximum, so a new slice case must join a run. One
+  slice case uses a bound above the rules beneath it, which the interface's
+  definition of correct tables does not include, though the search stays
+  exact.
+- The sign-off's DRC judges a sample of windows. The five draws of each
+  level found no judged marker, and together covered at least 1,275 of the
+  top's 2,376 windows and 101 of the slice's 260 (lower bounds), so up to
+  about half of the top and three fifths of the slice were never judged
+  ([runs/r20_release.rst](runs/r20_release.rst)).
 - The top spends more of the slice's key and result budgets than they
   allow (342.8 of 300 ps and 566.2 of 400 ps in r18). Flat timing keeps
   them positive (+353.9 and +91.3 ps), see
   [doc/integration.rst](doc/integration.rst).
-- `make check-views` fails on the top's written SDCs at SS. They keep one
-  reference register for the port budgets at every corner, while sign-off
-  picks the register nearest the mean arrival at each corner, and at SS the
-  two differ by up to 25 ps on the `res_*` ports (96 figures). The slice's
-  written SDCs agree within 1.5 ps, and the top's within 4.2 ps at FF. Until
-  this is mended, the committed constraints are the reference at the top.
 - A single track of global-route overflow at a station came and went with
   small placement changes, so the top's margin there is thin.
 
@@ -89,6 +92,11 @@ Run records are in [runs/](runs/runs.rst), with the last verdicts in
 
 ## Releases
 
+- 1.1, tag `v1.1` on commit 7be9980 (run r20). The same layouts as 1.0, with
+  an SDC for each mode and corner among the hand-off views and the benches of
+  r19. The sign-off command's release runs end SIGNOFF PASS at the slice (29
+  checks) and at the top (30 checks). See
+  [runs/r20_release.rst](runs/r20_release.rst).
 - 1.0, tag `v1.0` on commit f39bd4f. Its figures come from `make signoff`
   at 908f219 (run r18), which differs only in `runs/signoff.csv`. The
   sign-off command's release runs end SIGNOFF PASS at the slice (29 checks)
@@ -115,9 +123,9 @@ The project needs the ASAP7 kit with OpenROAD-flow-scripts' platform files
 in [tools/README.rst](tools/README.rst), Verilator, KLayout, and the
 installed sign-off command `signoff`, which is the project's sign-off.
 
-`make ci` passed all 11 of its steps in 13 minutes on 15 cores (with the
-sign-off of r18 running beside it), from an empty build folder and an empty
-HOME, at commit 908f219.
+`make ci` passed all 11 of its steps in 11 minutes on 15 cores (with the
+sign-off of r20 running beside it), from an empty build folder and an empty
+HOME, at commit 46f1ff6.
 
 | Command | What it does |
 | --- | --- |
