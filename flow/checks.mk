@@ -7,8 +7,8 @@ CHECK_THREADS ?= 4
 # the root, where they would leak into the slice's flow.
 ifeq ($(CHECK_SETTINGS),)
 
-.PHONY: check-flat check-bus-plan check-targets check-views check-faults check-cell-counts budget-table
-check-flat check-bus-plan check-targets check-views check-faults check-cell-counts budget-table:
+.PHONY: check-flat check-bus-plan check-targets check-views check-faults check-cell-counts budget-table power-report
+check-flat check-bus-plan check-targets check-views check-faults check-cell-counts budget-table power-report:
 	$(MAKE) --no-print-directory -f flow/checks.mk CHECK_SETTINGS=1 \
 	  LAYOUT_THREADS=$(CHECK_THREADS) $(patsubst check-%,%,$@)
 
@@ -63,7 +63,7 @@ export SLICE_INSTANCES STATION_INSTANCES
 sram_libs = $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
 
 .PHONY: flat bus-plan targets views faults flat-faults bus-plan-faults targets-faults views-faults \
-  cell-counts
+  cell-counts power-report power-report-faults
 
 # Estimated top
 $(OUT)/top/4_place.v $(OUT)/top/4_place.spef &: $(TOP_DEF) flow/checks/top_estimate.tcl
@@ -136,6 +136,21 @@ cell-counts:
 	done
 	test $$(wc -l < $(REPORTS)/cell_counts.txt) -eq $(words $(COUNT_RUNS))
 	cat $(REPORTS)/cell_counts.txt
+
+# Power of each level by group and unit, from the sign-off runs' own figures
+POWER := build/power
+SIGNOFF_RUNS := build/signoff
+power_inputs = --level $(1) --report $(SIGNOFF_RUNS)/$(1)/report.json --tsv $(SIGNOFF_RUNS)/$(1)/power/instances.tsv \
+  --netlist build/$(1)/6_final.v --limits signoff/$(1).limits.toml \
+  --activity $(SIGNOFF_RUNS)/$(1)/activity/activity.tcl --blocks $(SIGNOFF_RUNS)
+
+power-report:
+	mkdir -p $(POWER)
+	status=0; \
+	for level in acl_slice acl_top; do \
+	  python3 flow/checks/power_report.py $(call power_inputs,$$level) --output $(POWER)/$$level.txt || status=1; \
+	done; \
+	exit $$status
 
 # Written SDC of each mode against the committed one, at each level, mode and
 # sign-off corner, on the final layout. The written SDC keeps one reference
@@ -222,7 +237,7 @@ define fault_run
 	grep '^FAIL' $(FAULTS)/$(1)/$(3)
 endef
 
-faults: flat-faults bus-plan-faults targets-faults views-faults
+faults: flat-faults bus-plan-faults targets-faults views-faults power-report-faults
 
 flat-faults: $(TOP_NETLIST) $(call top_spef,SS)
 	$(call fault_run,flat_timing,flat-func_SS,flat_func_SS.txt)
@@ -261,5 +276,26 @@ targets-faults:
 	  grep -q "^FAIL $$item " $(FAULTS)/top_targets/top_targets.txt \
 	    || { echo "the target checks missed: $$item"; exit 1; }; \
 	done
+
+# The slice's power table with faults, then without its sign-off report
+power-report-faults:
+	rm -rf $(FAULTS)/power_report
+	mkdir -p $(FAULTS)/power_report
+	sed -f $(CASES)/power_report_faults.sed $(SIGNOFF_RUNS)/acl_slice/power/instances.tsv \
+	  > $(FAULTS)/power_report/instances.tsv
+	if python3 flow/checks/power_report.py $(call power_inputs,acl_slice) --tsv $(FAULTS)/power_report/instances.tsv \
+	  --output $(FAULTS)/power_report/acl_slice.txt > $(FAULTS)/power_report/run.log 2>&1; then \
+	  echo "power_report passed a power table with faults"; exit 1; \
+	fi
+	grep '^FAIL' $(FAULTS)/power_report/acl_slice.txt
+	grep -q '^FAIL tsv line [0-9]*: power of .*head_token\[41\].* is not a number' $(FAULTS)/power_report/acl_slice.txt
+	grep -q '^FAIL tsv line [0-9]*: 5 columns' $(FAULTS)/power_report/acl_slice.txt
+	grep -q '^FAIL 1 tsv instances not in the netlist, such as hold3359_moved' $(FAULTS)/power_report/acl_slice.txt
+	grep -q '^FAIL total .* is not the sign-off power' $(FAULTS)/power_report/acl_slice.txt
+	if python3 flow/checks/power_report.py $(call power_inputs,acl_slice) --report $(FAULTS)/power_report/missing.json \
+	  --output $(FAULTS)/power_report/missing.txt > $(FAULTS)/power_report/missing.log 2>&1; then \
+	  echo "power_report passed without a sign-off report"; exit 1; \
+	fi
+	grep '^FAIL input missing' $(FAULTS)/power_report/missing.txt
 
 endif

@@ -136,6 +136,7 @@ HOME, at commit 46f1ff6.
 | `make signoff` | both levels, the sign-off command on each, then the checks across levels |
 | `make check-flat check-bus-plan check-targets` | flat timing across both levels, the bus plan report and the strip's floorplan targets |
 | `make check-views` | the written SDC of each mode and corner against the committed constraints, at both levels |
+| `make power-report` | the power of each level by group of cells and by unit, from the last sign-off run, in build/power |
 | `make budget-table pin-order` | the slice budget table and the pin-order files and pictures of doc/integration.rst |
 | `make pictures` | the small layout pictures in runs/ |
 | `make netsim-all` | scan shift and four-state reset simulations |
