@@ -938,6 +938,19 @@ the top's drop was 3.2% (run r09); the straps above give 1.2% (run r10). The
 M8 straps stay at 0.544 um, because a stack's M6 pad is as tall as the M8
 strap is wide and M6 may be at most 0.64 um wide.
 
+Power report
+~~~~~~~~~~~~
+
+After a sign-off run, ``make power-report`` splits the power that sign-off
+found for each level into groups of cells (SRAM, registers, clock gates,
+clock network, logic, and the hold, repair and port buffers of the layout)
+and into the design's units, and writes ``build/power/acl_slice.txt`` and
+``acl_top.txt``. It reads sign-off's power of every instance, the fixed SRAM
+figures of the limits and the routed netlists, and it fails unless the parts
+add up to sign-off's total within 0.05 mW. A cell without a hierarchical
+name counts with the unit of the registers or banks that it drives. The
+figures of the release build are in ``runs/r21_power_before.rst``.
+
 Test
 ----
 

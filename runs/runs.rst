@@ -275,3 +275,13 @@ unchanged.
      - 0
      - 0, and 0 at four more DRC draws
      - 11,573 cells
+   * - r21
+     - 7be9980
+     - both
+     - power of r20's sign-off by group and unit: 52.68 mW a slice, 10.50 mW of it on bank clock edges without an access, 425.08 mW the strip
+     -
+     -
+     -
+     -
+     -
+     -
