@@ -897,6 +897,42 @@ clock's registers (DR-9). Each slice's clock pin is tapped early by the
 slice's own insertion delay, so that slice and top registers meet in flat
 timing. ``pclk`` stays at the west end and needs only a small local tree.
 
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM is clocked through a clock gate in its wrapper (``acl_node_bank``,
+``acl_rule_bank``). The gate passes the edge of a cycle in which the bank is
+accessed, read or written, and every edge while ``scan_en`` is high. Its
+enable is the bank's chip enable (``table_write || read``), the same signal
+that drives the SRAM's ``ce_in``. The SRAM's Liberty charges 1.345 pJ on each
+clock edge whether it is enabled or not, 2.7 mW a bank at 1 GHz, while the
+workload enables the banks in 34% to 75% of cycles, so an ungated bank spends
+a third of the slice's power on edges that do nothing.
+
+The enable settles from the stage's registers in the cycle before the edge
+that it gates, exactly as the chip enable did, and the gate latches it while
+the clock is low. The gate therefore adds no cycle, and a write or read is
+taken at the same edge as before. The setup of the gate's latch (about 80 ps
+at SS) replaces the SRAM's own 50 ps setup on ``ce_in``, and the gate's clock
+pin sees the edge one gate and one buffer ahead of the SRAM pin, so the enable
+path loses about 100 ps against the old ``ce_in`` path. Address, write data
+and write enable still go to the SRAM pins and keep their old timing.
+
+With the clock stopped the SRAM's read data hold the last word read instead
+of changing. The stage samples the word only in the cycle after a read, and a
+read always gets an edge, so nothing depends on the held value.
+
+The gate sits beside the bank's clock pin. The pin loads 25 fF, which the
+gate cannot drive within the 60 ps clock slew limit, so the layout puts the
+bank's own clock buffer between gate and pin. The gate's clock input is left
+off the clock while the register tree is built, and then hangs on the branch
+of the tree that brings the SRAM pin nearest the mean arrival of the slice's
+registers. The registers that drive and sample the bank's pins then see the
+bank clock as they did without the gate, and hold at FF is repaired against
+the gated arrival. Scan flops never sit behind a bank gate, and the SRAMs are
+not in the chains. In shift mode ``scan_en`` opens every bank gate, so the
+banks are clocked but their contents are not observed.
+
 Power
 -----
 

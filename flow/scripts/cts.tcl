@@ -8,15 +8,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
-# Bank clock pins off the clock
+# Bank clock gates off the clock
+# Each bank is clocked through a clock gate of its own beside its clock pin.
 # The tree builder would put the banks on a macro tree of their own and clock
 # them well ahead of the registers, which costs hold buffers on every bank
-# input. They are hung on the register tree instead, once it stands.
+# input. The gates are hung on the register tree instead, once it stands.
 set bank_clocks {}
 foreach pin [get_pins -of_objects [get_cells * -filter "is_memory==1"] -filter "is_clock==1"] {
     set term [sta::sta_to_db_pin $pin]
-    lappend bank_clocks $term
-    $term disconnect
+    set gate [[[$term getNet] getFirstOutput] getInst]
+    if {![get_property [sta::db_inst_to_sta $gate] is_clock_gate]} {
+        error "bank clock pin [get_full_name $pin] is not driven by a clock gate"
+    }
+    set gate_clock [sta::sta_to_db_pin [get_pins -of_objects [sta::db_inst_to_sta $gate] -filter "is_clock==1"]]
+    $gate_clock disconnect
+    $gate setLocation {*}[lrange [$term getAvgXY] 1 2]
+    lappend bank_clocks [list $gate_clock $term]
 }
 
 # Tree
@@ -25,12 +32,13 @@ foreach pin [get_pins -of_objects [get_cells * -filter "is_memory==1"] -filter "
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -no_inverters
 
 # Bank clock buffers
-# A bank clock pin loads 25 fF, as much as 60 registers, so each bank gets a
-# buffer of its own beside the pin. The buffer hangs on a branch of the tree
+# A bank clock pin loads 25 fF, as much as 60 registers, and the clock gate
+# cannot drive it within the clock slew limit, so each bank gets a buffer of
+# its own between the gate and the pin. The gate hangs on a branch of the tree
 # (a net that feeds only tree buffers, so the registers' slew stays), the one
 # nearby that clocks the bank nearest the registers' mean arrival. The delay
-# through the new buffer and its wire is timed on the few branches that look
-# best by their own arrival.
+# through the gate, the buffer and their wires is timed on the few branches
+# that look best by their own arrival.
 proc ungated {net} {
     while {[llength [$net getBTerms]] == 0} {
         set driver [$net getFirstOutput]
@@ -52,7 +60,7 @@ proc distance {net term} {
     lassign [$term getAvgXY] found x y
     set shortest ""
     foreach other [$net getITerms] {
-        if {[string match clkbuf_bank_* [[$other getInst] getName]]} continue
+        if {[$other getInst] eq [$term getInst]} continue
         lassign [$other getAvgXY] found ox oy
         set length [expr {abs($ox - $x) + abs($oy - $y)}]
         if {$shortest eq "" || $length < $shortest} {
@@ -90,44 +98,48 @@ foreach mterm [$master getMTerms] {
     }
 }
 set reach [database_units $::env(BANK_CLOCK_REACH)]
-foreach term $bank_clocks {
+foreach item $bank_clocks {
+    lassign $item input term
     set bank [[$term getInst] getName]
     set name clkbuf_bank_[regsub -all {[^A-Za-z0-9]+} [string map {.u_bank.u_ram ""} $bank] _]
+    set gated [$term getNet]
+    $gated setSigType CLOCK
+    $term disconnect
     set buffer [odb::dbInst_create [block] $master $name]
     $buffer setLocation {*}[lrange [$term getAvgXY] 1 2]
     $buffer setPlacementStatus PLACED
+    [$buffer findITerm [dict get $ends INPUT]] connect $gated
     set net [odb::dbNet_create [block] clknet_$name]
     $net setSigType CLOCK
     [$buffer findITerm [dict get $ends OUTPUT]] connect $net
     $term connect $net
     global_connect
-    set input [$buffer findITerm [dict get $ends INPUT]]
 
-    set near [lsort -real -index 1 [lmap branch $branches {list $branch [distance $branch $term]}]]
+    set near [lsort -real -index 1 [lmap branch $branches {list $branch [distance $branch $input]}]]
     $input connect [lindex $near 0 0]
     estimate_parasitics -placement
     set delay [expr {[arrival $term] - [arrival [[lindex $near 0 0] getFirstOutput]]}]
     set ranked {}
-    foreach item $near {
-        lassign $item branch length
+    foreach candidate $near {
+        lassign $candidate branch length
         if {$length > $reach && [llength $ranked]} break
         lappend ranked [list $branch [expr {abs([arrival [$branch getFirstOutput]] + $delay - $mean)}]]
     }
     set best ""
-    foreach item [lrange [lsort -real -index 1 $ranked] 0 3] {
+    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 3] {
         $input disconnect
-        $input connect [lindex $item 0]
+        $input connect [lindex $candidate 0]
         estimate_parasitics -placement
         set error [expr {abs([arrival $term] - $mean)}]
         if {$best eq "" || $error < [lindex $best 1]} {
-            set best [list [lindex $item 0] $error]
+            set best [list [lindex $candidate 0] $error]
         }
     }
     $input disconnect
     $input connect [lindex $best 0]
     estimate_parasitics -placement
     puts [format "bank clock %s on %s, %.1f um away, at %.1f ps against a mean of %.1f" \
-        $bank [[lindex $best 0] getName] [microns [distance [lindex $best 0] $term]] [arrival $term] $mean]
+        $bank [[lindex $best 0] getName] [microns [distance [lindex $best 0] $input]] [arrival $term] $mean]
 }
 
 # Budgets behind the tree

@@ -3,6 +3,7 @@ module acl_rule_bank
   import acl_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 enable,
   input  logic                 write,
   input  logic [ADDR_BITS-1:0] addr,
@@ -10,8 +11,20 @@ module acl_rule_bank
   output logic [RULE_BITS-1:0] read_data
 );
 
-  fakeram7_256x32 u_ram (
+  logic bank_clk;
+
+  // Bank clock
+  // The bank's clock pin costs the same energy on every edge, read or not, so
+  // it only sees edges in cycles that access it, and in every shift cycle.
+  acl_clock_gate u_gate (
     .clk     (clk),
+    .enable  (enable),
+    .scan_en (scan_en),
+    .gclk    (bank_clk)
+  );
+
+  fakeram7_256x32 u_ram (
+    .clk     (bank_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),

@@ -109,6 +109,7 @@ module acl_leaf_stage
   // rule list
   acl_rule_bank u_bank (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (table_write || read),
     .write      (table_write),
     .addr       (table_write ? table_addr : read_addr),

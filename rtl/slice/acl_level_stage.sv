@@ -132,6 +132,7 @@ module acl_level_stage
   // node bank
   acl_node_bank u_bank (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (table_write || read),
     .write      (table_write),
     .addr       (table_write ? table_addr : read_addr),
