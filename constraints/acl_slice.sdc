@@ -43,11 +43,29 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# The top's station register drives the inputs, and its merge logic reads the
-# outputs, both beside the pins at the spine. They keep 300 ps and 400 ps.
-set inputs [get_ports {rst_n key_* wr_* scan_in* scan_en}]
-set_input_delay {*}$outside -max 300 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set outputs [get_ports {res_* scan_out*}]
-set_output_delay {*}$outside -max 400 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+# Key, write and reset inputs
+# The top's station register drives the inputs beside the pins at the spine.
+# Keys get 450 ps, writes and reset 300 ps (doc/plan.rst, slice port budgets).
+set_input_delay {*}$outside -max 450 [get_ports {key_*}]
+set_input_delay {*}$outside -max 300 [get_ports {rst_n wr_*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n key_* wr_*}]
+
+# Results
+# The pair merge reads the results beside the pins and takes 650 ps.
+set_output_delay {*}$outside -max 650 [get_ports {res_*}]
+set_output_delay {*}$outside -min 0 [get_ports {res_*}]
+
+# Scan
+# In shift mode the scan ports get 4 ns each way of the 10 ns shift period.
+# Elsewhere they keep the write and result budgets, which the flow repairs.
+set scan_inputs [get_ports {scan_in* scan_en}]
+set scan_outputs [get_ports {scan_out*}]
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside -max 4000 $scan_inputs
+    set_output_delay {*}$outside -max 4000 $scan_outputs
+} else {
+    set_input_delay {*}$outside -max 300 $scan_inputs
+    set_output_delay {*}$outside -max 400 $scan_outputs
+}
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -min 0 $scan_outputs

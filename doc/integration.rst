@@ -85,20 +85,21 @@ Slice budgets
 
 Each slice is timed alone against the port budgets of
 ``constraints/acl_slice.sdc``, which count from the mean clock arrival at the
-slice's registers. An input may arrive up to 300 ps after it, and an output
-must be ready 400 ps before the next edge. Both minimum delays are 0 ps, so
-hold is checked against the mean arrival itself. The top's station register
-drives the inputs, and its pair merge reads the outputs.
+slice's registers. A key bit may arrive up to 450 ps after it, a write or
+reset bit up to 300 ps, and a result must be ready 650 ps before the next
+edge. In shift mode the scan inputs may arrive 4 ns after the mean arrival
+and the scan outputs must be ready 4 ns before the next edge. Both minimum
+delays are 0 ps, so hold is checked against the mean arrival itself. The
+top's station register drives the inputs, and its pair merge reads the
+outputs. The plan's section on slice port budgets derives each figure.
 
 The table below gives, for each pin group, how much of its budget the top
-uses and the worst slack over all eight copies. For an input the use is the
-latest arrival at the slice pin less the mean late clock arrival at that
-copy's registers. For an output it is the mean early clock arrival plus the
-period, less the setup uncertainty and the required time at the pin. The
-slice alone measures its own constraint this way, which gives the first
-figure of each pair (299.5 and 389.8 ps, a little off the budget because the
-reference register is not exactly at the mean). The second figure is from
-flat timing of the strip, both netlists linked with their extracted
+uses, the margin left, and the worst slack over all eight copies. For an
+input the use is the latest arrival at the slice pin less the mean late clock
+arrival at that copy's registers. For an output it is the mean early clock
+arrival plus the period, less the setup uncertainty and the required time at
+the pin. Slack is given twice, for the slice alone against its budgets and
+from flat timing of the strip, both netlists linked with their extracted
 parasitics. The scan groups are timed in shift mode (100 MHz), the others in
 functional mode. Setup is at SS and hold at FF.
 
@@ -164,24 +165,13 @@ functional mode. Setup is at SS and hold at FF.
      - +9243.6 / +9185.6
      - +56.9 / +77.3
 
-Note that the top does not keep every budget. The latest key bit reaches its
-slice 43 ps later than the budget allows, and the pair merge takes 166 ps more
-than the 400 ps of the result budget. Flat timing still has +353.9 ps and
-+91.3 ps on those groups, because the slice's own paths behind the key pins
-and ahead of the result pins are short. The strip is therefore closed by
-flat timing, and a change on either side of the spine edge must be checked
-flat (``make check-flat``), not against the budgets alone. In the r13
-layouts, on the worst result path (``res_priority[1]`` of group 1 into the merge of pair 0) the
-logic from the slice pin to the station register takes 562 ps at SS, two
-hold buffers of 63 ps included, where the plan estimated 200 to 250 ps, and
-flat timing credits 55 ps of clock reconvergence. The scan groups
-exceed their budgets too, which at the shift period costs nothing.
-
-In the r13 layouts the worst of each direction agreed with ``make
-check-flat`` on the same layouts (setup into the slices +168.5 ps at ``rst_n``, out of them +115.5 ps,
-hold +12.8 ps and +63.5 ps at FF). The slice-alone figures are timed on the
-flow's own extraction, and they sit a few picoseconds from sign-off's, which
-extracts again. Every figure on a path through an SRAM is an estimate.
+The top keeps every budget and the slice meets every budget alone, each
+with margin, so either side can be rebuilt against its budgets. Flat timing
+(``make check-flat``) still times the strip as a whole at sign-off. The
+slice-alone figures are timed on the flow's own extraction, and they sit a
+few picoseconds from sign-off's, which extracts again. Every figure on a path
+through an SRAM is an estimate. ``make budget-table`` fails if the top's use
+of a group exceeds its budget or any slack in the table is not positive.
 
 The table comes from the release layouts (run r18). To update the table for another
 build, run ``make budget-table LAYOUT_NAME=...`` and paste what it prints.

@@ -335,19 +335,75 @@ Slice port budgets
 Each slice is timed alone against budgets that the top's stations meet, and
 the same paths are timed flat across both levels at sign-off. The station
 register of a pair sits at the spine centre, next to the middle of both
-slices' pin rows.
+slices' pin rows. Budgets count from the mean clock arrival at the slice's
+registers. An input budget is the time after that arrival by which the top
+delivers the pin, and an output budget is the time before the next edge that
+the top needs from the pin to its register.
 
-Inputs (``key_*``, ``wr_*``, ``rst_n``) get 300 ps of input delay. The
-farthest key chunk pins lie about 120 um along the edge from the station,
-plus 10 um across half the spine, so the top spends about 85 ps of
-clock-to-output (a scan flop at SS), about 80 ps on 130 um of repeated wire
-and up to 50 ps of skew between the station and the slice. The slice keeps
-about 670 ps for its pin buffer and the run to its input register.
+The first budgets (300 ps on inputs, 400 ps on outputs) came from estimates
+of the top's logic, and the release 1.1 layouts showed them wrong on both
+main groups. The top delivered the latest key bit 342.8 ps after the mean
+arrival and its pair merge needed 566.2 ps before the edge, while the slice
+alone had +360 ps of slack behind its key pins and +290 ps ahead of its
+result pins. Only flat timing closed the strip, so a slice rebuilt to its
+budgets could have broken it. The budgets below are split again from those
+measured figures, so that each side keeps a margin of its own.
 
-Outputs (``res_*``) get 400 ps of output delay. The pair merge lies 10 to
-20 um from the result pins and needs a 12-bit compare and a 31-bit select,
-about 200 to 250 ps at SS, plus setup and uncertainty, which leaves about
-70 ps of margin. The slice keeps 600 ps from its output register to the pins.
+.. list-table:: Slice port budgets
+   :header-rows: 1
+
+   * - Pins
+     - Mode
+     - Budget (ps)
+     - Top's use, release 1.1 (ps)
+     - Slice's own path, release 1.1 (ps)
+   * - ``key_*``
+     - func
+     - 450 after
+     - 342.8
+     - about 310
+   * - ``wr_*``
+     - func
+     - 300 after
+     - 231.6
+     - about 250
+   * - ``rst_n``
+     - func
+     - 300 after
+     - 214.9
+     - about 580
+   * - ``res_*``
+     - func
+     - 650 before
+     - 566.2
+     - about 280
+   * - ``scan_in*``, ``scan_en``
+     - shift
+     - 4,000 after
+     - 494.6
+     - about 260
+   * - ``scan_out*``
+     - shift
+     - 4,000 before
+     - 442.4
+     - about 330
+
+The slice's own path is what remains of the period after the budget, the
+30 ps setup uncertainty and the slice's slack at the old budget. The key pins
+feed the chunk stores through one pin buffer and a short run, so we give the
+key 450 ps. The top then keeps about 107 ps over its station, wire and
+repeaters, and the slice about 210 ps. The write bus and the reset keep
+300 ps, where both sides already had 68 ps or more. The results leave from
+the collect registers beside the pins, while the pair merge needs a 12-bit
+compare, a 31-bit select and hold buffers before the station register. The top's
+use moved between 566 and 595 ps from one layout of the top to the next, and
+the slice's own path between 216 and 280 ps, so we give the results 650 ps.
+That leaves the top 55 ps or more, and the slice at least 40 ps. The scan ports are timed in shift mode
+only, where the period is 10 ns, so each way gets 4 ns and the slice keeps
+2 ns for its own run between pin and chain. In functional mode they keep the
+300 and 400 ps of the first budgets, so that the flow, which times both
+modes in one period, can still repair them. ``doc/integration.rst`` gives the
+measured use and slack of each group on the release layouts.
 
 Spine buses
 -----------

@@ -221,6 +221,7 @@ $(BUDGET_TARGETS): budgets-%: $(TOP_NETLIST) $(call top_spef,SS) $(call top_spef
 
 budget-table: $(BUDGET_TARGETS)
 	python3 flow/checks/budget_table.py --reports $(BUDGETS) --sdc $(SLICE_DIR)/acl_slice_func_SS.sdc \
+	  --shift-sdc $(SLICE_DIR)/acl_slice_shift_SS.sdc \
 	  --layout "$(LAYOUT_NAME), top $(TOP_STAGE)"
 
 # Each check must fail on its bad input, and for the faults that it lays on.
@@ -237,7 +238,7 @@ define fault_run
 	grep '^FAIL' $(FAULTS)/$(1)/$(3)
 endef
 
-faults: flat-faults bus-plan-faults targets-faults views-faults power-report-faults
+faults: flat-faults bus-plan-faults targets-faults views-faults power-report-faults budget-faults
 
 flat-faults: $(TOP_NETLIST) $(call top_spef,SS)
 	$(call fault_run,flat_timing,flat-func_SS,flat_func_SS.txt)
@@ -277,6 +278,23 @@ targets-faults:
 	    || { echo "the target checks missed: $$item"; exit 1; }; \
 	done
 
+# The budget reports of the last budget table, with the key group's use over
+# its budget and the result group's setup slack below zero
+budget-faults:
+	test -s $(BUDGETS)/flat_func_SS.txt -a -s $(BUDGETS)/slice_func_SS.txt
+	rm -rf $(FAULTS)/budgets
+	mkdir -p $(FAULTS)/budgets
+	cp $(BUDGETS)/*.txt $(FAULTS)/budgets/
+	sed -f $(CASES)/budget_faults.sed $(BUDGETS)/flat_func_SS.txt > $(FAULTS)/budgets/flat_func_SS.txt
+	sed -f $(CASES)/budget_faults.sed $(BUDGETS)/slice_func_SS.txt > $(FAULTS)/budgets/slice_func_SS.txt
+	if python3 flow/checks/budget_table.py --reports $(FAULTS)/budgets --sdc $(SLICE_DIR)/acl_slice_func_SS.sdc \
+	  --shift-sdc $(SLICE_DIR)/acl_slice_shift_SS.sdc --layout faults > $(FAULTS)/budgets/table.txt 2>&1; then \
+	  echo "budget_table passed reports with faults"; exit 1; \
+	fi
+	grep '^FAIL' $(FAULTS)/budgets/table.txt
+	grep -q '^FAIL key_\* input: the top uses 999.0 ps of 450' $(FAULTS)/budgets/table.txt
+	grep -q '^FAIL res_\* output: slice setup slack -5.0 ps' $(FAULTS)/budgets/table.txt
+
 # The slice's power table with faults, then without its sign-off report
 power-report-faults:
 	rm -rf $(FAULTS)/power_report
@@ -290,7 +308,7 @@ power-report-faults:
 	grep '^FAIL' $(FAULTS)/power_report/acl_slice.txt
 	grep -q '^FAIL tsv line [0-9]*: power of .*head_token\[41\].* is not a number' $(FAULTS)/power_report/acl_slice.txt
 	grep -q '^FAIL tsv line [0-9]*: 5 columns' $(FAULTS)/power_report/acl_slice.txt
-	grep -q '^FAIL 1 tsv instances not in the netlist, such as hold3359_moved' $(FAULTS)/power_report/acl_slice.txt
+	grep -q '^FAIL 1 tsv instances not in the netlist, such as hold[0-9]*_moved' $(FAULTS)/power_report/acl_slice.txt
 	grep -q '^FAIL total .* is not the sign-off power' $(FAULTS)/power_report/acl_slice.txt
 	if python3 flow/checks/power_report.py $(call power_inputs,acl_slice) --report $(FAULTS)/power_report/missing.json \
 	  --output $(FAULTS)/power_report/missing.txt > $(FAULTS)/power_report/missing.log 2>&1; then \

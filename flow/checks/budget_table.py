@@ -68,10 +68,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True)
     parser.add_argument("--sdc", required=True, help="the slice's written SDC of functional mode")
+    parser.add_argument("--shift-sdc", required=True, help="the slice's written SDC of shift mode")
     parser.add_argument("--layout", required=True)
     arguments = parser.parse_args()
 
-    budgets = read_budgets(arguments.sdc)
+    budgets = {"func": read_budgets(arguments.sdc), "shift": read_budgets(arguments.shift_sdc)}
     reports = {}
     for scope in ("slice", "flat"):
         for mode in ("func", "shift"):
@@ -80,6 +81,7 @@ def main():
                 reports[name] = read_report(os.path.join(arguments.reports, f"{name}.txt"))
 
     rows = []
+    faults = []
     for name, direction, mode, patterns in GROUPS:
         key = (name, direction)
         alone_ss = reports[f"slice_{mode}_SS"][key]
@@ -88,16 +90,23 @@ def main():
         flat_ff = reports[f"flat_{mode}_FF"][key]
         if flat_ss["pins"] != 8 * alone_ss["pins"]:
             raise SystemExit(f"{name} {direction}: {flat_ss['pins']} pins in flat timing for {alone_ss['pins']} a slice")
-        budget = group_budget(budgets, direction, patterns)
+        budget = group_budget(budgets[mode], direction, patterns)
         limit = f"{budget:.0f} after" if direction == "input" else f"{budget:.0f} before"
+        margin = budget - float(flat_ss["use"])
         rows.append([
             f"``{name}``", direction, mode, str(alone_ss["pins"]), limit,
-            f"{float(alone_ss['use']):.1f} / {float(flat_ss['use']):.1f}",
+            f"{float(flat_ss['use']):.1f}", f"{margin:+.1f}",
             f"{figure(alone_ss['setup'])} / {figure(flat_ss['setup'])}",
             f"{figure(alone_ff['hold'])} / {figure(flat_ff['hold'])}",
         ])
+        if margin < 0:
+            faults.append(f"{name} {direction}: the top uses {float(flat_ss['use']):.1f} ps of {budget:.0f}")
+        for label, value in (("slice setup", alone_ss["setup"]), ("flat setup", flat_ss["setup"]),
+                             ("slice hold", alone_ff["hold"]), ("flat hold", flat_ff["hold"])):
+            if float(figure(value)) <= 0:
+                faults.append(f"{name} {direction}: {label} slack {figure(value)} ps")
 
-    header = ["Group", "Direction", "Mode", "Pins", "Budget (ps)", "Use at SS (ps)",
+    header = ["Group", "Direction", "Mode", "Pins", "Budget (ps)", "Top's use at SS (ps)", "Margin (ps)",
               "Setup slack at SS (ps)", "Hold slack at FF (ps)"]
     print(f".. Printed by flow/checks/budget_table.py (make budget-table) from layout {arguments.layout}.")
     print("")
@@ -108,6 +117,10 @@ def main():
         print(f"   * - {row[0]}")
         for cell in row[1:]:
             print(f"     - {cell}")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
