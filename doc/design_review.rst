@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 reviewers who had no part in it and worked concrete cases through it. A second
-reading of the plan added DR-12 to DR-14. Each row gives the failing case as it
-stood in the plan, its severity, the fix now in the specification, and the test
-or run that covers it. No requirement was eased.
+reading of the plan added DR-12 to DR-14. The clock gates of the banks were
+reviewed the same way, against the plan's clocking section and the first
+layout with the gates (run r21), which added DR-15 to DR-23. Each row gives the
+failing case as it stood in the plan, its severity, the fix now in the
+specification, and the test or run that covers it. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +141,125 @@ or run that covers it. No requirement was eased.
        ``apb_pslverr``.
      - Testbench case of rst_n right after an acknowledged write, then
        searches that find the new word.
+   * - DR-15
+     - A table write to an idle bank could reach the SRAM one edge late if
+       the gate's latch took the enable a cycle behind the chip enable, and a
+       write could meet a read or the first cycle after reset. Traced: the
+       enable (``table_write || read``) settles from ``write_taken`` and
+       ``write_bank`` after slice edge 0, the latch takes it in the low phase,
+       and the SRAM edge is slice edge 1, as the interface states. A write
+       stalls the issue, so ``read`` is 0 and the enable is the write alone.
+       A write offered with the first edge that samples ``rst_n`` high (edge
+       16 in a four-state run) gave bank 0 one gated edge, at edge 17, and the
+       word was stored.
+     - none
+     - None needed, because the enable comes from registers and the latch
+       adds no cycle.
+     - Bench runs ``writes`` and ``reset``, ``make netsim-reset-slice``.
+       Proposed: a slice bench case with a write in the first cycle after
+       ``rst_n`` rises, checked by a search, since the ``reset`` run writes
+       only after the pipe has drained.
+   * - DR-16
+     - After a long idle the bank's clock is stopped and ``rd_out`` holds the
+       last word, where the model used to give X. A stage that sampled the
+       word in a cycle without a read before it would take a stale word for a
+       fresh one. Only the head register of the next queue takes the word
+       unqualified, and it is then invalid. The evaluate compare, the child
+       push, the queue entries (gated by ``push_request``), the leaf's
+       broadcast registers (gated by ``eval_valid``) and the hit all need a
+       read at the edge before. All twelve bench runs pass in four states
+       with models that make ``rd_out`` unknown in every cycle not directly
+       after a read, and four keys after 300 idle cycles (no bank edge) all
+       hit.
+     - none
+     - None needed, because no register uses the held word.
+     - Bench runs ``workload``, ``visit`` and ``holders``.
+   * - DR-17
+     - The models now hold ``rd_out`` in an unclocked cycle, as the SRAM
+       does, so they no longer flag a read that is sampled one cycle late. A
+       mutant that delays the evaluate register passes whenever the bank
+       idles in between, and the two-state bench sees no X in any case.
+     - low
+     - Keep the models true to the macro. Add a four-state bench run whose
+       models make ``rd_out`` unknown in every cycle not directly after a
+       read, so that a late sample shows as X.
+     - Proposed: that run, on the RTL, with the twelve bench runs.
+   * - DR-18
+     - Scan through the gated branch. Each gate's ``GCLK`` drives only its
+       bank buffer and the SRAM, so no scan flop is behind a bank gate. In
+       shift ``scan_en`` opens every bank gate, and the scan flops drive
+       ``ce_in`` and ``we_in`` at random, so the tables are overwritten, as
+       they were without the gate. At capture the latch follows
+       ``ENA | SE`` while the clock is low, so once ``scan_en`` has fallen the
+       capture edge reaches the bank only with the functional enable. A
+       stale 1 from shift can only survive if ``scan_en`` falls later than
+       the latch setup before the capture edge, and that transition is timed
+       in neither mode, for every gate alike. The SRAM's unknown output after
+       shift reaches the next queue's head register at capture, as before.
+     - low
+     - None needed for the gates. The interface should state that a scan
+       test leaves the table contents undefined.
+     - ``make netsim-scan-slice``, which checks every gate's ``SE`` and that
+       each gate follows its clock in shift.
+   * - DR-19
+     - Hold at FF between the gated bank clock and the stage registers. The
+       clock tree log puts the SRAM pins at 291.1 to 339.0 ps against a mean
+       of 318.6 ps, where the release layout had 340.2 to 394.3 ps against
+       348.9 ps, so the banks now sit nearer the mean than before. In the
+       routed layout at FF the worst hold into an SRAM input is +21.5 ps
+       (level 3 ``wd_in``, release +21.1 ps), ``ce_in`` has at least +32.1
+       ps, and the paths from ``rd_out`` at least +149.1 ps (release +159.2
+       ps). These rest on the SRAM's typical view derated by 10% and are
+       estimates.
+     - none
+     - None needed, because hold repair runs against the gated arrival.
+     - Sign-off hold check at FF.
+   * - DR-20
+     - The gate's enable at SS. The latch's setup in the path is 72.5 ps
+       (ICGx1 at SS), and the gate's clock pin sees the edge 82 ps (leaf) to
+       96 ps (level 1) ahead of the SRAM pin, so the enable loses about 105
+       to 120 ps against a ``ce_in`` check with its 50 ps setup. The first
+       timing repair after the tree started at -61.9 ps on the leaf's
+       ``ENA``. After routing the worst ``ENA`` slack is +79.7 ps (level 0),
+       against +90.8 ps on ``ce_in`` in the release layout.
+     - none
+     - None needed. The plan's estimate of about 100 ps holds.
+     - Sign-off setup at SS (the gates' clock gating checks).
+   * - DR-21
+     - Port registers against the mean arrival. The bank gates and SRAMs are
+       left out of the mean in the tree script, in the flow's clock report
+       and in the sign-off's own mean (macros and cells with a clock output
+       are skipped). Port registers lie at most 18.9 ps (SS), 11.7 ps (TT)
+       and 10.5 ps (FF) from the mean after routing, against 16.0, 11.7 and
+       9.7 ps in the release layout, within the 30 ps limit.
+     - none
+     - None needed.
+     - Sign-off clocks check at every corner.
+   * - DR-22
+     - The plan says the idle edges of ungated banks cost a third of the
+       slice's power. Each bank's clock pin costs 1.345 pJ a transition, 2.69
+       mW at 1 GHz, as the release power report shows for every bank. In the
+       four-state ``workload`` run the banks are clocked in 75.4%, 75.4%,
+       62.6%, 73.7%, 38.2%, 52.9%, 55.7% and 43.4% of 1,701 edges (levels 0
+       to 7) and 33.6% (leaf), 56.8% on average. The idle edges then cost
+       9 x 2.69 mW x 0.432 = 10.5 mW, about a fifth of the slice's 52.7 mW.
+       Even with every bank at 34% it would be 16.0 mW, 30%.
+     - low
+     - The plan should give the saving as about 10 mW on the workload, from
+       the per-bank figures of the power report of the gated layout.
+     - Sign-off power check, with per-bank power of the gated layout
+       against the release layout.
+   * - DR-23
+     - The tree script prints the distance from each gate to its branch as
+       0.0 um for all nine banks. In the layout the level 1 gate stands at
+       (48.3, 93.2) um and the nearest other pin of its branch
+       ``clknet_4_7__f_clk`` is the level 0 gate, 28 um away, or
+       ``clkbuf_leaf_19_clk``, about 41 um away. The distance counts the
+       gate's own clock pin once it is connected, and a gate hung earlier
+       counts as a pin of the branch, so ``BANK_CLOCK_REACH`` (40 um) does
+       not bound what it was meant to.
+     - low
+     - Skip the gate's own pin and the other bank gates in the distance, and
+       measure to tree buffer pins only.
+     - The bank clock lines of the clock tree log, checked against the
+       placed gates.
