@@ -155,10 +155,9 @@ specification, and the test or run that covers it. No requirement was eased.
      - none
      - None needed, because the enable comes from registers and the latch
        adds no cycle.
-     - Bench runs ``writes`` and ``reset``, ``make netsim-reset-slice``.
-       Proposed: a slice bench case with a write in the first cycle after
-       ``rst_n`` rises, checked by a search, since the ``reset`` run writes
-       only after the pipe has drained.
+     - Bench runs ``writes`` and ``reset``, and ``make netsim-bank-gates``,
+       which offers a write in the first cycle after ``rst_n`` rises and
+       checks the stored word, the one gated edge and a search through it.
    * - DR-16
      - After a long idle the bank's clock is stopped and ``rd_out`` holds the
        last word, where the model used to give X. A stage that sampled the
@@ -169,21 +168,24 @@ specification, and the test or run that covers it. No requirement was eased.
        broadcast registers (gated by ``eval_valid``) and the hit all need a
        read at the edge before. All twelve bench runs pass in four states
        with models that make ``rd_out`` unknown in every cycle not directly
-       after a read, and four keys after 300 idle cycles (no bank edge) all
-       hit.
+       after a read, and with a monitor that fails any unknown result,
+       because the bench's own compare lets an unknown result pass in four
+       states. Four keys after 300 idle cycles (no bank edge) all hit.
      - none
      - None needed, because no register uses the held word.
-     - Bench runs ``workload``, ``visit`` and ``holders``.
+     - Bench runs ``workload``, ``visit`` and ``holders``, and ``make
+       netsim-bank-gates``, which reads after 300 idle cycles in four states.
    * - DR-17
      - The models now hold ``rd_out`` in an unclocked cycle, as the SRAM
        does, so they no longer flag a read that is sampled one cycle late. A
        mutant that delays the evaluate register passes whenever the bank
        idles in between, and the two-state bench sees no X in any case.
      - low
-     - Keep the models true to the macro. Add a four-state bench run whose
-       models make ``rd_out`` unknown in every cycle not directly after a
-       read, so that a late sample shows as X.
-     - Proposed: that run, on the RTL, with the twelve bench runs.
+     - Keep the models true to the macro. A four-state run of every bench
+       case on the RTL now uses models that make ``rd_out`` unknown in every
+       cycle not directly after a read, so that a late sample shows as X.
+       The sign-off's mutants still run on the true models.
+     - ``make netsim-bank-gates``, all twelve slice bench runs.
    * - DR-18
      - Scan through the gated branch. Each gate's ``GCLK`` drives only its
        bank buffer and the SRAM, so no scan flop is behind a bank gate. In
@@ -197,10 +199,11 @@ specification, and the test or run that covers it. No requirement was eased.
        in neither mode, for every gate alike. The SRAM's unknown output after
        shift reaches the next queue's head register at capture, as before.
      - low
-     - None needed for the gates. The interface should state that a scan
-       test leaves the table contents undefined.
+     - None needed for the gates. The interface now states that a scan test
+       leaves the table contents undefined.
      - ``make netsim-scan-slice``, which checks every gate's ``SE`` and that
-       each gate follows its clock in shift.
+       each gate follows its clock in shift, and ``make netsim-bank-gates``,
+       which counts a bank edge in every shift cycle.
    * - DR-19
      - Hold at FF between the gated bank clock and the stage registers. The
        clock tree log puts the SRAM pins at 291.1 to 339.0 ps against a mean
@@ -245,8 +248,7 @@ specification, and the test or run that covers it. No requirement was eased.
        9 x 2.69 mW x 0.432 = 10.5 mW, about a fifth of the slice's 52.7 mW.
        Even with every bank at 34% it would be 16.0 mW, 30%.
      - low
-     - The plan should give the saving as about 10 mW on the workload, from
-       the per-bank figures of the power report of the gated layout.
+     - The plan now gives about a fifth (10.5 mW on the workload).
      - Sign-off power check, with per-bank power of the gated layout
        against the release layout.
    * - DR-23
@@ -259,7 +261,6 @@ specification, and the test or run that covers it. No requirement was eased.
        counts as a pin of the branch, so ``BANK_CLOCK_REACH`` (40 um) does
        not bound what it was meant to.
      - low
-     - Skip the gate's own pin and the other bank gates in the distance, and
-       measure to tree buffer pins only.
+     - The distance now counts tree buffer pins only.
      - The bank clock lines of the clock tree log, checked against the
        placed gates.

@@ -537,3 +537,8 @@ holds the top's own ``clk`` registers and chain 5 its ``pclk`` registers.
 Every chain shifts one bit an edge of its clock. The scan flip-flops of ASAP7
 have only an inverted output, so a bit may arrive inverted; the shift test
 accounts for that.
+
+The SRAM banks are not in the chains. Their clock gates pass every edge while
+``scan_en`` is 1, and their enables then follow the shifted state, so the
+rule tables are undefined after a scan test and must be written again before
+the first key.

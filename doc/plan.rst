@@ -962,8 +962,8 @@ accessed, read or written, and every edge while ``scan_en`` is high. Its
 enable is the bank's chip enable (``table_write || read``), the same signal
 that drives the SRAM's ``ce_in``. The SRAM's Liberty charges 1.345 pJ on each
 clock edge whether it is enabled or not, 2.7 mW a bank at 1 GHz, while the
-workload enables the banks in 34% to 75% of cycles, so an ungated bank spends
-a third of the slice's power on edges that do nothing.
+workload enables the banks in 34% to 75% of cycles, so without the gates a
+slice spends about a fifth of its power (10.5 mW) on edges that do nothing.
 
 The enable settles from the stage's registers in the cycle before the edge
 that it gates, exactly as the chip enable did, and the gate latches it while
@@ -983,11 +983,12 @@ gate cannot drive within the 60 ps clock slew limit, so the layout puts the
 bank's own clock buffer between gate and pin. The gate's clock input is left
 off the clock while the register tree is built, and then hangs on the branch
 of the tree that brings the SRAM pin nearest the mean arrival of the slice's
-registers. The registers that drive and sample the bank's pins then see the
-bank clock as they did without the gate, and hold at FF is repaired against
-the gated arrival. Scan flops never sit behind a bank gate, and the SRAMs are
-not in the chains. In shift mode ``scan_en`` opens every bank gate, so the
-banks are clocked but their contents are not observed.
+registers. The bank pins then lie within about 30 ps of that mean, about as
+close as the ungated banks did (which were 10 to 45 ps after it), and hold at
+FF is repaired against the gated arrival. Scan flops never sit behind a bank
+gate, and the SRAMs are not in the chains. In shift mode ``scan_en`` opens
+every bank gate, and the chip and write enables follow the shifted state, so
+a scan test leaves the tables undefined and they must be written again.
 
 Power
 -----

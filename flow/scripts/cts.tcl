@@ -60,7 +60,7 @@ proc distance {net term} {
     lassign [$term getAvgXY] found x y
     set shortest ""
     foreach other [$net getITerms] {
-        if {[$other getInst] eq [$term getInst]} continue
+        if {![get_property [sta::db_inst_to_sta [$other getInst]] is_buffer]} continue
         lassign [$other getAvgXY] found ox oy
         set length [expr {abs($ox - $x) + abs($oy - $y)}]
         if {$shortest eq "" || $length < $shortest} {
