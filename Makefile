@@ -22,7 +22,8 @@ top-%:
 
 # Netlist simulation: netsim-all, netsim-scan-slice, netsim-scan-top,
 # netsim-reset-slice(-rtl), netsim-reset-top(-rtl), netsim-faults,
-# netsim-probes (bank reads, prune timing, the top's cycles), netsim-probe-faults
+# netsim-probes (bank reads, prune timing, the top's cycles), netsim-probe-faults,
+# netsim-bank-gates (the bank clock gates and stale reads on the RTL), netsim-bank-gate-faults
 netsim-%:
 	$(MAKE) -f flow/netsim.mk $*
 

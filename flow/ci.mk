@@ -10,10 +10,10 @@ TOP_BENCH_JOBS := 7
 # Lanes run side by side, each step of a lane after the one before. The
 # benches and mutants take longest and need nothing that the flow builds.
 CI_LANES := "bench-slice" "bench-top" \
-  "tests lock slice-flow floorplan-faults equiv equiv-fault top-synth early-slice early-top"
+  "tests lock bank-gates slice-flow floorplan-faults equiv equiv-fault top-synth early-slice early-top"
 CI_STEPS := $(subst ",,$(CI_LANES))
 
-.PHONY: ci ci-tests ci-lock ci-bench-slice ci-bench-top ci-slice-flow ci-floorplan-faults \
+.PHONY: ci ci-tests ci-lock ci-bank-gates ci-bench-slice ci-bench-top ci-slice-flow ci-floorplan-faults \
   ci-equiv ci-equiv-fault ci-top-synth ci-early-slice ci-early-top equiv-run equiv-fault-run
 
 # Every step runs, whatever failed before it, and counts once. A step's log
@@ -54,6 +54,10 @@ ci-tests:
 # Locked limits, sources and benches
 ci-lock:
 	signoff lock
+
+# Bank clock gates and stale reads, four-state on the RTL
+ci-bank-gates:
+	$(MAKE) -f flow/netsim.mk bank-gates bank-gate-faults BANK_GATE_RUN=$(CI_DIR)/bank_gates
 
 ci-bench-slice:
 	signoff run signoff/acl_slice.toml --only lock,design,bench,coverage,mutants -j $(SLICE_BENCH_JOBS) --out $(CI_DIR)/bench_slice

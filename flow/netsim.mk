@@ -150,6 +150,62 @@ $(eval $(call probe_top,$(OUT)/top_rtl,$(call netsim_files,tests/netsim/top_rtl.
 $(eval $(call probe_top,$(TOP_RUN),$(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v $(GATE_FILES),\
   $(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v))
 
+# Bank clock gates on the RTL, with SRAM models whose read data are good only
+# in the cycle after a read, so a word sampled late reads X and not a word
+# that a stopped bank still holds: first a write in the first cycle after
+# reset, idle banks, shift and the first reads after a long idle, then every
+# run of the slice bench.
+STALE_MODELS := tests/netsim/stale_read_rams.sv
+STALE_RUNS := workload visit writes wide budget stress handover reset ready forked prune holders
+stale_case = $(if $(filter stress ready forked prune,$(1)),+case=tests/cases/$(1).txt,$(if $(filter holders,$(1)),+case=tests/cases/slice_holders.txt))
+BANK_GATE_RUN ?= $(OUT)/bank_gates
+BANK_GATE_RTL ?= tests/netsim/slice_rtl.f
+BANK_GATE_FILES = $(call netsim_files,$(BANK_GATE_RTL)) $(STALE_MODELS) $(call netsim_library,$(CELL_MODELS))
+
+.PHONY: bank-gates bank-gate-faults
+bank-gates: $(BANK_GATE_RUN)/gates.pass $(foreach run,$(STALE_RUNS),$(BANK_GATE_RUN)/stale_$(run).pass)
+
+$(BANK_GATE_RUN)/gates.pass: tests/netsim/bank_gate_tb.sv $(STALE_MODELS) $(SLICE_RTL)
+	mkdir -p $(@D)
+	rm -f $@
+	$(call simulate,$(BANK_GATE_FILES) +define+STALE_READ_CLOCK=bank_gate_tb.clk tests/netsim/bank_gate_tb.sv \
+	  $(call netsim_top,bank_gate_tb),$(@D)/gates)
+	grep '^bank gates:\|^BANK GATES\|Error\|ERROR' $(@D)/gates.log
+	test "$$(cat $(@D)/gates.status)" = 0
+	grep -q '^BANK GATES PASS' $(@D)/gates.log
+	touch $@
+
+$(BANK_GATE_RUN)/stale_%.pass: tb/acl_slice_tb.sv $(STALE_MODELS) tests/netsim/result_monitor.sv $(SLICE_RTL)
+	mkdir -p $(@D)
+	rm -f $@
+	$(call simulate,$(BANK_GATE_FILES) tests/netsim/result_monitor.sv tb/acl_slice_tb.sv \
+	  $(call netsim_top,acl_slice_tb) +test=$* $(call stale_case,$*),$(@D)/stale_$*)
+	test "$$(cat $(@D)/stale_$*.status)" = 0 || { grep -m4 'ERROR\|BENCH' $(@D)/stale_$*.log; exit 1; }
+	grep '^BENCH PASS' $(@D)/stale_$*.log
+	grep '^RESULT MONITOR [1-9][0-9]* cycles checked, 0 with an unknown result' $(@D)/stale_$*.log
+	touch $@
+
+# The node banks' gates with the write left out of their enable: the first
+# write after reset never lands, and the bench's write run gives unknown
+# results, which only the monitor flags in four states.
+bank-gate-faults:
+	rm -rf $(OUT)/faults/bank_gates
+	mkdir -p $(OUT)/faults/bank_gates
+	sed 's/^\( *\.enable  *\)(enable),/\1(enable \&\& !write),/' rtl/common/acl_node_bank.sv \
+	  > $(OUT)/faults/bank_gates/acl_node_bank.sv
+	! cmp -s rtl/common/acl_node_bank.sv $(OUT)/faults/bank_gates/acl_node_bank.sv
+	sed 's|^rtl/common/acl_node_bank.sv$$|$(OUT)/faults/bank_gates/acl_node_bank.sv|' tests/netsim/slice_rtl.f \
+	  > $(OUT)/faults/bank_gates/slice_rtl.f
+	! $(MAKE) -f flow/netsim.mk BANK_GATE_RUN=$(OUT)/faults/bank_gates/run \
+	  BANK_GATE_RTL=$(OUT)/faults/bank_gates/slice_rtl.f $(OUT)/faults/bank_gates/run/gates.pass \
+	  > $(OUT)/faults/bank_gates/gates.make.log 2>&1
+	grep -q 'first write after reset' $(OUT)/faults/bank_gates/run/gates.log
+	! $(MAKE) -f flow/netsim.mk BANK_GATE_RUN=$(OUT)/faults/bank_gates/run \
+	  BANK_GATE_RTL=$(OUT)/faults/bank_gates/slice_rtl.f $(OUT)/faults/bank_gates/run/stale_writes.pass \
+	  > $(OUT)/faults/bank_gates/writes.make.log 2>&1
+	grep -q '^ERROR: .*unknown result' $(OUT)/faults/bank_gates/run/stale_writes.log
+	echo "bank gate checks failed on gates without the write, as they must"
+
 # Bad inputs. Each check must fail on a netlist with a known fault, and for
 # that fault, so a run that cannot start does not count.
 faults: $(OUT)/faults/scan.seen $(OUT)/faults/reset.seen
