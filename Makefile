@@ -31,7 +31,7 @@ netsim-%:
 include flow/ci.mk
 
 # Checks across both levels: check-flat, check-bus-plan, check-targets, check-views, check-cell-counts,
-# check-faults, and power-report after a sign-off run
+# gate-enables, check-faults, and power-report after a sign-off run
 include flow/checks.mk
 
 # Whole sign-off of both levels and the checks across them: make signoff

@@ -7,8 +7,8 @@ CHECK_THREADS ?= 4
 # the root, where they would leak into the slice's flow.
 ifeq ($(CHECK_SETTINGS),)
 
-.PHONY: check-flat check-bus-plan check-targets check-views check-faults check-cell-counts budget-table power-report
-check-flat check-bus-plan check-targets check-views check-faults check-cell-counts budget-table power-report:
+.PHONY: check-flat check-bus-plan check-targets check-views check-faults check-cell-counts budget-table power-report gate-enables
+check-flat check-bus-plan check-targets check-views check-faults check-cell-counts budget-table power-report gate-enables:
 	$(MAKE) --no-print-directory -f flow/checks.mk CHECK_SETTINGS=1 \
 	  LAYOUT_THREADS=$(CHECK_THREADS) $(patsubst check-%,%,$@)
 
@@ -137,6 +137,31 @@ cell-counts:
 	test $$(wc -l < $(REPORTS)/cell_counts.txt) -eq $(words $(COUNT_RUNS))
 	cat $(REPORTS)/cell_counts.txt
 
+# Enable timing of the slice's bank clock gates, setup at SS and hold at FF
+GATE_CORNERS := SS FF
+.PHONY: gate-enables $(addprefix gate-enables-,$(GATE_CORNERS))
+gate-enables: $(addprefix gate-enables-,$(GATE_CORNERS))
+	grep -h '^worst\|^FAIL' $(addprefix $(REPORTS)/gate_enables_,$(addsuffix .txt,$(GATE_CORNERS)))
+
+$(addprefix gate-enables-,$(GATE_CORNERS)): gate-enables-%:
+	mkdir -p $(REPORTS) $(LOGS)
+	rm -f $(REPORTS)/gate_enables_$*.txt
+	SIGNOFF_MODE=func GATE_CORNER=$* GATE_REPORT=$(REPORTS)/gate_enables_$*.txt \
+	  GATE_LIBS="$(call corner_libs,$*) $(sram_libs)" SLICE_SPEF=$(call slice_spef,$*) \
+	  $(call timed,$(LOGS)/gate_enables_$*.log) $(LAYOUT) -log $(LOGS)/gate_enables_$*.log flow/checks/gate_enables.tcl > /dev/null
+	test -s $(REPORTS)/gate_enables_$*.txt
+
+# The slice netlist with its bank gates renamed out of reach
+gate-enables-faults:
+	rm -rf $(FAULTS)/gate_enables
+	mkdir -p $(FAULTS)/gate_enables
+	sed 's/u_bank\.u_gate\./u_bank.u_moved./g' $(SLICE_NETLIST) > $(FAULTS)/gate_enables/acl_slice.v
+	if $(MAKE) --no-print-directory -f flow/checks.mk SLICE_NETLIST=$(FAULTS)/gate_enables/acl_slice.v \
+	  REPORTS=$(FAULTS)/gate_enables gate-enables-SS > $(FAULTS)/gate_enables/make.log 2>&1; then \
+	  echo "gate_enables passed a slice without bank gates"; exit 1; \
+	fi
+	grep '^FAIL no bank clock gate found' $(FAULTS)/gate_enables/gate_enables_SS.txt
+
 # Power of each level by group and unit, from the sign-off runs' own figures
 POWER := build/power
 SIGNOFF_RUNS := build/signoff
@@ -238,7 +263,7 @@ define fault_run
 	grep '^FAIL' $(FAULTS)/$(1)/$(3)
 endef
 
-faults: flat-faults bus-plan-faults targets-faults views-faults power-report-faults budget-faults
+faults: flat-faults bus-plan-faults targets-faults views-faults power-report-faults budget-faults gate-enables-faults
 
 flat-faults: $(TOP_NETLIST) $(call top_spef,SS)
 	$(call fault_run,flat_timing,flat-func_SS,flat_func_SS.txt)

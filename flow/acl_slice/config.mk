@@ -62,7 +62,10 @@ export PLACE_DENSITY := 0.50
 export CLOCK_WIRE_LAYER := M5
 export CTS_MAX_SKEW := 40
 export BANK_CLOCK_BUFFER := BUFx6f_ASAP7_75t_R
-export BANK_CLOCK_REACH := 40
+# A bank's clock gate and buffer add about 80 ps, so the gate hangs on a
+# branch one or two levels above the leaves, which can lie 80 um away. Within
+# 40 um the banks came out up to 77 ps after the registers' mean.
+export BANK_CLOCK_REACH := 80
 
 # Timing repair, in ps
 export SETUP_MARGIN := 10
