@@ -250,17 +250,32 @@ def read_macro_figures(path, checks):
 
 
 def read_enable_duty(path, checks):
-    """Share of the time that each SRAM's chip enable is high, keyed by instance."""
+    """Share of the time that each SRAM's chip enable is high, and share of the
+    free clock's edges that reach its clock pin, keyed by instance."""
     if not path.is_file():
         checks.stop(f"input missing: {path}")
     duty = {}
-    pattern = re.compile(r'activity\((.*)\.ce_in\)" \{(\S+) (\S+)\}')
+    clock_rate = {}
+    free_rate = None
+    pattern = re.compile(r'activity\((.*)\.(ce_in|clk)\)" \{(\S+) (\S+)\}')
+    port = re.compile(r'activity\(clk\)" \{(\S+) (\S+)\}')
     with open(path) as handle:
         for line in handle:
             match = pattern.search(line)
             if match:
-                duty[match[1].replace("\\", "")] = float(match[3])
-    return duty
+                name = match[1].replace("\\", "")
+                if match[2] == "ce_in":
+                    duty[name] = float(match[4])
+                else:
+                    clock_rate[name] = float(match[3])
+                continue
+            match = port.search(line)
+            if match:
+                free_rate = float(match[1])
+    if not free_rate:
+        checks.stop(f"{path}: no activity of the clk port")
+    clocked = {name: rate / free_rate for name, rate in clock_rate.items()}
+    return duty, clocked
 
 
 class Design:
@@ -705,22 +720,23 @@ def report(arguments, checks, lines):
     if banks:
         if arguments.activity is None:
             checks.stop("no activity file for the SRAM enables")
-        duty = read_enable_duty(arguments.activity, checks)
-        lines.append("SRAM banks: chip-enable duty from the sign-off activity, Liberty power, and the internal")
-        lines.append("power of the cycles without an access (internal x (1 - duty)), in mW.")
-        lines.append(f"{'bank':<10}{'enable':>8}{'internal':>10}{'switching':>11}{'leakage':>9}{'fixed':>8}"
-                     f"{'idle edges':>12}")
+        duty, clocked = read_enable_duty(arguments.activity, checks)
+        lines.append("SRAM banks: chip-enable duty and the share of clk edges that reach the bank's clock pin,")
+        lines.append("from the sign-off activity, Liberty power, and the internal power of the clock edges")
+        lines.append("without an access (internal x (1 - enable / clocked)), in mW.")
+        lines.append(f"{'bank':<10}{'enable':>8}{'clocked':>9}{'internal':>10}{'switching':>11}{'leakage':>9}"
+                     f"{'fixed':>8}{'idle edges':>12}")
         idle_sum = 0.0
         for name in sorted(banks, key=lambda bank: (bank.startswith("u_leaf"), bank)):
-            if name not in duty:
-                checks.fail(f"no chip-enable activity for {name}")
+            if name not in duty or not clocked.get(name):
+                checks.fail(f"no chip-enable or clock activity for {name}")
                 continue
             internal, switching, leakage, total = (mw(value) for value in rows[name][1])
-            idle = internal * (1.0 - duty[name])
+            idle = internal * max(0.0, 1.0 - duty[name] / clocked[name])
             idle_sum += idle
-            lines.append(f"{unit[name].split('/')[0]:<10}{100 * duty[name]:>7.1f}%{internal:>10.3f}{switching:>11.3f}"
-                         f"{leakage:>9.3f}{fixed[name]:>8.2f}{idle:>12.3f}")
-        lines.append(f"{'total':<10}{'':>8}{parts['sram clock']:>10.3f}{'':>20}{parts['sram fixed']:>8.2f}"
+            lines.append(f"{unit[name].split('/')[0]:<10}{100 * duty[name]:>7.1f}%{100 * clocked[name]:>8.1f}%"
+                         f"{internal:>10.3f}{switching:>11.3f}{leakage:>9.3f}{fixed[name]:>8.2f}{idle:>12.3f}")
+        lines.append(f"{'total':<10}{'':>17}{parts['sram clock']:>10.3f}{'':>20}{parts['sram fixed']:>8.2f}"
                      f"{idle_sum:>12.3f}")
         lines.append("")
 
