@@ -5,9 +5,10 @@ The plan was reviewed against the requirements before design work started, by
 reviewers who had no part in it and worked concrete cases through it. A second
 reading of the plan added DR-12 to DR-14. The clock gates of the banks were
 reviewed the same way, against the plan's clocking section and the first
-layout with the gates (run r21), which added DR-15 to DR-23. Each row gives the
-failing case as it stood in the plan, its severity, the fix now in the
-specification, and the test or run that covers it. No requirement was eased.
+layout with the gates (a scratch build before run r22), which added DR-15 to
+DR-23. Each row gives the failing case as it stood in the plan, its severity,
+the fix now in the specification, and the test or run that covers it. No
+requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +210,8 @@ specification, and the test or run that covers it. No requirement was eased.
        clock tree log puts the SRAM pins at 291.1 to 339.0 ps against a mean
        of 318.6 ps, where the release layout had 340.2 to 394.3 ps against
        348.9 ps, so the banks now sit nearer the mean than before. In the
+       release 1.2 layout (r22) they lie at 312.7 to 363.5 ps against
+       344.1 ps. In the
        routed layout at FF the worst hold into an SRAM input is +21.5 ps
        (level 3 ``wd_in``, release +21.1 ps), ``ce_in`` has at least +32.1
        ps, and the paths from ``rd_out`` at least +149.1 ps (release +159.2

@@ -103,9 +103,9 @@ from flat timing of the strip, both netlists linked with their extracted
 parasitics. The scan groups are timed in shift mode (100 MHz), the others in
 functional mode. Setup is at SS and hold at FF.
 
-.. Printed by flow/checks/budget_table.py (make budget-table) from layout r18 (commit 908f219), top routed.
+.. Printed by flow/checks/budget_table.py (make budget-table) from layout r22 (commit c7c6f49).
 
-.. list-table:: Slice budgets on the release layouts, r18 (slice alone / flat)
+.. list-table:: Slice budgets on the release 1.2 layouts, r22 (slack: slice alone / flat)
    :header-rows: 1
 
    * - Group
@@ -113,57 +113,64 @@ functional mode. Setup is at SS and hold at FF.
      - Mode
      - Pins
      - Budget (ps)
-     - Use at SS (ps)
+     - Top's use at SS (ps)
+     - Margin (ps)
      - Setup slack at SS (ps)
      - Hold slack at FF (ps)
    * - ``key_*``
      - input
      - func
      - 135
-     - 300 after
-     - 299.5 / 342.8
-     - +360.4 / +353.9
-     - +19.7 / +59.8
+     - 450 after
+     - 315.7
+     - +134.3
+     - +192.5 / +388.2
+     - +14.5 / +46.9
    * - ``wr_*``
      - input
      - func
      - 77
      - 300 after
-     - 299.5 / 231.6
-     - +420.0 / +517.5
-     - +15.4 / +55.2
+     - 206.7
+     - +93.3
+     - +411.5 / +498.2
+     - +18.2 / +57.7
    * - ``rst_n``
      - input
      - func
      - 1
      - 300 after
-     - 299.5 / 214.9
-     - +92.7 / +157.7
-     - +19.5 / +63.7
+     - 178.4
+     - +121.6
+     - +74.3 / +169.7
+     - +23.5 / +63.3
    * - ``scan_*``
      - input
      - shift
      - 5
-     - 300 after
-     - 299.5 / 494.6
-     - +9411.0 / +9235.6
-     - +21.9 / +13.6
+     - 4000 after
+     - 481.9
+     - +3518.1
+     - +5737.5 / +9251.1
+     - +17.8 / +28.5
    * - ``res_*``
      - output
      - func
      - 31
-     - 400 before
-     - 389.8 / 566.2
-     - +290.1 / +91.3
-     - +28.3 / +66.9
+     - 650 before
+     - 605.0
+     - +45.0
+     - +104.1 / +82.4
+     - +20.7 / +63.5
    * - ``scan_*``
      - output
      - shift
      - 4
-     - 400 before
-     - 389.8 / 442.4
-     - +9243.6 / +9185.6
-     - +56.9 / +77.3
+     - 4000 before
+     - 438.4
+     - +3561.6
+     - +5670.6 / +9201.0
+     - +53.9 / +88.4
 
 The top keeps every budget and the slice meets every budget alone, each
 with margin, so either side can be rebuilt against its budgets. Flat timing
@@ -173,8 +180,9 @@ few picoseconds from sign-off's, which extracts again. Every figure on a path
 through an SRAM is an estimate. ``make budget-table`` fails if the top's use
 of a group exceeds its budget or any slack in the table is not positive.
 
-The table comes from the release layouts (run r18). To update the table for another
-build, run ``make budget-table LAYOUT_NAME=...`` and paste what it prints.
+The table comes from the release 1.2 layouts (run r22). To update the table
+for another build, run ``make budget-table LAYOUT_NAME=...`` and paste what
+it prints.
 
 Pin order
 ---------
@@ -281,7 +289,7 @@ strip's origin along the edge (y).
 
 ``make pin-order`` writes both files and both pictures again from the LEF
 views and the top's DEF in ``build/``. The files in the repository come from
-the r13 layouts and match the release layouts (r18). ``make check-pin-order`` fails when the committed files no
+the r13 layouts and match the release 1.2 layouts (r22). ``make check-pin-order`` fails when the committed files no
 longer match the build, and ``make pin-order-faults`` shows it failing on a
 copy with ``clk`` moved by one pitch. It compares with the views only, not
 with the pin plan of the slice's settings.
@@ -317,9 +325,17 @@ The strip's mesh is on M8 and M9, and its supply pins are the M9 straps
 (1.6 um wide, 21.6 um apart for each rail). The static drop is budgeted at 2%
 of the supply inside the strip and 1% inside each slice, so the supply at the
 strip's pins must stay within the remainder of the switch's own budget. With
-every M9 strap held at the supply, the drop was 1.19% in the strip and 0.46%
-in a slice (run r13, TT, 2.0 mW for each node bank and 1.5 mW for each leaf
-bank). Feeding the M9 straps from bumps at a coarser pitch adds to that.
+every M9 strap held at the supply, the drop was 0.95% in the strip and 0.35%
+in a slice (run r22, TT, 2.0 mW for each node bank and 1.5 mW for each leaf
+bank on top of the cells). Feeding the M9 straps from bumps at a coarser
+pitch adds to that.
+
+On the testbench's workload at TT the strip draws 340.4 mW and each slice
+42.1 mW (run r22), of which 32.5 mW are the SRAMs' own figures, so these
+numbers are estimates. Each SRAM bank is clocked through its own clock gate
+and sees an edge only in the cycles that access it. A workload that keeps
+every bank busy in every cycle brings a slice back to about 53 mW, the
+figure of release 1.1.
 
 Scan
 ----
@@ -327,4 +343,7 @@ Scan
 Six chains shift at 100 MHz with ``scan_en`` at 1. Chains 0 to 3 pass through
 chain ``j`` of every slice in group order, chain 4 holds the strip's own
 ``clk`` registers and chain 5 its ``pclk`` registers. Scan flops in ASAP7 have
-only an inverted output, so a chain may invert its data.
+only an inverted output, so a chain may invert its data. The SRAM banks are not in
+the chains, and their clock gates pass every edge while ``scan_en`` is 1, so
+a scan test leaves the rule tables undefined and software must load them
+again.

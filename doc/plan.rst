@@ -25,18 +25,18 @@ Levels, clocks and modes
    * - top
      - ``acl_top``
      - 1
-     - 5,236 (10,000)
+     - 5,272 (10,000)
      - none of its own
    * - partition
      - ``acl_slice``
      - 8
-     - 25,543 (25,000)
+     - 25,507 (25,000)
      - 8 ``fakeram_256x64`` (node banks), 1 ``fakeram7_256x32`` (rule list)
 
 The planned sizes were estimates. The table below gives the measured counts
-of the release build (run r18, ``make check-cell-counts``), by
+of the release 1.2 build (run r22, ``make check-cell-counts``), by
 the names that the flow gives the cells it inserts. Taps include the row end
-cells. Fill and decap cells (61,275 in a slice, 111,869 at the top) and the
+cells. Fill and decap cells (61,733 in a slice, 111,968 at the top) and the
 macros are not counted. The top is about half its planned size after
 synthesis, because the slices hold all the search logic, but the spine's
 repeaters, the hold buffers and the taps of its long rows more than double it
@@ -55,55 +55,55 @@ once it is laid out.
      - Total
    * - slice
      - synthesis
-     - 25,543
+     - 25,507
      - 0
      - 0
      - 0
      - 0
-     - 25,543
+     - 25,507
    * - slice
      - placed
-     - 25,569
+     - 25,527
      - 3,803
      - 0
      - 0
-     - 2,146
-     - 31,518
+     - 2,266
+     - 31,596
    * - slice
      - routed
-     - 25,519
+     - 25,480
      - 3,803
-     - 657
-     - 3,440
-     - 2,032
-     - 35,451
+     - 868
+     - 3,305
+     - 2,006
+     - 35,462
    * - top
      - synthesis
-     - 5,236
+     - 5,272
      - 0
      - 0
      - 0
      - 0
-     - 5,236
+     - 5,272
    * - top
      - placed
-     - 5,233
+     - 5,281
      - 8,897
      - 0
      - 0
-     - 5,565
-     - 19,695
+     - 5,292
+     - 19,470
    * - top
      - routed
-     - 5,241
+     - 5,282
      - 8,897
-     - 532
-     - 1,917
-     - 3,883
-     - 20,470
+     - 449
+     - 1,985
+     - 3,634
+     - 20,247
 
-With eight slices the strip holds 209,580 cells after synthesis, 271,839 as
-placed and 304,078 as routed, or 264,757 routed without the taps.
+With eight slices the strip holds 209,328 cells after synthesis, 272,238 as
+placed and 303,943 as routed, or 264,622 routed without the taps.
 
 .. list-table::
    :header-rows: 1
@@ -971,7 +971,7 @@ the clock is low. The gate therefore adds no cycle, and a write or read is
 taken at the same edge as before. The setup of the gate's latch (about 80 ps
 at SS) replaces the SRAM's own 50 ps setup on ``ce_in``, and the gate's clock
 pin sees the edge one gate and one buffer ahead of the SRAM pin, so the enable
-path loses about 100 ps against the old ``ce_in`` path. Address, write data
+path loses 100 to 120 ps against the old ``ce_in`` path. Address, write data
 and write enable still go to the SRAM pins and keep their old timing.
 
 With the clock stopped the SRAM's read data hold the last word read instead
@@ -1024,12 +1024,14 @@ on top of the cells' own power from the workload.
      - 1.6
      - 21.6
 
-A slice draws about 53 mW, which at the top enters its M5 straps only where
-an M8 strap crosses them, so the top's drop is set by the run along the slice
-straps to the nearest via stack. With 0.12 um slice straps and M8 at 10.8 um
-the top's drop was 3.2% (run r09); the straps above give 1.2% (run r10). The
-M8 straps stay at 0.544 um, because a stack's M6 pad is as tall as the M8
-strap is wide and M6 may be at most 0.64 um wide.
+A slice draws about 42 mW (53 mW before the bank clock gates), which at the
+top enters its M5 straps only where an M8 strap crosses them, so the top's
+drop is set by the run along the slice straps to the nearest via stack. With
+0.12 um slice straps and M8 at 10.8 um the top's drop was 3.2% (run r09); the
+straps above give 1.2% (run r10), and 0.95% once the bank clock gates took
+the slice to 42 mW (run r22). The M8 straps stay at 0.544 um, because a
+stack's M6 pad is as tall as the M8 strap is wide and M6 may be at most 0.64
+um wide.
 
 Power report
 ~~~~~~~~~~~~
@@ -1042,7 +1044,10 @@ and into the design's units, and writes ``build/power/acl_slice.txt`` and
 figures of the limits and the routed netlists, and it fails unless the parts
 add up to sign-off's total within 0.05 mW. A cell without a hierarchical
 name counts with the unit of the registers or banks that it drives. The
-figures of the release build are in ``runs/r21_power_before.rst``.
+figures of release 1.1 are in ``runs/r21_power_before.rst``, and those of
+release 1.2 beside them in ``runs/r22_release.rst``. On the workload at TT a
+slice draws 52.7 mW without the bank clock gates and 42.1 mW with them, and
+the strip 425.1 and 340.4 mW.
 
 Test
 ----
@@ -1051,5 +1056,6 @@ Full scan, with chains inside each partition and one clock domain each. A
 slice has four chains. At the top, chains 0 to 3 run through chain ``j`` of
 every slice in group order, chain 4 holds the top's ``clk`` registers and
 chain 5 its ``pclk`` registers. Clock gates (ICG cells with the scan enable on
-SE) serve the key chunk stores and the stations. SRAMs, clock gates and
-synchronizers sit behind wrappers. SLVT stays under 25% of cells.
+SE) serve the key chunk stores, the queue entries, the SRAM banks and the
+stations. SRAMs, clock gates and synchronizers sit behind wrappers. SLVT stays
+under 25% of cells.

@@ -8,9 +8,9 @@ estimate. Hold before the clock tree is with ideal clocks. Overflow is the
 count of global-route edges over their adjusted capacity in the congestion
 estimate after placement, and for the top from r08 on the tracks over the
 adjusted capacity at the end of global routing (no edge was short of real
-tracks). ``runs/signoff.csv`` holds the main figures of r18 as the sign-off
-command wrote them with ``--record``, and r20's release runs found them
-unchanged.
+tracks). ``runs/signoff.csv`` holds the main figures of r22's record run
+(a4753cb) as the sign-off command wrote them with ``--record``, and r22's
+release runs at c7c6f49 found them unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +285,33 @@ unchanged.
      -
      -
      -
+   * - r22
+     - a4753cb
+     - both
+     - make signoff with --record from a clean checkout: both levels SIGNOFF PASS; check-faults failed on the views fault case, fixed in c7c6f49
+     - +63.8, +75.2
+     - 0
+     - +6.3, +9.4
+     - 0
+     - 0
+     - slice 42.11 mW, strip 340.40 mW
+   * - r22
+     - c7c6f49
+     - slice
+     - make signoff with the release bars from a clean checkout: SIGNOFF PASS (release 1.2), bank clock gates
+     - +63.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 52.6%, 31,659 cells, 42.11 mW
+   * - r22
+     - c7c6f49
+     - top
+     - make signoff with the release bars from a clean checkout: SIGNOFF PASS (release 1.2)
+     - +75.2
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 11,350 cells, 340.40 mW
