@@ -15,13 +15,13 @@ build folder:
   differs from a4753cb only in ``runs/signoff.csv`` and that fault case, and
   it rebuilt the same layouts.
 
-The sign-off command refuses ``--release`` and ``--record`` in one run, so
-the record needed a run of its own. The two runs gave the same DEF,
-netlist and Liberty files, byte for byte, and the same sign-off figures, so
-the reports below hold for the release build whichever of the two builds
-they were printed from. Figures that involve an SRAM pin
-rest on the SRAMs' typical-only views, derated by 10% at SS and FF, and are
-estimates. That includes every power figure of the banks.
+The sign-off command refuses ``--release`` and ``--record`` in one run, so the
+record needed a run of its own. The two runs gave the same DEF, netlist and
+Liberty files, byte for byte, and the same sign-off figures, so the reports
+below hold for the release build whichever of the two builds they were printed
+from. Figures that involve an SRAM pin rest on the SRAMs' typical-only views,
+derated by 10% at SS and FF, and are estimates. That includes every power
+figure of the banks.
 
 Power
 -----
@@ -218,15 +218,14 @@ Clock structure
 ---------------
 
 Each wrapper holds an ICG whose enable is the bank's chip enable and whose
-test enable is ``scan_en``. The tree script takes the gates' clock inputs
-off the clock while the register tree is built, puts each gate beside its
-bank, hangs it on the branch that brings the SRAM pin nearest the registers'
-mean arrival, and puts the bank's own BUFx6f between gate and pin. With a
-search reach of 40 um the banks came out from 37 ps before to 77 ps after
-the mean (307 to 421 ps against 344 ps), because only late branches lay
-that near. The gate
-and buffer add about 80 ps, so the reach is now 80 um, and the banks lie at
-313 to 364 ps against the mean of 344 ps. The review of the change is DR-15
+test enable is ``scan_en``. The tree script takes the gates' clock inputs off
+the clock while the register tree is built, puts each gate beside its bank,
+hangs it on the branch that brings the SRAM pin nearest the registers' mean
+arrival, and puts the bank's own BUFx6f between gate and pin. With a search
+reach of 40 um the banks came out from 37 ps before to 77 ps after the mean
+(307 to 421 ps against 344 ps), because only late branches lay that near. The
+gate and buffer add about 80 ps, so the reach is now 80 um, and the banks lie
+at 313 to 364 ps against the mean of 344 ps. The review of the change is DR-15
 to DR-23 of ``doc/design_review.rst``.
 
 .. list-table:: Bank gate enables, slice alone, flow extraction (``make gate-enables``)
@@ -385,18 +384,34 @@ were measured on the same build:
   runs with SRAM models whose read data are good only in the cycle after a
   read. All pass, and they fail with gates that ignore writes.
 
+DRC beyond the default draw
+---------------------------
+
+The sign-off's DRC judges a sample of windows: 52 of the slice's 260 and 476
+of the top's 2,376 at each draw. Beside the release run's default draw, the
+slice ran draws 2 to 5 on the record build (whose DEF is the release
+build's, byte for byte) and the top draws 2 and 3 on the release build
+(``signoff run ... --only drc --seed N``, about 47 minutes each for the top,
+side by side). Every draw passes with 0 judged markers. The markers in the
+rules that stock blocks break too, which are not judged, number 17,480 to
+20,434 in the slice and 235,885 to 240,012 at the top.
+
 What failed or went unchecked
 -----------------------------
 
 - The record run's ``check-faults`` failed on the views check's fault case,
   because its pattern only matched a key budget of 300 ps. The case now sets
   the key bit to 100 ps whatever its budget, and the release run passed it.
+- The top's draws 4 and 5 were not run on these layouts, so windows that
+  none of its three draws met were not judged.
 - The slice testbench compares results with ``==``, so in a four-state
   simulation an unknown result passes. The sign-off runs it in two states,
   where this cannot happen, but our four-state runs of the bench need the
   result monitor that ``netsim-bank-gates`` binds in.
-- The extra DRC draws of r18 and r20 were not repeated on these layouts.
-  The sign-off's default draw passed at both levels.
+- In the release run the top's bench runs took 42 s together, and the
+  sign-off noted that over 40 s gate simulation and mutants slow down. The
+  run shared the machine with the extra mutant and DRC draws. Alone on a
+  quiet machine the same RTL took 31.9 s (r20: 32.4 s).
 
 The verdict lines are in ``runs/signoff/acl_slice_r22.txt`` and
 ``runs/signoff/acl_top_r22.txt``. Tag ``v1.2`` is on c7c6f49.

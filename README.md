@@ -54,11 +54,12 @@ and so is every power figure of the banks.
 
 Closed: synthesis, scan, floorplan, power grid, placement, clock trees with
 the bank clock gates, routing with no global-route overflow, ECO, GDS, LVS,
-DRC of both levels at the default draw, timing and electrical checks at all
-corners in both modes, IR drop, power, equivalence, crossings, gate
-simulation, coverage, mutants at the default draw, flat timing, the bus plan
-with its layers, the slice budgets on both sides, the written constraints
-of each corner, the floorplan targets and the requirement monitors.
+DRC of both levels at the default draw and more draws (four in the slice, two
+at the top), timing and electrical checks at all corners in both modes, IR
+drop, power, equivalence, crossings, gate simulation, coverage, mutants at
+three draws, flat timing, the bus plan with its layers, the slice budgets on
+both sides, the written constraints of each corner, the floorplan targets and
+the requirement monitors.
 
 Open:
 
@@ -73,9 +74,10 @@ Open:
   pass, because it compares with `==`. The sign-off runs it in two states,
   where this cannot happen. Our own four-state runs of it bind a monitor that
   fails any unknown result.
-- DRC is sampled. On the 1.2 layouts only the sign-off's default draw was
-  run. The extra draws of r18 and r20 covered at least 1,275 of the top's
-  2,376 windows on the 1.1 layouts.
+- DRC is sampled (52 of the slice's 260 windows and 476 of the top's 2,376
+  at each draw). On the 1.2 layouts the slice passed five draws and the top
+  three, all with 0 judged markers, so windows that no draw met were never
+  judged.
 - Beyond the default draw the mutants have no margin in places: the slice
   at `--seed 2` and the top at `--seed 3` are exactly at 26 of 30, as in
   r19. The survivors of r19 were argued to be out of reach of any port
@@ -83,8 +85,10 @@ Open:
   1.2 RTL were not analysed again. Some bench cases
   sit a few edges from the plan's stale ages, so a change of the stage
   pipeline would move them.
-- The benches have little room left. The top's runs take about 32 to 36 s of
-  the 40 s that the sign-off allows, and the slice's bench has 12 runs, the
+- The benches have little room left. The top's runs took 31.9 s on a quiet
+  machine, but 42 s in the release run, which shared the machine with the
+  extra mutant and DRC draws, and the sign-off notes that over 40 s gate
+  simulation and mutants slow down. The slice's bench has 12 runs, the
   maximum. One slice case uses a bound above the rules beneath it, which
   the interface's definition of correct tables does not include.
 - A single track of global-route overflow at a station came and went with
@@ -138,9 +142,9 @@ The project needs the ASAP7 kit with OpenROAD-flow-scripts' platform files
 in [tools/README.rst](tools/README.rst), Verilator, KLayout, and the
 installed sign-off command `signoff`, which is the project's sign-off.
 
-`make ci` passed all 12 of its steps in 12 minutes on 15 cores (with the
-record run of r22 beside it), from an empty build folder and an empty HOME,
-at commit a4753cb.
+`make ci` passed all 12 of its steps in 11 minutes on 15 cores (with two of
+the top's DRC draws beside it), from an empty build folder and an empty
+HOME, at commit 5f3a782.
 
 | Command | What it does |
 | --- | --- |
