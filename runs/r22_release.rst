@@ -390,11 +390,11 @@ DRC beyond the default draw
 The sign-off's DRC judges a sample of windows: 52 of the slice's 260 and 476
 of the top's 2,376 at each draw. Beside the release run's default draw, the
 slice ran draws 2 to 5 on the record build (whose DEF is the release
-build's, byte for byte) and the top draws 2 and 3 on the release build
-(``signoff run ... --only drc --seed N``, about 47 minutes each for the top,
-side by side). Every draw passes with 0 judged markers. The markers in the
-rules that stock blocks break too, which are not judged, number 17,480 to
-20,434 in the slice and 235,885 to 240,012 at the top.
+build's, byte for byte) and the top draws 2 to 5 on the release build
+(``signoff run ... --only drc --seed N``, about 45 minutes each for the top,
+two side by side). Every draw passes with 0 judged markers. The markers in
+the rules that stock blocks break too, which are not judged, number 17,480
+to 20,434 in the slice and 231,146 to 240,012 at the top.
 
 What failed or went unchecked
 -----------------------------
@@ -402,8 +402,7 @@ What failed or went unchecked
 - The record run's ``check-faults`` failed on the views check's fault case,
   because its pattern only matched a key budget of 300 ps. The case now sets
   the key bit to 100 ps whatever its budget, and the release run passed it.
-- The top's draws 4 and 5 were not run on these layouts, so windows that
-  none of its three draws met were not judged.
+- Windows that none of the five draws of a level met were not judged.
 - The slice testbench compares results with ``==``, so in a four-state
   simulation an unknown result passes. The sign-off runs it in two states,
   where this cannot happen, but our four-state runs of the bench need the

@@ -313,5 +313,5 @@ release runs at c7c6f49 found them unchanged.
      - 0
      - +9.4
      - 0
-     - 0, and 0 at two more DRC draws
+     - 0, and 0 at four more DRC draws
      - 11,350 cells, 340.40 mW

@@ -54,12 +54,12 @@ and so is every power figure of the banks.
 
 Closed: synthesis, scan, floorplan, power grid, placement, clock trees with
 the bank clock gates, routing with no global-route overflow, ECO, GDS, LVS,
-DRC of both levels at the default draw and more draws (four in the slice, two
-at the top), timing and electrical checks at all corners in both modes, IR
-drop, power, equivalence, crossings, gate simulation, coverage, mutants at
-three draws, flat timing, the bus plan with its layers, the slice budgets on
-both sides, the written constraints of each corner, the floorplan targets and
-the requirement monitors.
+DRC of both levels at the default draw and four more draws each, timing and
+electrical checks at all corners in both modes, IR drop, power, equivalence,
+crossings, gate simulation, coverage, mutants at three draws, flat timing, the
+bus plan with its layers, the slice budgets on both sides, the written
+constraints of each corner, the floorplan targets and the requirement
+monitors.
 
 Open:
 
@@ -75,16 +75,15 @@ Open:
   where this cannot happen. Our own four-state runs of it bind a monitor that
   fails any unknown result.
 - DRC is sampled (52 of the slice's 260 windows and 476 of the top's 2,376
-  at each draw). On the 1.2 layouts the slice passed five draws and the top
-  three, all with 0 judged markers, so windows that no draw met were never
+  at each draw). On the 1.2 layouts both levels passed five draws, all with
+  0 judged markers, so windows that no draw met were never
   judged.
 - Beyond the default draw the mutants have no margin in places: the slice
   at `--seed 2` and the top at `--seed 3` are exactly at 26 of 30, as in
   r19. The survivors of r19 were argued to be out of reach of any port
   ([runs/r19_top_mutants.rst](runs/r19_top_mutants.rst)), and those of the
-  1.2 RTL were not analysed again. Some bench cases
-  sit a few edges from the plan's stale ages, so a change of the stage
-  pipeline would move them.
+  1.2 RTL were not analysed again. Some bench cases sit a few edges from
+  the plan's stale ages, so a change of the stage pipeline would move them.
 - The benches have little room left. The top's runs took 31.9 s on a quiet
   machine, but 42 s in the release run, which shared the machine with the
   extra mutant and DRC draws, and the sign-off notes that over 40 s gate
@@ -110,7 +109,6 @@ Run records are in [runs/](runs/runs.rst), with the last verdicts in
   strip 340.4 mW on the workload at TT, 20% under 1.1. The sign-off
   command's release runs end SIGNOFF PASS at both levels. See
   [runs/r22_release.rst](runs/r22_release.rst).
-
 - 1.1, tag `v1.1` on commit 7be9980 (run r20). The same layouts as 1.0, with
   an SDC for each mode and corner among the hand-off views and the benches of
   r19. The sign-off command's release runs end SIGNOFF PASS at the slice (29
@@ -142,9 +140,9 @@ The project needs the ASAP7 kit with OpenROAD-flow-scripts' platform files
 in [tools/README.rst](tools/README.rst), Verilator, KLayout, and the
 installed sign-off command `signoff`, which is the project's sign-off.
 
-`make ci` passed all 12 of its steps in 11 minutes on 15 cores (with two of
+`make ci` passed all 12 of its steps in 10 minutes on 15 cores (with two of
 the top's DRC draws beside it), from an empty build folder and an empty
-HOME, at commit 5f3a782.
+HOME, at commit 223a3dd.
 
 | Command | What it does |
 | --- | --- |
