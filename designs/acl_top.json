@@ -20,6 +20,7 @@
     "rtl/top/acl_east_output.sv",
     "rtl/top/acl_key_ingress.sv",
     "rtl/top/acl_result_merge.sv",
+    "rtl/top/acl_revision.sv",
     "rtl/top/acl_station.sv",
     "rtl/top/acl_tag_store.sv",
     "rtl/top/acl_write_launch.sv",

@@ -5,6 +5,8 @@ export RTL_FILES := rtl/acl_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(
   rtl/acl_top.sv $(sort $(wildcard rtl/slice/*.sv))
 export SDC_FILE := constraints/acl_top.sdc
 export SYNTH_BLACKBOXES := acl_slice
+# Both ties of every revision bit, wired or not
+export KEEP_CELLS := apb_regs.revision_field.*.tie_*
 VT_LIST := RVT LVT
 
 # Slice abstract, from the slice's own macros

@@ -7,6 +7,23 @@ link_design $::env(DESIGN)
 read_constraints
 file delete $::env(REPORTS_DIR)/floorplan.txt
 
+# Kept cells
+# The revision ties stay as synthesis left them, wired or not, so that no
+# repair moves their loads onto ties of its own.
+foreach pattern $::env(KEEP_CELLS) {
+    set kept 0
+    foreach inst [[block] getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    if {$kept == 0} {
+        error "no cell matches $pattern"
+    }
+    puts "kept cells: $kept of $pattern"
+}
+
 proc round_up {value step} {
     return [expr {(($value + $step - 1) / $step) * $step}]
 }

@@ -54,6 +54,7 @@ module acl_apb_regs
   logic                      start;
   logic                      finish;
   logic [APB_DATA_BITS-1:0]  read_data;
+  logic [REVISION_BITS-1:0]  revision;
 
   // synchronizers
   acl_sync preset_sync (
@@ -72,6 +73,10 @@ module acl_apb_regs
     .clk (pclk),
     .d   (acknowledge),
     .q   (acknowledge_seen)
+  );
+
+  acl_revision revision_field (
+    .revision (revision)
   );
 
   // decode
@@ -113,7 +118,7 @@ module acl_apb_regs
     read_data = '0;
     if (taken && !apb_pwrite) begin
       case (apb_paddr)
-        APB_ID: read_data = ID_VALUE;
+        APB_ID: read_data = {ID_PREFIX, revision};
         APB_STATUS: read_data = {{(APB_DATA_BITS-3){1'b0}}, dropped, busy, ~clk_running};
         APB_WDATA_LO: read_data = wdata_lo;
         APB_WDATA_HI: read_data = wdata_hi;
