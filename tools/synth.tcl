@@ -28,6 +28,16 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_rtl -top $::env(DESIGN) -include rtl {*}$boxes {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
+# Cells that stay although nothing reads them, such as the unwired tie of
+# each revision bit
+if {[info exists ::env(KEEP_CELLS)]} {
+    foreach pattern $::env(KEEP_CELLS) {
+        set cells [get_cells -hierarchical $pattern]
+        puts "kept cells: [llength $cells] of $pattern"
+        set_dont_touch $cells
+    }
+}
+
 synthesize -effort high
 
 set reports $::env(REPORTS_DIR)
