@@ -233,6 +233,7 @@ module acl_top_tb;
       #(0.1);
       if (apb_abort) break;
       if (apb_ready_seen) begin
+        if ($isunknown(apb_error_seen)) fail($sformatf("unknown apb_pslverr in the access to %03h", addr));
         status = apb_error_seen ? 1 : 0;
         read_data = apb_data_seen;
         break;
@@ -259,6 +260,10 @@ module acl_top_tb;
   task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, output int status);
     apb_transfer(1'b0, addr, '0, data, status);
     if (status != 2 && apb_wait_cycles != 0) fail($sformatf("read of %03h was held", addr));
+    // ID and STATUS have reset values, so no bit of them may be unknown
+    if (status == 0 && (addr == ADDR_ID || addr == ADDR_STATUS) && $isunknown(data)) begin
+      fail($sformatf("read of %03h gave unknown bits %08h", addr, data));
+    end
   endtask
 
   // table writes; a window per WTARGET write for the withheld key
@@ -513,9 +518,21 @@ module acl_top_tb;
     end
   endtask
 
+  // A comparison with an unknown operand is never true, so an unknown result
+  // would pass every check of the monitor. It fails the run here instead.
+  function automatic void check_known();
+    if ($isunknown(res_valid)) begin
+      fail($sformatf("unknown res_valid %b", res_valid));
+    end else if (res_valid && $isunknown({res_tag, res_hit, res_priority, res_action, res_timeout})) begin
+      fail($sformatf("unknown result: tag %h hit %b priority %h action %h timeout %b", res_tag, res_hit,
+                     res_priority, res_action, res_timeout));
+    end
+  endfunction
+
   // result monitor
   always @(posedge clk) begin
     if (monitor_on) begin
+      check_known();
       while (key_head < key_count && key_edge[key_head] + LATENCY < edge_now) begin
         if (key_mode[key_head] == MODE_CHECK) fail($sformatf("key %0d got no result", key_head));
         key_head++;
@@ -1644,7 +1661,8 @@ module acl_top_tb;
     int status;
     apb_read(addr, data, status);
     if (status != error) fail($sformatf("read of %03h ended with status %0d, expected %0d", addr, status, error));
-    if (((data ^ value) & mask) != 0) fail($sformatf("read of %03h gave %08h, expected %08h", addr, data, value));
+    if ($isunknown(data & mask)) fail($sformatf("read of %03h gave unknown bits %08h", addr, data));
+    else if (((data ^ value) & mask) != 0) fail($sformatf("read of %03h gave %08h, expected %08h", addr, data, value));
   endtask
 
   int state_after_reset;
