@@ -198,6 +198,13 @@ module acl_slice_tb;
 
   always @(posedge clk) begin
     if (monitor_on) begin
+      // In four states an unknown result passes the == compares below, so it
+      // fails here first. The fields are free while res_valid is low.
+      if ($isunknown(res_valid) ||
+          (res_valid === 1'b1 && $isunknown({res_hit, res_timeout, res_priority, res_action}))) begin
+        fail($sformatf("unknown result: valid %b hit %b timeout %b priority %h action %h", res_valid, res_hit,
+                       res_timeout, res_priority, res_action));
+      end
       while (key_head < key_count && key_edge[key_head] + LATENCY < edge_now) begin
         if (key_check[key_head]) fail($sformatf("key %0d got no result", key_head));
         key_head++;

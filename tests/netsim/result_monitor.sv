@@ -1,7 +1,7 @@
 // Unknown results of the slice, bound into acl_slice for four-state runs
 
-// The bench compares each result with ==, which passes an unknown result
-// silently in four states, so this monitor fails the run on one instead.
+// The slice bench fails an unknown result by itself as well. The monitor
+// checks every cycle from reset on and reports how many it checked.
 module slice_result_monitor (
   input logic        clk,
   input logic        rst_n,

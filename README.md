@@ -70,10 +70,6 @@ Open:
   were not tried ([runs/r22_release.rst](runs/r22_release.rst)).
 - The result budget has the least room. The top's use moves with its
   layout (566 ps in r18, 605 ps in r22), so 45 ps are left to it.
-- The slice's bench, run in a four-state simulator, lets an unknown result
-  pass, because it compares with `==`. The sign-off runs it in two states,
-  where this cannot happen. Our own four-state runs of it bind a monitor that
-  fails any unknown result.
 - DRC is sampled (52 of the slice's 260 windows and 476 of the top's 2,376
   at each draw). On the 1.2 layouts both levels passed five draws, all with
   0 judged markers, so windows that no draw met were never
