@@ -546,6 +546,50 @@ module acl_slice_tb;
     for (int round = 0; round < 6; round++) offer_held(0, 0, 29, NO_EXPECT, 1, 8, 24, 26, 50);
   endtask
 
+  // The fan key of set 3 is offered at cycle 0 and the single key at cycle 2,
+  // and again at cycle again unless that is 0. The bank is held from slice
+  // edge first to last of the fan key.
+  task automatic fan_round(input int version, input int bank, input int first, input int last,
+                           input logic [31:0] fan_fixed, input logic [31:0] single_fixed, input int again);
+    for (int cycle = 0; cycle < 50; cycle++) begin
+      if (cycle == 0) offer(3, 0, version, fan_fixed, NO_EXPECT);
+      if (cycle == 2) offer(3, 1, version, single_fixed, NO_EXPECT);
+      if (again != 0 && cycle == again) offer(3, 1, version, NO_EXPECT, NO_EXPECT);
+      if (cycle >= first - 1 && cycle <= last - 1) begin
+        wr_valid = 1'b1;
+        wr_bank = 4'(bank);
+        wr_addr = 8'd255;
+        wr_data = '0;
+      end
+      step();
+    end
+  endtask
+
+  // Version 30 fans the first key out into six paths at level 5 while that
+  // level is held to edge 20, and the single key's path queues behind them,
+  // which fills the head and the ring. The fan key's paths are then read at
+  // edges 21 to 26, the last at its limit, so serving the single key ahead of
+  // any of them times the fan key out. The single key's repeat takes a
+  // seventh ring entry, so the six rounds start the fan at every entry.
+  task automatic ring_order();
+    apply_version(30);
+    idle(4);
+    for (int round = 0; round < 6; round++) fan_round(30, 5, 12, 20, NO_EXPECT, NO_EXPECT, 10);
+  endtask
+
+  // Version 31 fans the first key out into seven paths at level 3, which
+  // fill the held level's head and ring, so the single key's path finds the
+  // queue full and is lost. The hold ends one edge later than it must for
+  // that. The fan key times out as well, because its last paths go stale.
+  task automatic full_queue();
+    apply_version(31);
+    idle(4);
+    for (int round = 0; round < 2; round++) begin
+      if (edge_now[0] != round[0]) idle(1);
+      fan_round(31, 3, 8, 15, MUST_TIMEOUT, MUST_TIMEOUT, 0);
+    end
+  endtask
+
   // switch to another case file between tests of one run
   task automatic next_case(input string name);
     load_count = 0;
@@ -826,6 +870,8 @@ module acl_slice_tb;
         loose_leaf();
         repeated_keys();
         ring_bounds();
+        ring_order();
+        full_queue();
         stale_edges(38);
         stale_edges(31);
       end

@@ -31,6 +31,14 @@ LOOSE_TOP = 2700
 LOOSE_FILLER = 2650
 LOOSE_SECOND = 2600
 LOOSE_RULE = 2450
+FAN_CHUNK = 0xF222
+SINGLE_CHUNK = 0xF333
+FAN_TOP = 1200
+SINGLE_TOP = 1100
+ORDER_LEVEL = 4
+ORDER_PATHS = 6
+FULL_LEVEL = 2
+FULL_PATHS = 7
 ROOT_WORDS = 2
 
 
@@ -160,6 +168,28 @@ def chain_above(tables, level, child, bound=LATE_HIGH):
     return child
 
 
+def fan(tables, level, count, top, action):
+    """A node at level of count don't-care edges, each into a node of one edge that matches no key."""
+    addr = tables.allocate(level, count)
+    for index in range(count):
+        priority = top - index
+        beneath = rules(tables, [priority], action | index)
+        if level + 2 < LEVELS:
+            beneath = chain(tables, level + 2, beneath, priority, 1)
+        dead = tables.allocate(level + 1, 1)
+        tables.put(level + 1, dead, edge_word(NO_MATCH, 0xFFFF, beneath[0], beneath[1] - 1, priority))
+        tables.put(level, addr + index, edge_word(0, 0, dead, 0, priority))
+    return chain_above(tables, level, (addr, count), top)
+
+
+def fan_roots(tables, level, count):
+    """Root words that send the fan key to count paths below level and the single key to one."""
+    many = fan(tables, level, count, FAN_TOP, 0x0E00 | level << 4)
+    one = fan(tables, level, 1, SINGLE_TOP, 0x0E80 | level << 4)
+    return [edge_word(FAN_CHUNK, 0xFFFF, many[0], many[1] - 1, FAN_TOP),
+            edge_word(SINGLE_CHUNK, 0xFFFF, one[0], one[1] - 1, SINGLE_TOP)]
+
+
 def build(args):
     rng = random.Random(args.seed)
     case = Case(args.command)
@@ -190,6 +220,10 @@ def build(args):
 
     # version 29: the loose leaf fork
     roots.append(root_words(loose_leaf(tables), LOOSE_TOP))
+
+    # version 30: six paths of the fan key below level 4; 31: seven below level 2
+    roots.append(fan_roots(tables, ORDER_LEVEL, ORDER_PATHS))
+    roots.append(fan_roots(tables, FULL_LEVEL, FULL_PATHS))
 
     for addr, word in enumerate(roots[0]):
         tables.put(0, addr, word)
@@ -227,10 +261,16 @@ def build(args):
     for level in STOP_LEVELS:
         key = key_of([any_chunk() for _ in range(LEVELS)])
         case.key(2, key, [expect(version, key, strict=True) for version in versions])
+    # set 3: the fan key and the single key of versions 30 and 31
+    for first in (FAN_CHUNK, SINGLE_CHUNK):
+        key = key_of([first] + [any_chunk() for _ in range(LEVELS - 1)])
+        case.key(3, key, [expect(version, key, strict=True) for version in versions])
     case.notes.append("versions 0 to 11: bound 2^v; 12: two-word nodes; 13 to 16: late forks above levels 5 to 8")
     case.notes.append("versions 17 to 20: stopping forks above levels 4 to 7; 21 to 28: an invalid first word "
                       "at levels 1 to 8; 29: the loose leaf fork")
-    case.notes.append("set 1: late-fork keys by level, with and without the filler child")
+    case.notes.append("versions 30 and 31: fans of six paths below level 4 and of seven below level 2")
+    case.notes.append("set 1: late-fork keys by level, with and without the filler child; "
+                      "set 3: the fan key, then the single key")
     return case
 
 
