@@ -31,6 +31,12 @@ proc load_top_built_design {database} {
     set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 }
 
+# Port budgets against the built tree, and the slices' own budgets
+proc refresh_top_budgets {} {
+    refresh_budgets
+    source $::env(SLICE_BUDGET_SDC)
+}
+
 # Mean of the clock arrivals at a list of pins in one corner
 proc mean_arrival {pins corner} {
     set sum 0.0

@@ -194,7 +194,7 @@ report_top_clock_tree $reports
 
 # Budgets behind the tree
 set ::clock_tree_built 1
-refresh_budgets
+refresh_top_budgets
 estimate_parasitics -placement
 
 # Repair at the slow and fast corners

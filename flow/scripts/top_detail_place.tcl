@@ -5,6 +5,7 @@ load_design $::env(OUTPUT_DIR)/4_2_scan_stitch.odb
 
 check_constrained
 estimate_parasitics -placement
+source $::env(SLICE_BUDGET_SDC)
 
 # Port buffers
 # Timing-driven placement put buffers of its own on some port nets, and

@@ -50,7 +50,7 @@ foreach layer {M4 M6 M7} {
 file delete $::env(REPORTS_DIR)/congestion_global.rpt
 global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_global.rpt
 estimate_parasitics -global_routing
-refresh_budgets
+refresh_top_budgets
 estimate_parasitics -global_routing
 
 set reports global_route.txt

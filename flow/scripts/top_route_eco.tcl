@@ -7,7 +7,7 @@ proc extracted_timing {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(OUTPUT_DIR)/5_4_eco.spef
     read_spef $::env(OUTPUT_DIR)/5_4_eco.spef
-    refresh_budgets
+    refresh_top_budgets
 }
 
 proc misses {} {
