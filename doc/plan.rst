@@ -405,6 +405,30 @@ only, where the period is 10 ns, so each way gets 4 ns and the slice keeps
 modes in one period, can still repair them. ``doc/integration.rst`` gives the
 measured use and slack of each group on the release layouts.
 
+The top is laid out against the slice's Liberty views, which hold only the
+whole path, so the top's own part used to move with every layout of the top
+(the results took 566 ps in one and 605 ps in the next). The top's placement
+repair, its tree and every later repair therefore also read
+``constraints/acl_top_budgets.sdc``, which bounds the top's part of each
+group as the budget table counts it. The mean register arrival of a slice is
+taken as the arrival at its clock pin plus the registers' mean insertion
+behind it (``SLICE_INSERTION_EARLY`` and ``SLICE_INSERTION_LATE`` in the
+top's settings), and as 0 while the clock is still ideal. An input pin gets a
+data check from the clock port, so that the library's own setup check at the
+pin stays in force. For example, a key pin of a slice whose clock pin sees
+clk at 539.8 ps late gets its required time at 539.8 + 314.2 + 450 = 1304 ps.
+The paths out of a result pin are bounded from the first top pin on its net
+to the top's registers, with the credit for shared clock wires that the same
+path gets in flat timing, while the paths from the slice's clock still run
+through to their single-cycle checks. On the layouts of the top, the bounds
+of the functional groups read within 1.1 ps of the budget table's margins.
+A scan chain that leaves the strip at an output port is bounded without the
+clock arrival at the top's registers, so its margin reads about 0.7 ns
+smaller than the table's, which still leaves 2.8 ns. Sign-off does not
+read them, since the budget table judges the split and flat timing the whole
+path. The slice's ``scan_en`` is not bounded, because shift mode holds it by
+case analysis.
+
 Spine buses
 -----------
 
