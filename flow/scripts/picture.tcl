@@ -7,6 +7,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 set stage $::env(PICTURE_STAGE)
 read_def $::env(OUTPUT_DIR)/$stage.def
 
+# Spare cells in a highlight colour of their own
+select -type Inst -name {^spare_} -highlight 1
+
 # Supply shapes hide the cells, so they are left out
 set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
 
