@@ -1083,3 +1083,93 @@ chain 5 its ``pclk`` registers. Clock gates (ICG cells with the scan enable on
 SE) serve the key chunk stores, the queue entries, the SRAM banks and the
 stations. SRAMs, clock gates and synchronizers sit behind wrappers. SLVT stays
 under 25% of cells.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a late change of
+function can be made by wiring them in the metal layers alone. Spares stand
+in clusters next to the logic where such changes land, because a spare that
+is far from its use costs a long wire on a path that was closed without it.
+
+A late change is most often a missed qualifier on an enable or a valid bit,
+a field bit forced or masked, an inverted polarity, one more compare bit, a
+changed select or one more state bit. One cluster therefore holds the
+following cells, all regular Vt and of drives that the flow also uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Standard cluster
+     - East output cluster
+   * - Inverter
+     - INVx2
+     - 4
+     - 8
+   * - Buffer
+     - BUFx2
+     - 2
+     - 2
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 4 each
+     - 4 each
+   * - AND2, OR2
+     - AND2x2, OR2x2
+     - 2 each
+     - 8 each
+   * - XOR2
+     - XOR2x1
+     - 2
+     - 2
+   * - AO21, OA21, AOI21, OAI21
+     - AO21x1, OA21x2, AOI21x1, OAI21x1
+     - 2 each
+     - 2 each
+   * - AOI22
+     - AOI22x1
+     - 2
+     - 2
+   * - Flip-flop
+     - DFFHQNx1
+     - 4
+     - 4
+   * - Tie low, tie high
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - 1 each
+   * - Cells
+     -
+     - 36
+     - 52
+
+The kit has no two-input multiplexer, so an AOI22 with an inverter stands in
+for one. Its only flip-flop with a reset (DFFASRHQN) is not used by the flow,
+so a spare register with a reset is a DFFHQNx1 behind a spare AND2, which is
+how synthesis builds every synchronous reset of the design. Every spare input
+is tied to the cluster's low tie, every output is left open, and the spares
+are marked so that no repair, resizing, buffer removal or tie fan-out repair
+touches them. Spare flip-flops stay out of the scan chains and off the clock
+tree, with their clock pins on the tie.
+
+The slice has ten standard clusters, 360 cells. Each level stage and the
+leaf stage has one under the pin edge of its bank, where the stage logic
+gathers, and the result collect has one at the result pins. The top has
+seven standard clusters and two east output clusters, 356 cells. Three stand
+in the west fence (at its west and east ends for the key ingress and in its
+middle for the APB registers), one at the east side of each station's fence,
+one at the west side of the east output's fence where its registers stand
+and one at the result pins. A bit-wise change of a result field needs one
+two-input gate a bit, and ``res_action`` is 16 bits wide, so the two east
+output clusters together hold 16 OR2, 16 AND2 and 16 inverters, and the
+spare check requires them within 30 um of the east output registers.
+
+The floorplan scripts find each cluster's anchor by query (a bank by its
+instance name, a fence by its region, or the pins of a port group) and place
+every cell on the nearest free site, before global placement, with a fixed
+placement status. ``make check-spares`` compares the final layout of each
+level with the list that its floorplan wrote and fails if a spare is missing,
+moved, resized or wired. The layout pictures draw the spares in a colour of
+their own.
