@@ -139,8 +139,20 @@ if {[llength $missing]} {
 }
 
 # Every endpoint timed
+# Spare flops have their clock pin on a tie, so those pins are taken off the
+# list, and a heading with no pin left under it goes too.
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock}
-set text [string trim $text]
+set lines [split $text \n]
+set spare_pins [llength [lsearch -all -regexp $lines {^\s+(\S+/)?spare_\S+/CLK\s*$}]]
+set lines [lsearch -all -inline -not -regexp $lines {^\s+(\S+/)?spare_\S+/CLK\s*$}]
+set kept {}
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[string match Warning:* $line] && ![string match { *} [lindex $lines $index+1]]} continue
+    lappend kept $line
+}
+set text [string trim [join $kept \n]]
+note "spare flops' clock pins on their ties: $spare_pins"
 if {$text ne ""} {
     fault "untimed endpoints or clock pins:\n[join [lrange [split $text \n] 0 20] \n]"
 } else {
