@@ -1049,6 +1049,201 @@ release 1.2 beside them in ``runs/r22_release.rst``. On the workload at TT a
 slice draws 52.7 mW without the bank clock gates and 42.1 mW with them, and
 the strip 425.1 and 340.4 mW.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a late change of
+function can be made in the metal layers alone. The spares stand in small
+clusters next to the units where such changes land. A cluster holds enough
+for a typical fix in one unit: a compare or an enable that needs another
+term, a polarity, a bit-wise compare of a key chunk, or one or two extra
+state bits. Every cell comes from the primary Vt (RVT) at a drive that the
+flow does not bar.
+
+.. list-table:: Contents of a cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Area (um2)
+     - Standard cluster
+     - East output cluster
+   * - inverter
+     - ``INVx2``
+     - 0.058
+     - 4
+     - 8
+   * - buffer
+     - ``BUFx2``
+     - 0.073
+     - 2
+     - 2
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 0.087
+     - 4 each
+     - 4 each
+   * - AND2, OR2
+     - ``AND2x2``, ``OR2x2``
+     - 0.087
+     - 2 each
+     - 8 each
+   * - XOR2
+     - ``XOR2x1``
+     - 0.175
+     - 2
+     - 2
+   * - AO21, OA21
+     - ``AO21x1``, ``OA21x2``
+     - 0.087, 0.102
+     - 2 each
+     - 2 each
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - 0.117
+     - 2 each
+     - 2 each
+   * - AOI22
+     - ``AOI22x1``
+     - 0.146
+     - 2
+     - 2
+   * - flip-flop
+     - ``DFFHQNx1``
+     - 0.292
+     - 4
+     - 4
+   * - tie high, tie low
+     - ``TIEHIx1``, ``TIELOx1``
+     - 0.044
+     - 1 each
+     - 1 each
+   * - total
+     -
+     -
+     - 36 cells, 4.17 um2
+     - 52 cells, 5.45 um2
+
+The RVT kit has no 2-input mux, so an AOI22 with one of the inverters stands
+in for it. The kit's only flip-flop with a reset pin (``DFFASRHQNx1``) has no
+scan twin and is barred from the flow, and the design has no asynchronous
+reset below the synchronizers anyway. A spare register with reset is
+therefore built as every register with reset in the design is: a
+``DFFHQNx1`` behind one of the cluster's AND2 gates. Two of the four flops of
+a cluster are meant for that and two for plain state or a delay stage.
+
+The east output's clusters are sized from its widest result field. A
+bit-wise change of ``res_action`` (16 bits), such as masking it or forcing
+bits, needs one two-input gate a bit and may need the bit inverted, so the
+two east clusters together hold 16 OR2, 16 AND2 and 16 inverters.
+
+Where the clusters stand
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cluster is found from its anchor by a query in the floorplan
+(``SPARE_CLUSTERS`` in the level's settings): a bank, a fence or a group of
+port pins. Its cells take the free sites nearest the anchor, flip-flops
+first, and never sit on a tap, a macro or a macro's halo.
+
+.. list-table:: Clusters of the slice
+   :header-rows: 1
+
+   * - Clusters
+     - Anchor
+     - Unit
+   * - ``l0`` to ``l7``
+     - the stage's bank, below its pin edge
+     - level stage
+   * - ``leaf``
+     - the leaf bank, below its pin edge
+     - leaf stage
+   * - ``collect``
+     - the ``res_*`` pins on the spine edge
+     - result collect
+
+.. list-table:: Clusters of the top
+   :header-rows: 1
+
+   * - Clusters
+     - Anchor
+     - Unit
+   * - ``ingress_0``, ``apb``, ``ingress_1``
+     - the west fence, at its west side, centre and east side
+     - key ingress at both ends of its stretch, the APB registers between
+   * - ``station_0`` to ``station_3``
+     - the station's fence, at its east side
+     - station
+   * - ``east_0``
+     - the east fence, at its west side
+     - east output registers
+   * - ``east_1``
+     - the ``res_*`` pins on the east edge
+     - east output
+
+The east output's registers land at the west side of the east fence, next
+to the last slice pair, so ``east_0`` stands among them and ``east_1`` about
+20 um east of them at the pins. ``make check-spares`` requires at least 16
+of each of OR2, AND2 and inverter within 30 um of a register of
+``east_output`` in the final layout.
+
+The fences of the top are inclusive: their members must stay inside, and
+other cells may stand there too. The spares join no fence group, because
+the top's global placement removes every buffer of a group.
+
+Totals
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Flip-flops
+     - Area (um2)
+     - Share
+   * - slice
+     - 10
+     - 360
+     - 40
+     - 41.70
+     - 0.18% of the core
+   * - top
+     - 9
+     - 356
+     - 36
+     - 40.09
+     - 0.12% of the top's own rows (0.02% of its core, slices included)
+
+With eight slices the strip carries 3,236 spares in 89 clusters. The
+outlines do not change, and the slice's utilization rises by 0.18 points.
+
+Keeping them
+~~~~~~~~~~~~
+
+The spares are made in the floorplan (``flow/scripts/spares.tcl``), in the
+slice's ``floorplan.tcl`` and in the top's ``top_fences.tcl``, where the
+fences they are anchored on exist. Every input is tied to the cluster's
+``TIELOx1`` and every output is left open. The cells and the tie nets are
+``dont_touch`` and the cells are placed ``FIRM``, so global and detailed
+placement, repair, buffer removal, tie fan-out repair and fill leave them
+alone. A spare flop's clock pin is on the tie net, so the clock tree never
+sees it, and the scan swap and stitching skip spares. The flow's check of
+unclocked register pins passes over spare flops for the same reason.
+
+``make check-spares`` compares each level's final layout with the list
+that its floorplan wrote (``build/LEVEL/reports/spares.tsv``): the count by
+kind, each cell's place, orientation, placement status and master, inputs
+on their own cluster's tie and nothing else, and outputs open.
+``make spares-faults`` lays five faults on the slice (a spare moved,
+resized, removed, an output wired, an input moved onto ``rst_n``) and
+requires the check to fail on each. The layout pictures draw the spares in
+cyan.
+
+To use a spare, an ECO disconnects the inputs it needs from the tie net
+(the net and the cell must be released from ``dont_touch`` first), wires
+them and the output, and reroutes the touched nets.
+
 Test
 ----
 
