@@ -50,5 +50,13 @@ export CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
   DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*
 
+# Spare cells by kind. The kit has no 2-input mux, so an AOI22 and an
+# inverter stand in for one. Its only flop with a reset (DFFASRHQN) is barred
+# above, so a spare register with reset is a DFFHQN behind a spare AND2, the
+# way synthesis builds every synchronous reset of the design.
+export SPARE_KINDS := $(foreach pair,inv:INVx2 buf:BUFx2 nand2:NAND2x1 nor2:NOR2x1 and2:AND2x2 or2:OR2x2 \
+  xor2:XOR2x1 ao21:AO21x1 oa21:OA21x2 aoi21:AOI21x1 oai21:OAI21x1 aoi22:AOI22x1 dff:DFFHQNx1 \
+  tiehi:TIEHIx1 tielo:TIELOx1,{$(subst :, ,$(pair))_ASAP7_75t_$(PRIMARY_VT_TAG)})
+
 # Scan swap, plain flop and its scan twin by drive
 export SCAN_SWAP := DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3

@@ -23,16 +23,25 @@ set core [[block] getCoreArea]
 set die [[block] getDieArea]
 set halo [database_units $::env(MACRO_HALO)]
 
-# Utilization: cells, taps and macros over the core, a little under the target
+# Utilization: cells, taps, spares and macros over the core, a little under
+# the target
 set used 0.0
+set spare_area 0.0
+set spares 0
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set used [expr {$used + $area}]
+    if {[is_spare $inst]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
+    }
 }
 set utilization [expr {100 * $used / [$core area]}]
 set target $::env(TARGET_UTILIZATION)
 judge utilization [expr {$utilization <= $target && $utilization >= $target - 5}] \
-    [format "%.1f%% against %s%% after the flow" $utilization $target]
+    [format "%.1f%% against %s%% after the flow, of which %d spares %.2f%%" $utilization $target \
+        $spares [expr {100 * $spare_area / [$core area]}]]
 
 # Banks: order, orientation, flush with the outer edge
 set previous [$core xMin]
@@ -142,7 +151,10 @@ set scan_flops [lmap inst [[block] getInsts] {
     expr {[[$inst getMaster] findMTerm SI] ne "NULL" ? [$inst getName] : [continue]}
 }]
 set plain [llength [lmap inst [[block] getInsts] {
-    expr {[string match DFF* [[$inst getMaster] getName]] ? 1 : [continue]}
+    expr {[string match DFF* [[$inst getMaster] getName]] && ![is_spare $inst] ? 1 : [continue]}
+}]]
+set spare_flops [llength [lmap inst [[block] getInsts] {
+    expr {[is_spare $inst] && [[$inst getMaster] isSequential] ? 1 : [continue]}
 }]]
 set seen {}
 set lengths {}
@@ -175,7 +187,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 judge "scan chains" [expr {$chains_ok && $spread <= 1}] "lengths $lengths"
 judge "scan coverage" [expr {[dict size $seen] == [llength $scan_flops] && $plain == 0}] \
-    "[dict size $seen] of [llength $scan_flops] scan flops in chains, $plain plain flops"
+    "[dict size $seen] of [llength $scan_flops] scan flops in chains, $plain plain flops, $spare_flops spare flops left out"
 
 # Routing layers against the specification's limits
 set limits [open signoff/$::env(DESIGN).limits.toml]

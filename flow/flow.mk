@@ -26,7 +26,7 @@ digest = mkdir -p $(OUTPUT_DIR) $(REPORTS_DIR) $(LOG_DIR); \
 # Time and peak memory of each step go to the end of its log.
 timed = /usr/bin/time -f 'elapsed %e s, peak memory %M kB' -a -o $(LOG_DIR)/$(1).log
 
-LAYOUT_SCRIPTS := flow/scripts/common.tcl
+LAYOUT_SCRIPTS := flow/scripts/common.tcl flow/scripts/spares.tcl
 
 .PHONY: all synth floorplan pdn place cts global_route route eco final views check picture congestion run clean FORCE
 all: place check picture congestion final views

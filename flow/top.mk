@@ -90,7 +90,7 @@ $(SYNTH_NETLIST): $(OUTPUT_DIR)/.synth.digest
 	$(call timed,$(LOG_DIR)/1_synth.log) $(SYNTH) 2>&1 | tee -a $(LOG_DIR)/1_synth.log
 
 # Layout stages: stage, script, input
-LAYOUT_INPUTS := flow/scripts/common.tcl $(LAYOUT_HOOKS) $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS) $(SETTINGS)
+LAYOUT_INPUTS := flow/scripts/common.tcl flow/scripts/spares.tcl $(LAYOUT_HOOKS) $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS) $(SETTINGS)
 
 define stage
 $(OUTPUT_DIR)/.$(1).digest: $(3) FORCE

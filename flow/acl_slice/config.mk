@@ -42,6 +42,22 @@ export PIN_ORDER := \
   {L6 {key_data[31:16]}} {L7 {key_data[15:0]}} \
   {east< {scan_out[3:0]}}
 
+# Spare cells
+# A cluster stands below the pin edge of each stage's bank and one above the
+# result pins for the collect. The plan derives the contents.
+export SPARE_CLUSTER := dff 4 inv 4 buf 2 nand2 4 nor2 4 and2 2 or2 2 xor2 2 \
+  ao21 2 oa21 2 aoi21 2 oai21 2 aoi22 2 tielo 1 tiehi 1
+export SPARE_CLUSTERS := \
+  {l0 macro *g_level*0*u_bank* - SPARE_CLUSTER} {l1 macro *g_level*1*u_bank* - SPARE_CLUSTER} \
+  {l2 macro *g_level*2*u_bank* - SPARE_CLUSTER} {l3 macro *g_level*3*u_bank* - SPARE_CLUSTER} \
+  {leaf macro *u_leaf*u_bank* - SPARE_CLUSTER} \
+  {l4 macro *g_level*4*u_bank* - SPARE_CLUSTER} {l5 macro *g_level*5*u_bank* - SPARE_CLUSTER} \
+  {l6 macro *g_level*6*u_bank* - SPARE_CLUSTER} {l7 macro *g_level*7*u_bank* - SPARE_CLUSTER} \
+  {collect pins res_* centre SPARE_CLUSTER}
+export SPARE_INSET := 1.0
+export SPARE_REACH := 15.0
+export SPARE_MACRO_HALO := $(MACRO_HALO)
+
 # Power grid
 export PDN_PIN_LAYER := M5
 # The top feeds each strap only where its M8 straps cross, so a slice's whole

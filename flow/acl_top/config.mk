@@ -36,6 +36,32 @@ export WEST_INSTANCES := ingress.* write_launch.* apb_regs.* reset_sync.*
 export TAG_INSTANCES := tag_store.*
 export EAST_INSTANCES := east_output.*
 
+# Spare cells
+# Three clusters in the west fence (key ingress at both ends, the APB block
+# between), one at the east side of each station and two at the east output.
+# The east ones hold a result field's worth of OR2, AND2 and inverters
+# together, one beside the fence's west side where the output registers
+# stand and one at the result pins.
+export SPARE_CLUSTER := dff 4 inv 4 buf 2 nand2 4 nor2 4 and2 2 or2 2 xor2 2 \
+  ao21 2 oa21 2 aoi21 2 oai21 2 aoi22 2 tielo 1 tiehi 1
+export SPARE_EAST_CLUSTER := dff 4 inv 8 buf 2 nand2 4 nor2 4 and2 8 or2 8 xor2 2 \
+  ao21 2 oa21 2 aoi21 2 oai21 2 aoi22 2 tielo 1 tiehi 1
+export SPARE_CLUSTERS := \
+  {ingress_0 fence west west SPARE_CLUSTER} {apb fence west centre SPARE_CLUSTER} \
+  {ingress_1 fence west east SPARE_CLUSTER} \
+  {station_0 fence station_0 east SPARE_CLUSTER} {station_1 fence station_1 east SPARE_CLUSTER} \
+  {station_2 fence station_2 east SPARE_CLUSTER} {station_3 fence station_3 east SPARE_CLUSTER} \
+  {east_0 fence east west SPARE_EAST_CLUSTER} {east_1 pins res_* centre SPARE_EAST_CLUSTER}
+export SPARE_INSET := 1.0
+export SPARE_REACH := 10.0
+export SPARE_MACRO_HALO := $(SLICE_HALO)
+# A bit-wise change of res_action needs a two-input gate a bit, so the final
+# layout must keep 16 of each of these within 30 um of the output registers.
+export SPARE_NEAR_REGISTERS := east_output.*
+export SPARE_NEAR_KINDS := or2 and2 inv
+export SPARE_NEAR_COUNT := 16
+export SPARE_NEAR_DISTANCE := 30.0
+
 # Pins on the two short edges, listed from north to south. The anchor pin
 # sits at the height of the spine's centre line. On the west edge that is the
 # middle of the key, the widest bus, so that it enters the spine evenly.

@@ -108,6 +108,11 @@ proc database_units {value} {
     return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
+# Spare cells, by the name that the floorplan gives them
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 proc macros {} {
     set found {}
     foreach inst [[block] getInsts] {
@@ -118,9 +123,19 @@ proc macros {} {
     return $found
 }
 
-# Every endpoint timed
+# Every endpoint timed. Spare flops are clocked from a tie, so their clock
+# pins are taken off the list of unclocked pins, and a heading with no pin
+# left under it goes too.
 proc check_constrained {} {
     with_output_to_variable text [list check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
+    set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s+spare_\S+/\S+\s*$}]
+    set kept {}
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        if {[string match Warning:* $line] && ![string match { *} [lindex $lines $index+1]]} continue
+        lappend kept $line
+    }
+    set text [join $kept \n]
     if {[string trim $text] ne ""} {
         puts $text
         error "constraints leave endpoints or clock pins untimed"
@@ -264,6 +279,7 @@ proc report_clock_tree {name} {
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
+        if {[is_spare [sta::sta_to_db_inst $cell]]} continue
         dict set pins [get_full_name $pin] $pin
     }
     set ports {}
@@ -310,23 +326,31 @@ proc report_clock_tree {name} {
 }
 
 # Utilization as the specification counts it: cells, taps and macros over the
-# core, fill left out
+# core, fill left out. Spares count in it, and are also given apart.
 proc report_utilization {name} {
     set used 0
     set cells 0
+    set spares 0
+    set spare_area 0
     set flavours {}
     foreach inst [[block] getInsts] {
         set master [$inst getMaster]
         if {[$master getType] eq "CORE_SPACER"} continue
-        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-        if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set used [expr {$used + $area}]
+        if {[is_spare $inst]} {
+            incr spares
+            set spare_area [expr {$spare_area + $area}]
+        } elseif {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
             incr cells
             regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
             dict incr flavours $flavour
         }
     }
     set core [[block] getCoreArea]
-    set text [format "cells %d without taps, utilization %.1f%% of the core" $cells [expr {100 * $used / [$core area]}]]
+    set text [format "cells %d without taps and spares, spares %d (%.2f um2, %.2f%% of the core), utilization %.1f%% of the core, %.1f%% without spares" \
+        $cells $spares [microns [microns $spare_area]] [expr {100 * $spare_area / [$core area]}] \
+        [expr {100 * $used / [$core area]}] [expr {100 * ($used - $spare_area) / [$core area]}]]
     dict for {flavour count} $flavours {
         append text [format ", %s %.1f%%" $flavour [expr {100.0 * $count / $cells}]]
     }

@@ -86,6 +86,7 @@ set count 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
+    if {[is_spare [sta::sta_to_db_inst $cell]]} continue
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     incr count
 }

@@ -5,6 +5,7 @@ load_libraries
 read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN)
 read_constraints
+file delete $::env(REPORTS_DIR)/floorplan.txt
 
 # Die and rows
 set width $::env(DIE_WIDTH)
@@ -160,6 +161,10 @@ foreach term [[block] getBTerms] {
         error "[$term getName] has no place in the pin order"
     }
 }
+
+# Spare cells
+source flow/scripts/spares.tcl
+place_spares floorplan.txt
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -12,7 +12,9 @@ if {$enable eq "NULL"} {
 # RTL stay. SDFH stores SE ? SI : D and drives QN alone, as DFFHQN does, so the
 # functional polarity is unchanged and only the chains invert bit by bit.
 set swapped 0
+# Spare flops stay plain and off the chains.
 foreach inst [[block] getInsts] {
+    if {[is_spare $inst]} continue
     set master [[$inst getMaster] getName]
     if {![regexp {^([A-Z0-9]+x\d+)_(ASAP7_75t_\w+)$} $master -> plain kind]} continue
     if {![dict exists $::env(SCAN_SWAP) $plain]} continue
@@ -48,7 +50,7 @@ foreach inst [[block] getInsts] {
 
 # No plain flop may be left out of the chains
 foreach inst [[block] getInsts] {
-    if {[string match DFF* [[$inst getMaster] getName]]} {
+    if {[string match DFF* [[$inst getMaster] getName]] && ![is_spare $inst]} {
         error "[$inst getName] ([[$inst getMaster] getName]) has no scan twin"
     }
 }

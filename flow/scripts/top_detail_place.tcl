@@ -76,9 +76,16 @@ report_line $reports [format "slew, load and fanout violations: %d %d %d" {*}$li
 set cells 0
 set buffers 0
 set area 0.0
+set spares 0
+set spare_area 0.0
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[is_spare $inst]} {
+        incr spares
+        set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+        continue
+    }
     incr cells
     if {[string match {BUF*} [$master getName]]} {
         incr buffers
@@ -96,8 +103,9 @@ foreach inst [[block] getInsts] {
         set taps [expr {$taps + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
     }
 }
-report_line $reports [format "cells %d without taps, %d buffers, %.1f um2, %.1f%% of the free rows (%.0f um2)" \
-    $cells $buffers [microns [microns $area]] [expr {100 * $area / ($rows - $taps)}] [microns [microns [expr {$rows - $taps}]]]]
+report_line $reports [format "cells %d without taps and spares, %d buffers, %.1f um2, %.1f%% of the free rows (%.0f um2), spares %d, %.1f um2, %.2f%%" \
+    $cells $buffers [microns [microns $area]] [expr {100 * $area / ($rows - $taps)}] [microns [microns [expr {$rows - $taps}]]] \
+    $spares [microns [microns $spare_area]] [expr {100 * $spare_area / ($rows - $taps)}]]
 
 save_stage 4_place
 write_def $::env(OUTPUT_DIR)/4_place.def

@@ -175,4 +175,10 @@ foreach name [lsort [dict keys $joined]] {
     report_line fences.txt [format "%-9s %4d gates joined by their drivers" $name [dict get $joined $name]]
 }
 
+# Spare cells
+# They join no fence, because global placement removes every buffer of a
+# fence's group. The fences are inclusive, so a spare may still stand inside.
+source flow/scripts/spares.tcl
+place_spares fences.txt
+
 save_stage 2_3_fences
