@@ -7,8 +7,8 @@ CHECK_THREADS ?= 4
 # the root, where they would leak into the slice's flow.
 ifeq ($(CHECK_SETTINGS),)
 
-.PHONY: check-flat check-bus-plan check-targets check-views check-faults check-cell-counts budget-table power-report gate-enables
-check-flat check-bus-plan check-targets check-views check-faults check-cell-counts budget-table power-report gate-enables:
+.PHONY: check-flat check-bus-plan check-targets check-views check-faults check-cell-counts check-spares spares-faults budget-table power-report gate-enables
+check-flat check-bus-plan check-targets check-views check-faults check-cell-counts check-spares spares-faults budget-table power-report gate-enables:
 	$(MAKE) --no-print-directory -f flow/checks.mk CHECK_SETTINGS=1 \
 	  LAYOUT_THREADS=$(CHECK_THREADS) $(patsubst check-%,%,$@)
 
@@ -137,6 +137,30 @@ cell-counts:
 	test $$(wc -l < $(REPORTS)/cell_counts.txt) -eq $(words $(COUNT_RUNS))
 	cat $(REPORTS)/cell_counts.txt
 
+# Spare cells of each level in its final layout against the list that its
+# floorplan wrote. SPARE_STAGE=4_place judges a placed slice.
+SPARE_STAGE ?= 6_final
+SPARE_LEVELS := acl_slice acl_top
+.PHONY: spares $(addprefix spares-,$(SPARE_LEVELS)) spares-faults
+spares: $(addprefix spares-,$(SPARE_LEVELS))
+
+$(addprefix spares-,$(SPARE_LEVELS)): spares-%:
+	mkdir -p $(REPORTS) $(LOGS)
+	rm -f $(REPORTS)/spares_$*.txt
+	SPARE_DB=build/$*/$(SPARE_STAGE).odb SPARE_MANIFEST=build/$*/reports/spares.tsv SPARE_REPORT=$(REPORTS)/spares_$*.txt \
+	  $(if $(filter acl_slice,$*),SPARE_NEAR_REGISTERS=) \
+	  $(LAYOUT) -log $(LOGS)/spares_$*.log flow/checks/spares.tcl > /dev/null; \
+	  status=$$?; cat $(REPORTS)/spares_$*.txt || tail $(LOGS)/spares_$*.log; exit $$status
+
+# A slice with a spare moved, one resized, one removed, an output wired and
+# an input taken off its tie
+spares-faults:
+	$(call fault_run,spares,spares-acl_slice,spares_acl_slice.txt)
+	for item in count present place master inputs outputs; do \
+	  grep -q "^FAIL $$item " $(FAULTS)/spares/spares_acl_slice.txt \
+	    || { echo "the spare check missed: $$item"; exit 1; }; \
+	done
+
 # Enable timing of the slice's bank clock gates, setup at SS and hold at FF
 GATE_CORNERS := SS FF
 .PHONY: gate-enables $(addprefix gate-enables-,$(GATE_CORNERS))
@@ -263,7 +287,7 @@ define fault_run
 	grep '^FAIL' $(FAULTS)/$(1)/$(3)
 endef
 
-faults: flat-faults bus-plan-faults targets-faults views-faults power-report-faults budget-faults gate-enables-faults
+faults: flat-faults bus-plan-faults targets-faults views-faults power-report-faults budget-faults gate-enables-faults spares-faults
 
 flat-faults: $(TOP_NETLIST) $(call top_spef,SS)
 	$(call fault_run,flat_timing,flat-func_SS,flat_func_SS.txt)

@@ -10,10 +10,10 @@ TOP_BENCH_JOBS := 7
 # Lanes run side by side, each step of a lane after the one before. The
 # benches and mutants take longest and need nothing that the flow builds.
 CI_LANES := "bench-slice" "bench-top" \
-  "tests lock bank-gates slice-flow floorplan-faults equiv equiv-fault top-synth early-slice early-top"
+  "tests lock bank-gates slice-flow floorplan-faults spares equiv equiv-fault top-synth early-slice early-top"
 CI_STEPS := $(subst ",,$(CI_LANES))
 
-.PHONY: ci ci-tests ci-lock ci-bank-gates ci-bench-slice ci-bench-top ci-slice-flow ci-floorplan-faults \
+.PHONY: ci ci-tests ci-lock ci-bank-gates ci-bench-slice ci-bench-top ci-slice-flow ci-floorplan-faults ci-spares \
   ci-equiv ci-equiv-fault ci-top-synth ci-early-slice ci-early-top equiv-run equiv-fault-run
 
 # Every step runs, whatever failed before it, and counts once. A step's log
@@ -83,6 +83,12 @@ ci-floorplan-faults:
 	  grep -q "^FAIL $$item " $(CI_DIR)/floorplan_faults/check_floorplan.failed.txt \
 	    || { echo "the floorplan check missed: $$item"; exit 1; }; \
 	done
+
+# The placed slice keeps every spare as its floorplan put it, and the spare
+# check fails on a slice with faults.
+ci-spares:
+	$(MAKE) --no-print-directory -f flow/checks.mk CHECK_SETTINGS=1 SPARE_STAGE=4_place \
+	  REPORTS=$(CI_DIR)/spares spares-acl_slice spares-faults
 
 # Placed slice netlist against the RTL, and a netlist with one gate changed,
 # which must be found unequal (exit 1) and not merely left undecided

@@ -27,9 +27,10 @@ if {$stage eq "1_synth"} {
 }
 
 # Kinds by the names that the repair, clock tree and tap commands give their
-# cells, and by the names of the top's own clock tree (clk_trunk and so on).
-# Everything else, restructured gates included, is logic.
-set kinds {logic taps {clock tree} {hold buffers} repeaters macros {fill and decap}}
+# cells, and by the names of the top's own clock tree (clk_trunk and so on)
+# and of the spares. Everything else, restructured gates included, is logic.
+set kinds {logic taps {clock tree} {hold buffers} repeaters spares macros {fill and decap}}
+set spare_area 0.0
 foreach kind $kinds {
     set count($kind) 0
 }
@@ -38,6 +39,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set kind macros
+    } elseif {[string match spare_* $name]} {
+        set kind spares
+        set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
     } elseif {[string match FILLER_* $name]} {
         set kind {fill and decap}
     } elseif {[$master getType] eq "CORE_WELLTAP" || [regexp {^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_} $name]} {
@@ -57,12 +61,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 set total 0
 set fields {}
 foreach kind $kinds {
-    if {$kind ni {macros {fill and decap}}} {
+    if {$kind ni {spares macros {fill and decap}}} {
         incr total $count($kind)
     }
     lappend fields "$kind $count($kind)"
 }
-set line "$level $stage: cells $total, [join $fields {, }]"
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set line [format "%s %s: cells %d without spares, %s, spare area %.2f um2" $level $stage $total [join $fields {, }] \
+    [expr {$spare_area / $units / $units}]]
 puts $line
 set report [open $::env(COUNT_REPORT) a]
 puts $report $line
