@@ -7,6 +7,13 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 set stage $::env(PICTURE_STAGE)
 read_def $::env(OUTPUT_DIR)/$stage.def
 
+# Spare cells in a highlight colour of their own (cyan)
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 2
+    }
+}
+
 # Supply shapes hide the cells, so they are left out
 set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
 
@@ -19,4 +26,8 @@ if {$::env(PICTURE_CONGESTION)} {
     gui::set_heatmap Routing ShowLegend 1
     lappend options -display_option {{Heat Maps/Routing Congestion} true}
 }
-save_image -width 1600 {*}$options $::env(OUTPUT_DIR)/$stage.png
+# The viewer has no window to fit, so the picture's area is the die's.
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $units}}]
+save_image -area $area -width 1600 {*}$options $::env(OUTPUT_DIR)/$stage.png

@@ -7,6 +7,13 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 set stage $::env(PICTURE_STAGE)
 read_def $::env(OUTPUT_DIR)/$stage.def
 
+# Spare cells in a highlight colour of their own (cyan)
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 2
+    }
+}
+
 # Supply shapes hide the cells, so they are left out. Cells are too small to
 # be drawn in the whole strip, so a second picture shows the west end and the
 # spine of the first pair.
@@ -21,12 +28,12 @@ if {$::env(PICTURE_CONGESTION)} {
     gui::set_heatmap Routing ShowLegend 1
     lappend options -display_option {{Heat Maps/Routing Congestion} true}
 }
-save_image -width 2400 {*}$options $::env(OUTPUT_DIR)/$stage.png
-
+# The viewer has no window to fit, so each picture gives its area.
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {double([$die dx]) / $units}]
 set height [expr {double([$die dy]) / $units}]
+save_image -area [list 0 0 $width $height] -width 2400 {*}$options $::env(OUTPUT_DIR)/$stage.png
 save_image -area [list 0 [expr {0.3 * $height}] [expr {0.3 * $width}] [expr {0.7 * $height}]] -width 2400 \
     {*}$options $::env(OUTPUT_DIR)/${stage}_west.png
