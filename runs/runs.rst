@@ -8,9 +8,9 @@ estimate. Hold before the clock tree is with ideal clocks. Overflow is the
 count of global-route edges over their adjusted capacity in the congestion
 estimate after placement, and for the top from r08 on the tracks over the
 adjusted capacity at the end of global routing (no edge was short of real
-tracks). ``runs/signoff.csv`` holds the main figures of r22's record run
-(a4753cb) as the sign-off command wrote them with ``--record``, and r22's
-release runs at c7c6f49 found them unchanged.
+tracks). ``runs/signoff.csv`` holds the main figures of the last record
+runs as the sign-off command wrote them with ``--record`` (r30 for both
+levels of release 1.3), and the release runs found them unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +315,43 @@ release runs at c7c6f49 found them unchanged.
      - 0
      - 0, and 0 at four more DRC draws
      - 11,350 cells, 340.40 mW
+   * - r30
+     - 197c2d4
+     - slice
+     - make signoff with --record (release 1.3 layouts): SIGNOFF PASS, spares and revision field
+     - +65.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 52.2%, 30,549 cells and 360 spares, 41.83 mW
+   * - r30
+     - 197c2d4
+     - top
+     - make signoff with --record: SIGNOFF PASS; flat timing failed on the spare flops' tied clocks, fixed in 8ed6686
+     - +94.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,349 cells and 356 spares, 338.31 mW
+   * - r31
+     - 08d645a
+     - slice
+     - make signoff with the release bars from a clean checkout: SIGNOFF PASS (release 1.3)
+     - +65.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 52.2%, 30,549 cells and 360 spares, 41.83 mW
+   * - r31
+     - 08d645a
+     - top
+     - make signoff with the release bars from a clean checkout: SIGNOFF PASS (release 1.3), result budget use 531.2 of 650 ps
+     - +94.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,349 cells and 356 spares, 338.31 mW
