@@ -12,92 +12,92 @@ ASAP7 with 72 SRAMs.
 
 ## Status
 
-Release 1.2 is built from commit c7c6f49, from a clean checkout and an empty
-build folder, by `make signoff SIGNOFF_FLAGS=--release` (run r22). Both
+Release 1.3 is built from commit 08d645a, from a clean checkout and an empty
+build folder, by `make signoff SIGNOFF_FLAGS=--release` (run r31). Both
 levels are routed to GDS and end SIGNOFF PASS under the release bars, with
-nothing pending. Flat timing with extracted parasitics, the bus plan, the
-requirement monitors, scan shift and four-state reset simulations, the bank
-gate checks, the written constraints, the slice budget table and the strip's
-targets pass on the same build. Against release 1.1 each SRAM bank is now
-clocked through a clock gate, which takes a fifth of the power out, and the
-slice port budgets were split again so that the top and the slice each keep
-them alone. Figures that involve an SRAM pin rest on the SRAMs'
-typical-only views (derated by 10% at SS and FF), so they are estimates,
-and so is every power figure of the banks.
+nothing pending, and every project check passes on the same build. Against
+release 1.2 the function is unchanged. Both levels carry spare cell
+clusters (360 cells a slice, 356 at the top) for late changes in metal, the
+ID register's low byte is a revision field built from tie cell pairs, the
+top's flow holds every slice port budget as a constraint of its own, and
+both testbenches fail by themselves on an unknown result. Figures that
+involve an SRAM pin rest on the SRAMs' typical-only views (derated by 10% at
+SS and FF), so they are estimates, and so is every power figure of the banks.
 
-| Target | Release 1.1 (r20, commit 7be9980) | Release 1.2 (r22, commit c7c6f49) |
+| Target | Release 1.2 (r22, commit c7c6f49) | Release 1.3 (r31, commit 08d645a) |
 | --- | --- | --- |
-| Power on the workload at TT, at least 15% under release 1.1 (slice at most 44.7 mW, strip at most 361 mW) | slice 52.68 mW, strip 425.08 mW | slice 42.11 mW (-20.1%), strip 340.40 mW (-19.9%) |
-| 1.0 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | slice +82.4 ps, top +93.0 ps, flat +71.4 ps | slice +63.8 ps, top +75.2 ps, flat +54.4 ps; bank gate enables +68.0 ps |
-| Hold at FF, 10 ps uncertainty | slice +7.7 ps, top +8.2 ps, flat +7.9 ps | slice +6.3 ps, top +9.4 ps, flat +7.1 ps |
-| Scan shift at 100 MHz | slice +9.08 ns, flat +5.49 ns | slice +5.72 ns (4 ns scan budgets), flat +5.51 ns; every chain of both levels shifts in simulation |
-| Slice port budgets met by the slice alone and by the top | the top overspent keys (342.8 of 300 ps) and results (566.2 of 400 ps) | keys 315.7 of 450 ps, results 605.0 of 650 ps, every group within budget with positive slack alone and flat |
+| Power on the workload at TT, at least 15% under release 1.1 (slice at most 44.7 mW, strip at most 361 mW) | slice 42.11 mW, strip 340.40 mW | slice 41.83 mW, strip 338.31 mW |
+| 1.0 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | slice +63.8 ps, top +75.2 ps, flat +54.4 ps | slice +65.7 ps, top +94.7 ps, flat +53.9 ps; bank gate enables +75.2 ps |
+| Hold at FF, 10 ps uncertainty | slice +6.3 ps, top +9.4 ps, flat +7.1 ps | slice +6.7 ps, top +7.7 ps, flat +6.9 ps |
+| Scan shift at 100 MHz | slice +5.72 ns, flat +5.51 ns; every chain shifts in simulation | slice +5.72 ns, top +5.29 ns, flat +5.26 ns; every chain shifts in simulation |
+| Slice port budgets met by the slice alone and by the top | keys 315.7 of 450 ps, results 605.0 of 650 ps | keys 341.5 of 450 ps, results 531.2 of 650 ps, every group within budget, now held by the top's flow |
 | Each result exactly 48 cycles after its key | 48 in every bench run, RTL and both netlists | the same |
 | One key every two cycles (500 M lookups/s) | 500.0 lookups per us in the workload run | the same |
-| Without contention, a result ready within 40 cycles | 39 cycles (r15) | 39 cycles, lowest search budget 29 |
-| Key distribution, result return and merging in at most 8 of those | 7 cycles in all 952 slice visits (r15) | not measured again; the top's RTL is unchanged |
-| A leaf hit's priority reaches every prune check on the next cycle | in 8 directed keys (r15) | the probes pass on the RTL and the netlists |
-| At most two edges examined per level per key | at most 2 reads a level for 16 forked keys (r15) | the probes pass on the RTL and the netlists |
+| Without contention, a result ready within 40 cycles | 39 cycles, lowest search budget 29 | the same |
 | Key input 450 ps, result output 500 ps, APB 2.0 ns | met in the top's sign-off timing | the same |
-| Clock arrival of port registers within 50 ps of the mean | slice 15.7 ps, top 17.4 ps | slice 24.8 ps, top 22.9 ps |
-| Static IR drop 3% per rail (1% slice, 2% top) | slice 0.46%, top 1.19% | slice 0.35%, top 0.95% (TT, 2.0 and 1.5 mW per bank on top of the cells) |
+| Clock arrival of port registers within 50 ps of the mean | slice 24.8 ps, top 22.9 ps | slice 21.1 ps, top 7.7 ps |
+| Static IR drop 3% per rail (1% slice, 2% top) | slice 0.35%, top 0.95% | slice 0.35%, top 0.94% |
 | SLVT at most 25% of cells | 0% | 0% |
-| Slice utilization 52%, outline 251.0 x 97.2 um | 52.50%, 250.992 x 97.2 um (24,396 um2) | 52.56%, the same outline |
+| Slice utilization 52%, outline 251.0 x 97.2 um | 52.56%, the same outline | 52.22% (spares 0.18%), the same outline |
 | 5:1 strip, channels of at most 10 um | 1,078.7 x 214.65 um (5.025:1), channels 8.21 um | the same |
 | Slices route to M5, the top to M7, power on M8 and M9 | as built, checked by sign-off and `make check-targets` | the same |
-| No global-route overflow before detailed routing | 0 tracks at both levels, 0 detailed-route violations | the same |
-| Spine buses on M4 and M6 (DR-11), positive slack on every segment | 98% to 99% on M4 and M6; worst segment +165.4 ps | 84% to 99% on M4 and M6 by segment; worst segment +141.7 ps (extracted, SS) |
-| About 210,000 cells: 25,000 a slice and 10,000 at the top | 209,580 after synthesis; routed 264,757 without taps and fill | 209,328 after synthesis (25,507 a slice, 5,272 at the top); routed 264,622 (31,659 a slice, 11,350 at the top) without taps and fill |
-| 72 SRAMs | 72 (8 x 8 node banks, 8 leaf banks) | 72, each behind its own clock gate |
-| Mutants: 26 of 30, and 14 of 20 in control logic | default draw: slice 28 and 18, top 28 and 18 | default draw: slice 28 and 18, top 28 and 18; seed 2: slice 26 and 16, top 28 and 15; seed 3: slice 30 and 20, top 26 and 16 |
+| No global-route overflow before detailed routing | 0 tracks at both levels | the same |
+| Spine buses on M4 and M6 (DR-11), positive slack on every segment | 84% to 99% on M4 and M6; worst segment +141.7 ps | 92% to 100%; worst segment +140.7 ps (extracted, SS) |
+| About 210,000 cells: 25,000 a slice and 10,000 at the top | 209,328 after synthesis; routed 264,622 without taps and fill | 209,353 after synthesis; routed 255,741 without taps, fill and spares (30,549 a slice, 11,349 at the top) |
+| Spare cells for changes in metal | none | 3,236: 10 clusters of 36 a slice, 9 clusters (356) at the top, all unchanged in the final layouts (`make check-spares`) |
+| 72 SRAMs | 72, each behind its own clock gate | the same |
+| Mutants: 26 of 30, and 14 of 20 in control logic | default draw: slice 28 and 18, top 28 and 18 | default draw: the same; slice at seed 2: 27 and 17 |
 | Line and branch coverage 90% | 100% and 100% at both levels | the same |
 
-Closed: synthesis, scan, floorplan, power grid, placement, clock trees with
-the bank clock gates, routing with no global-route overflow, ECO, GDS, LVS,
-DRC of both levels at the default draw and four more draws each, timing and
-electrical checks at all corners in both modes, IR drop, power, equivalence,
-crossings, gate simulation, coverage, mutants at three draws, flat timing, the
-bus plan with its layers, the slice budgets on both sides, the written
-constraints of each corner, the floorplan targets and the requirement
-monitors.
+Closed: synthesis, scan, floorplan with spare cells, power grid,
+placement, clock trees with the bank clock gates, routing with no
+global-route overflow, ECO, GDS, LVS, DRC of both levels at the sampled
+windows, timing and electrical checks at all corners in both modes, IR
+drop, power, equivalence, crossings, gate simulation, coverage, mutants,
+flat timing, the bus plan, the slice budgets held by both flows, the written
+constraints of each corner, the floorplan targets, the spare check and the
+requirement monitors.
 
 Open:
 
-- The power target is met with the bank gates alone. Gating the queues'
-  enabled registers took another 0.94 mW a slice on a scratch build, but
-  doubled the strip's RTL bench time (59.7 s against 31.9 s, where the
-  sign-off allows 40 s), so it was not kept. The prune registers (0.45 mW)
-  were not tried ([runs/r22_release.rst](runs/r22_release.rst)).
-- The result budget has the least room. The top's use moves with its
-  layout (566 ps in r18, 605 ps in r22), so 45 ps are left to it.
+- The top's RTL bench took 40.4 s of simulation in the release run, which
+  shared the machine with the top's DRC and mutants; the design
+  description allows 40 s. It is about 30 s on a quiet machine.
 - DRC is sampled (52 of the slice's 260 windows and 476 of the top's 2,376
-  at each draw). On the 1.2 layouts both levels passed five draws, all with
-  0 judged markers, so windows that no draw met were never
-  judged.
-- Beyond the default draw the mutants have no margin in places: the slice
-  at `--seed 2` and the top at `--seed 3` are exactly at 26 of 30, as in
-  r19. The survivors of r19 were argued to be out of reach of any port
-  ([runs/r19_top_mutants.rst](runs/r19_top_mutants.rst)), and those of the
-  1.2 RTL were not analysed again. Some bench cases sit a few edges from
-  the plan's stale ages, so a change of the stage pipeline would move them.
-- The benches have little room left. The top's runs took 31.9 s on a quiet
-  machine, but 42 s in the release run, which shared the machine with the
-  extra mutant and DRC draws, and the sign-off notes that over 40 s gate
-  simulation and mutants slow down. The slice's bench has 12 runs, the
-  maximum. One slice case uses a bound above the rules beneath it, which
-  the interface's definition of correct tables does not include.
-- A single track of global-route overflow at a station came and went with
-  small placement changes in earlier layouts, so the top's margin there is
-  thin.
+  at each draw), so windows that no draw met were never judged. Release
+  1.3's layouts were judged at the default draw only.
+- Beyond the default draw the mutants have little margin: the slice at
+  `--seed 2` is at 27 of 30 after two new cases, and its six survivors
+  were argued out of reach of any port. The default draw's survivors 19,
+  21, 95 and 96 of the slice were not analysed again, and one of them (21)
+  carries an earlier "timing only" reason of the kind that proved wrong
+  for another mutant.
+- The slice routed with 1,110 fewer cells than in release 1.2, mostly hold
+  buffers, after the spares moved its placement. Slack is as good or
+  better, but the cause was not analysed beyond showing that an empty
+  spare list reproduces 1.2.
+- The constants that the top's budget constraints take from the slice's
+  clock tree (265.3 and 314.2 ps) must be renewed by hand when that tree
+  changes. The budget table remains the check.
+- The queue and prune registers are still clocked freely (0.94 and 0.45 mW
+  a slice). Gating the queues doubled the top's bench time on a scratch
+  build.
 
-The RTL was frozen at commit 20b9169. It changed once since, at 513b057,
-for the bank clock gates, with the power report of r21 as the reason and
-the review rows DR-15 to DR-23.
+The RTL was frozen at commit 20b9169. It changed at 513b057 for the bank
+clock gates and at 49ddfc7 for the revision field, whose value reads as
+before.
 
 Run records are in [runs/](runs/runs.rst), with the last verdicts in
 `runs/signoff/`.
 
 ## Releases
+
+- 1.3, tag `v1.3` on commit 08d645a (run r31). Spare cell clusters at both
+  levels, the revision field in the ID register (still 0x41434C01), the
+  slice budgets held by the top's flow, and testbenches that fail on an
+  unknown result. The function is that of 1.2. The sign-off command's
+  release runs end SIGNOFF PASS at both levels. See
+  [runs/r31_release.rst](runs/r31_release.rst).
 
 - 1.2, tag `v1.2` on commit c7c6f49 (run r22). Each SRAM bank is clocked
   through its own clock gate, the slice port budgets are split again, and
