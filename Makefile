@@ -20,6 +20,11 @@ slice-%:
 top-%:
 	$(MAKE) -f flow/top.mk $*
 
+# Metal-only ECO of the strip on the routed base: eco-all, eco-synth,
+# eco-layout, eco-gds, eco-picture, eco-views
+eco-%:
+	$(MAKE) -f flow/top_eco.mk $*
+
 # Netlist simulation: netsim-all, netsim-scan-slice, netsim-scan-top,
 # netsim-reset-slice(-rtl), netsim-reset-top(-rtl), netsim-faults,
 # netsim-probes (bank reads, prune timing, the top's cycles), netsim-probe-faults,

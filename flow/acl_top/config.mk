@@ -146,3 +146,14 @@ export ECO_HOLD_MARGIN := 2
 
 # GDS: the slices' banks have no layout in the kit and stay empty cells
 export GDS_ALLOW_EMPTY := fakeram.*
+
+# Metal-only ECO of release 1.3.1
+# Each action register's D input gets an OR2 spare with the timeout's D
+# input, and the revision field is tied to 2.
+export ECO_ACTION_BITS := 16
+export ECO_ACTION_REGISTER := east_output.res_action[%d]$$_DFF_P_
+export ECO_TIMEOUT_REGISTER := east_output.res_timeout$$_DFF_P_
+export ECO_SPARE_PATTERN := spare_*
+export ECO_SPARE_OR := OR2x2_ASAP7_75t_R
+export ECO_REVISION := 2
+export ECO_REVISION_TIE := apb_regs.revision_field.field[%d].tie_%s
