@@ -111,7 +111,7 @@ combinational access phase from registered state.
      - 16
      - ``clk``
      - east
-     - Action index of the winning rule
+     - Action index of the winning rule, 0xFFFF on a timeout
    * - ``res_timeout``
      - out
      - 1
@@ -171,8 +171,13 @@ tag. Results leave in the order of their keys.
    * - The search did not finish
      - 0
      - 0
-     - 0
+     - 0xFFFF
      - 1
+
+A timed-out key carries action 0xFFFF, so that action resolution can map it to
+an action of its own. A rule may have action 0xFFFF too, and a hit on it is
+told apart from a timeout by ``res_hit`` = 1 and its priority. Release 1.3
+gives action 0 on a timeout, and release 1.3.1 gives 0xFFFF.
 
 The best rule is the one with the highest priority among all matching rules of
 all eight groups. Priorities are unique within a group. Between groups a tie
@@ -318,8 +323,8 @@ addresses end with ``apb_pslverr`` and change nothing; reads then return 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x41434C01
-     - Block identity
+     - 0x41434C02
+     - Block identity, bits 31:8 0x41434C and bits 7:0 the revision
    * - 0x004
      - ``STATUS``
      - RO
@@ -341,6 +346,9 @@ addresses end with ``apb_pslverr`` and change nothing; reads then return 0.
      - none
      - bits 7:0 address, 11:8 bank, 14:12 slice, 15 all slices; writing it
        starts a table write
+
+The revision field is 0x02 in release 1.3.1, and ``ID`` reads 0x41434C01 in
+release 1.3.
 
 ``clk_reset`` is 1 while the ``clk`` domain is in reset, as seen through a
 two-stage synchronizer on ``pclk``. ``busy`` is 1 from the first access cycle
@@ -511,7 +519,8 @@ are registered in the slice at slice edge 0 and outputs leave registers.
    * - ``res_hit``, ``res_timeout``, ``res_priority``, ``res_action``
      - out
      - 1, 1, 12, 16
-     - The group's result, coded as the top's
+     - The group's result, coded as the top's except that a timeout
+       carries action 0 (the top gives 0xFFFF)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
