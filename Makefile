@@ -42,6 +42,9 @@ include flow/checks.mk
 # Whole sign-off of both levels and the checks across them: make signoff
 include flow/signoff.mk
 
+# Release 1.3.1 as an ECO on the frozen design: make eco-sources
+include flow/eco.mk
+
 # Small copies of the layout pictures for runs/, drawn by the flows
 RUN_PICTURES := runs/slice_place.png runs/slice_final.png runs/top_place.png runs/top_final.png
 .PHONY: pictures
