@@ -16,6 +16,34 @@ index db2627a..50ea309 100644
  
  
  def best_of_rules(rules, key):
+diff --git a/rtl/acl_pkg.sv b/rtl/acl_pkg.sv
+index cac6b51..046d8c3 100644
+--- a/rtl/acl_pkg.sv
++++ b/rtl/acl_pkg.sv
+@@ -69,7 +69,7 @@ package acl_pkg;
+   localparam logic [APB_ADDR_BITS-1:0] APB_WTARGET = 12'h010;
+   localparam int REVISION_BITS = 8;
+   localparam logic [APB_DATA_BITS-REVISION_BITS-1:0] ID_PREFIX = 24'h41434C;
+-  localparam logic [REVISION_BITS-1:0] REVISION = 8'h01;
++  localparam logic [REVISION_BITS-1:0] REVISION = 8'h02;
+ 
+   // WTARGET fields
+   localparam int TARGET_BITS = 16;
+diff --git a/rtl/top/acl_east_output.sv b/rtl/top/acl_east_output.sv
+index 91f17cf..beeba14 100644
+--- a/rtl/top/acl_east_output.sv
++++ b/rtl/top/acl_east_output.sv
+@@ -48,7 +48,9 @@ module acl_east_output
+     res_timeout <= answer & timeout;
+     res_hit <= found & merged.hit;
+     res_priority <= found ? merged.prio : '0;
+-    res_action <= found ? merged.action : '0;
++    // A timeout carries an all-ones action. It stays a term of its own beside
++    // the found mux, because the metal-only change ORs it into each D pin.
++    res_action <= found ? merged.action : {ACTION_BITS{answer & timeout}};
+   end
+ 
+ endmodule
 diff --git a/tb/acl_top_tb.sv b/tb/acl_top_tb.sv
 index c4ca44a..aaaa840 100644
 --- a/tb/acl_top_tb.sv
