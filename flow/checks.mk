@@ -42,7 +42,7 @@ slice_spef = $(SLICE_DIR)/6_final_$(1).spef
 
 # The top once routed, else its placement with wires estimated from it. The
 # final DEF decides, so a routed top with a missing netlist or SPEF fails.
-TOP_DIR := build/acl_top
+TOP_DIR ?= build/acl_top
 ifneq ($(wildcard $(TOP_DIR)/6_final.def),)
 export TOP_STAGE := routed
 export TOP_PARASITICS := extracted

@@ -14,3 +14,4 @@ eco-sources:
 	cp -r tests/cases $(ECO_SOURCE)/tests/
 	patch --dry-run --batch --fuzz=0 -p1 -d $(ECO_SOURCE) -i $(abspath $(ECO_PATCH)) || { rm -rf $(ECO_SOURCE); exit 1; }
 	patch --batch --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_SOURCE) -i $(abspath $(ECO_PATCH))
+	sed 's|^|$(ECO_SOURCE)/|' tests/netsim/top_rtl.f > $(ECO_SOURCE)/top_rtl.f

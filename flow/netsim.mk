@@ -97,9 +97,12 @@ $(2)/reset.pass: tests/netsim/$(1)_reset_tb.sv tests/netsim/check_result.py $(4)
 endef
 RTL_MODELS = $(SRAM_MODELS) $(call netsim_library,$(CELL_MODELS))
 SLICE_RTL := tests/netsim/slice_rtl.f $(shell cat tests/netsim/slice_rtl.f)
-TOP_RTL := tests/netsim/top_rtl.f $(shell cat tests/netsim/top_rtl.f)
+# The ECO's checks point the top's RTL list and bench at the patched copy.
+TOP_RTL_LIST ?= tests/netsim/top_rtl.f
+TOP_BENCH ?= tb/acl_top_tb.sv
+TOP_RTL := $(TOP_RTL_LIST) $(shell cat $(TOP_RTL_LIST))
 $(eval $(call reset_run,slice,$(OUT)/slice_rtl,$(call netsim_files,tests/netsim/slice_rtl.f) $(RTL_MODELS),$(SLICE_RTL)))
-$(eval $(call reset_run,top,$(OUT)/top_rtl,$(call netsim_files,tests/netsim/top_rtl.f) $(RTL_MODELS),$(TOP_RTL)))
+$(eval $(call reset_run,top,$(OUT)/top_rtl,$(call netsim_files,$(TOP_RTL_LIST)) $(RTL_MODELS),$(TOP_RTL)))
 $(eval $(call reset_run,slice,$(SLICE_RUN),$(SLICE_RUN)/acl_slice.v $(GATE_FILES),$(SLICE_RUN)/acl_slice.v))
 $(eval $(call reset_run,top,$(TOP_RUN),$(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v $(GATE_FILES),$(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v))
 
@@ -135,18 +138,18 @@ $(foreach test,$(PROBE_SLICE_TESTS),$(eval $(call probe_slice,$(test),$(SLICE_RU
 
 # Top bench with monitors, on the keys alone of its ready test
 define probe_top
-$(1)/probe_top.pass: tb/acl_top_tb.sv tests/cases/ready.txt tests/netsim/bank_probe.sv tests/netsim/top_probe.sv \
+$(1)/probe_top.pass: $(TOP_BENCH) tests/cases/ready.txt tests/netsim/bank_probe.sv tests/netsim/top_probe.sv \
   tests/netsim/bank_reads.py $(3)
 	mkdir -p $$(@D)
 	rm -f $$@
-	$$(call simulate,$(2) tb/acl_top_tb.sv tests/netsim/bank_probe.sv tests/netsim/top_probe.sv \
+	$$(call simulate,$(2) $(TOP_BENCH) tests/netsim/bank_probe.sv tests/netsim/top_probe.sv \
 	  $$(call netsim_top,acl_top_tb) +test=ready,$(1)/probe_top)
 	$$(PROBE_CHECK) top --log $(1)/probe_top.log --status $(1)/probe_top.status --name $(notdir $(1)) \
 	  $$(PROBE_LIMITS) > $(1)/probe_top.txt || { cat $(1)/probe_top.txt; exit 1; }
 	cat $(1)/probe_top.txt
 	touch $$@
 endef
-$(eval $(call probe_top,$(OUT)/top_rtl,$(call netsim_files,tests/netsim/top_rtl.f) $(RTL_MODELS),$(TOP_RTL)))
+$(eval $(call probe_top,$(OUT)/top_rtl,$(call netsim_files,$(TOP_RTL_LIST)) $(RTL_MODELS),$(TOP_RTL)))
 $(eval $(call probe_top,$(TOP_RUN),$(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v $(GATE_FILES),\
   $(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v))
 
@@ -243,9 +246,9 @@ $(OUT)/faults/probes.seen: tests/cases/probe_faults.txt $(OUT)/slice_rtl/probe_r
 	      --status $(OUT)/$${level}_rtl/probe_$$test.status --case tests/cases/$$test.txt $$arguments > $$log.txt; then \
 	      echo "$$what passed with $$arguments" >&2; exit 1; fi; \
 	  else \
-	    files="$(call netsim_files,tests/netsim/slice_rtl.f)"; \
-	    [ $$level = top ] && files="$(call netsim_files,tests/netsim/top_rtl.f)"; \
-	    timeout $(TIME_LIMIT) $(NETSIM) $$files $(RTL_MODELS) tb/acl_$${level}_tb.sv \
+	    files="$(call netsim_files,tests/netsim/slice_rtl.f)"; bench=tb/acl_slice_tb.sv; \
+	    [ $$level = top ] && files="$(call netsim_files,$(TOP_RTL_LIST))" && bench=$(TOP_BENCH); \
+	    timeout $(TIME_LIMIT) $(NETSIM) $$files $(RTL_MODELS) $$bench \
 	      $(call netsim_top,acl_$${level}_tb) +test=$$test $$arguments > $$log.txt 2>&1; \
 	    if grep -q '^BENCH PASS' $$log.txt; then echo "$$what passed with $$arguments" >&2; exit 1; fi; \
 	  fi; \
