@@ -26,7 +26,10 @@ those folders is held in ``function.patch`` instead:
      - timeout action and ``ID`` expectations, the ``timeouts`` test, and
        ``+cases=DIR`` for the case folder
    * - ``tests/cases/timeouts.py``, ``tests/cases/timeouts.txt``
-     - a timeout in every slice position, and hits on a rule of action 0xFFFF
+     - a timeout in every slice position, and hits on a rule of action 0xFFFF;
+       in a second version, keys that time out in mid-search (collected while
+       reading a long level-7 node, or stale at level 2) ahead of keys that
+       must still be answered
 
 The slice bench is not patched, because the slice's own result still carries
 action 0 on a timeout. The other case files come out of the patched model

@@ -45,7 +45,7 @@ index 91f17cf..beeba14 100644
  
  endmodule
 diff --git a/tb/acl_top_tb.sv b/tb/acl_top_tb.sv
-index c4ca44a..aaaa840 100644
+index c4ca44a..7d5405e 100644
 --- a/tb/acl_top_tb.sv
 +++ b/tb/acl_top_tb.sv
 @@ -10,6 +10,7 @@ module acl_top_tb;
@@ -189,14 +189,27 @@ index c4ca44a..aaaa840 100644
      start_up();
      load_tables();
      wait_not_busy();
-@@ -1809,6 +1816,72 @@ module acl_top_tb;
+@@ -1809,6 +1816,120 @@ module acl_top_tb;
      finish_run();
    endtask
  
 +  //--------------------------------------------------------------------------
-+  // timeouts: action 0xFFFF from every slice position, beside hits on a rule of action 0xFFFF
++  // timeouts: action 0xFFFF from every slice position, beside hits on a rule of action 0xFFFF,
++  // and keys that time out in mid-search ahead of keys that must not
 +
 +  localparam int TIMEOUT_BUDGET = 2;
++
++  // At these budgets a retire key reaches level 7 at slice edge 18, after its
++  // stale edge there, and is still reading the long node at its collect edge.
++  // No root visit goes stale below budget 27, so the miss key is answered.
++  localparam int RETIRE_BUDGETS[3] = '{20, 21, 22};
++  localparam int TS_PERIOD = 64;
++
++  // Six passes are 336 edges, so each ring place comes back with its
++  // timestamp 16 higher and 18 passes give one place three timestamps.
++  localparam int STALE_PASSES = 18;
++  localparam int FOLLOW_DELAY = 12;
++  localparam int STALE_PASS_EDGES = 56;
 +
 +  task automatic run_timeouts();
 +    int first;
@@ -256,13 +269,48 @@ index c4ca44a..aaaa840 100644
 +      check_withheld(first, write_count);
 +    end
 +    traffic(1, 16, 0, 0);
++    drain();
++
++    // ROOT_COUNT 5 reaches the retire, stale and follow words
++    apply_version(1, 0);
++    wait_not_busy();
++    idle(10);
++    for (int number = 0; number < set_size[5]; number++) alone(5, number, 1);
++
++    // The retire key is collected while it reads the level-7 node, and its
++    // reader must stop there. A reader that read on would meet its stale edge
++    // again 64 edges later and mark the slot lost, which by then belongs to
++    // the miss key of the same timestamp.
++    foreach (RETIRE_BUDGETS[position]) begin
++      budget_write(8, RETIRE_BUDGETS[position]);
++      wait_not_busy();
++      idle(44);
++      offer_key(3, position % 2, 1, MUST_TIMEOUT);
++      idle(TS_PERIOD);
++      offer_key(2, 0, 1, NO_EXPECT);
++      idle(LATENCY);
++    end
++    budget_write(8, 32'd38);
++    wait_not_busy();
++    idle(50);
++
++    // The stale key loses its second and third fork children at level 2,
++    // where they wait in the head register and the ring while the first
++    // reads 16 misses. The follow key's level-2 path comes just after the
++    // first child's reader goes stale, and must find the bank free.
++    for (int pass = 0; pass < STALE_PASSES; pass++) begin
++      offer_key(4, pass % 2, 1, MUST_TIMEOUT);
++      idle(FOLLOW_DELAY);
++      offer_key(5, pass % 2, 1, NO_EXPECT);
++      idle(STALE_PASS_EDGES - FOLLOW_DELAY);
++    end
 +    finish_run();
 +  endtask
 +
    initial begin
      #(0.01);
      case (test_name)
-@@ -1821,6 +1894,7 @@ module acl_top_tb;
+@@ -1821,6 +1942,7 @@ module acl_top_tb;
        "reset": run_reset();
        "ready": run_ready();
        "groups": run_groups();
@@ -272,12 +320,12 @@ index c4ca44a..aaaa840 100644
          $display("BENCH FAIL");
 diff --git a/tests/cases/timeouts.py b/tests/cases/timeouts.py
 new file mode 100644
-index 0000000..1904fb4
+index 0000000..b420c92
 --- /dev/null
 +++ b/tests/cases/timeouts.py
-@@ -0,0 +1,78 @@
+@@ -0,0 +1,173 @@
 +#!/usr/bin/env python3
-+"""Writes tests/cases/timeouts.txt, a rule of its own and a rule of action 0xFFFF in every group."""
++"""Writes tests/cases/timeouts.txt: rules of action 0xFFFF, and keys that time out ahead of keys that must not."""
 +
 +import argparse
 +import random
@@ -286,9 +334,9 @@ index 0000000..1904fb4
 +
 +sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 +
-+from acl_compile import Rule, compile_rules
++from acl_compile import LEVELS, REG_BANK, Rule, compile_rules, edge_word, rule_word
 +from acl_gen import Case, key_of, pattern, shared_load
-+from acl_model import GROUPS, MISS, TIMEOUT, TIMEOUT_ACTION, Result, expect, merge
++from acl_model import GROUPS, MISS, MUST_TIMEOUT, TIMEOUT, TIMEOUT_ACTION, Result, expect, merge
 +
 +OWN_BRANCH = 0xA000
 +FULL_BRANCH = 0xF000
@@ -296,6 +344,25 @@ index 0000000..1904fb4
 +OWN_PRIORITY = 1000
 +FULL_PRIORITY = 2000
 +MISS_KEYS = 4
++
++# Version 1 raises ROOT_COUNT from 2 to 5 to reach three more root words,
++# which every slice shares.
++ROOT_WORDS = 2
++MORE_ROOT_WORDS = 5
++MISS_WORD = 0x7777
++
++# retire: a chain of single edges into a level-7 node of misses
++RETIRE_BRANCH = 0xB000
++RETIRE_WORDS = 80
++RETIRE_BOUND = 900
++
++# stale: a level-1 fork of three children, where the first and the third
++# read the same level-2 node of misses and the second leads to a rule
++STALE_BRANCH = 0xC000
++STALE_WORDS = 16
++STALE_PRIORITIES = (300, 250, 240)
++FOLLOW_BRANCH = 0xD000
++FOLLOW_PRIORITY = 200
 +
 +
 +def rules_of(group):
@@ -305,36 +372,112 @@ index 0000000..1904fb4
 +            Rule(*full, FULL_PRIORITY + group, TIMEOUT_ACTION)]
 +
 +
++def chain(tables, first, last, node, bound):
++    """Single don't-care edges from level first to level last, ending in node."""
++    for level in range(last, first - 1, -1):
++        addr = tables.allocate(level, 1)
++        tables.put(level, addr, edge_word(0, 0, node[0], node[1] - 1, bound))
++        node = (addr, 1)
++    return node
++
++
++def rule_path(tables, level, priority, action):
++    rule = tables.allocate(8, 1)
++    tables.put(8, rule, rule_word(priority, action))
++    return chain(tables, level, LEVELS - 1, (rule, 1), priority)
++
++
++def miss_node(tables, level, words, bound):
++    addr = tables.allocate(level, words)
++    for index in range(words):
++        tables.put(level, addr + index, edge_word(MISS_WORD, 0xFFFF, 0, 0, bound))
++    return (addr, words)
++
++
++def add_searches(tables):
++    """The retire, stale and follow structures, below root words 2 to 4."""
++    retire = chain(tables, 1, 6, miss_node(tables, 7, RETIRE_WORDS, RETIRE_BOUND), RETIRE_BOUND)
++
++    misses = miss_node(tables, 2, STALE_WORDS, STALE_PRIORITIES[0])
++    found = rule_path(tables, 2, STALE_PRIORITIES[1], 0x0C01)
++    fork = tables.allocate(1, 3)
++    for child, node in enumerate((misses, found, misses)):
++        tables.put(1, fork + child, edge_word(0, 0, node[0], node[1] - 1, STALE_PRIORITIES[child]))
++
++    follow = rule_path(tables, 1, FOLLOW_PRIORITY, 0x0D00)
++    words = [(RETIRE_BRANCH, retire, RETIRE_BOUND), (STALE_BRANCH, (fork, 3), STALE_PRIORITIES[0]),
++             (FOLLOW_BRANCH, follow, FOLLOW_PRIORITY)]
++    for offset, (branch, node, bound) in enumerate(words):
++        tables.put(0, ROOT_WORDS + offset, edge_word(branch, 0xFF00, node[0], node[1] - 1, bound))
++
++
 +def build(args):
 +    rng = random.Random(args.seed)
 +    case = Case(args.command)
++    case.versions = 2
 +    slices = [compile_rules(rules_of(group)) for group in range(GROUPS)]
++    assert all(tables.root_count == ROOT_WORDS for tables in slices)
++    for tables in slices:
++        add_searches(tables)
 +    shared_load(case, slices)
++    case.updates.append((1, 8, REG_BANK, 0, MORE_ROOT_WORDS))
++    raised = []
++    for tables in slices:
++        more = tables.copy()
++        more.root_count = MORE_ROOT_WORDS
++        raised.append(more)
++
++    def codes(key, strict=True):
++        return [expect(slices, key, strict), expect(raised, key, strict)]
 +
 +    def free_key(first):
 +        return key_of([first] + [rng.getrandbits(16) for _ in range(7)])
 +
++    def other_chunk():
++        value = rng.getrandbits(16)
++        while value == MISS_WORD:
++            value = rng.getrandbits(16)
++        return value
++
 +    # set 0: a hit on the group's own rule; set 1: a hit on its rule of action 0xFFFF
 +    for group in range(GROUPS):
 +        key = free_key(OWN_BRANCH | group)
-+        case.key(0, key, [expect(slices, key, strict=True)])
-+        assert case.keys[-1][2][0] == Result(1, OWN_PRIORITY + group, 0x0A00 | group).code()
++        case.key(0, key, codes(key))
++        assert case.keys[-1][2] == [Result(1, OWN_PRIORITY + group, 0x0A00 | group).code()] * 2
 +    for group in range(GROUPS):
 +        key = free_key(FULL_BRANCH | group)
-+        case.key(1, key, [expect(slices, key, strict=True)])
-+        assert case.keys[-1][2][0] == Result(1, FULL_PRIORITY + group, TIMEOUT_ACTION).code()
++        case.key(1, key, codes(key))
++        assert case.keys[-1][2] == [Result(1, FULL_PRIORITY + group, TIMEOUT_ACTION).code()] * 2
 +
 +    # set 2: misses in every group
 +    for first in MISS_CHUNKS[:MISS_KEYS]:
 +        key = free_key(first)
-+        case.key(2, key, [expect(slices, key, strict=True)])
-+        assert case.keys[-1][2][0] == MISS.code()
++        case.key(2, key, codes(key))
++        assert case.keys[-1][2] == [MISS.code()] * 2
++
++    # set 3: retire keys, which read every word of the level-7 node
++    for _ in range(2):
++        key = key_of([RETIRE_BRANCH | rng.getrandbits(8)] + [other_chunk() for _ in range(7)])
++        case.key(3, key, codes(key, strict=False))
++        assert case.keys[-1][2] == [MISS.code(), MUST_TIMEOUT]
++
++    # set 4: stale keys, which take all three fork children; set 5: follow keys
++    for _ in range(2):
++        key = key_of([STALE_BRANCH | rng.getrandbits(8), rng.getrandbits(16), other_chunk()]
++                     + [rng.getrandbits(16) for _ in range(5)])
++        case.key(4, key, codes(key, strict=False))
++        assert case.keys[-1][2][1] & ~(1 << 30) == Result(1, STALE_PRIORITIES[1], 0x0C01).code()
++    for _ in range(2):
++        key = free_key(FOLLOW_BRANCH | rng.getrandbits(8))
++        case.key(5, key, codes(key))
++        assert case.keys[-1][2] == [MISS.code(), Result(1, FOLLOW_PRIORITY, 0x0D00).code()]
 +
 +    # a timeout in one group wins over a hit of action 0xFFFF in another
 +    full_hit = Result(1, FULL_PRIORITY, TIMEOUT_ACTION)
 +    assert merge([full_hit, TIMEOUT]) == TIMEOUT and TIMEOUT != full_hit
 +
 +    case.notes.append("set 0: own rule of the group, set 1: its rule of action ffff (index = group); set 2: misses")
++    case.notes.append("version 1: ROOT_COUNT 5; set 3: retire keys, set 4: stale keys, set 5: follow keys")
 +    return case
 +
 +
@@ -356,13 +499,137 @@ index 0000000..1904fb4
 +    main()
 diff --git a/tests/cases/timeouts.txt b/tests/cases/timeouts.txt
 new file mode 100644
-index 0000000..1511262
+index 0000000..b40165d
 --- /dev/null
 +++ b/tests/cases/timeouts.txt
-@@ -0,0 +1,168 @@
+@@ -0,0 +1,299 @@
 +# python3 tests/cases/timeouts.py -o tests/cases/timeouts.txt
 +# set 0: own rule of the group, set 1: its rule of action ffff (index = group); set 2: misses
-+V 1
++# version 1: ROOT_COUNT 5; set 3: retire keys, set 4: stale keys, set 5: follow keys
++V 2
++L 8 7 83 10c8000300000000
++L 8 2 20 10c8000400000000
++L 8 3 4 10c8000400000000
++L 8 4 4 10c8000400000000
++L 8 5 4 10c8000400000000
++L 8 0 4 10c80006ff00d000
++L 8 1 6 10c8001400000000
++L 8 6 4 10c8005300000000
++L 8 1 5 10f00f0300000000
++L 8 7 82 10fa000200000000
++L 8 2 19 10fa000300000000
++L 8 3 3 10fa000300000000
++L 8 4 3 10fa000300000000
++L 8 5 3 10fa000300000000
++L 8 1 4 10fa001300000000
++L 8 6 3 10fa005200000000
++L 8 2 3 112c0000ffff7777
++L 8 2 4 112c0000ffff7777
++L 8 2 5 112c0000ffff7777
++L 8 2 6 112c0000ffff7777
++L 8 2 7 112c0000ffff7777
++L 8 2 8 112c0000ffff7777
++L 8 2 9 112c0000ffff7777
++L 8 2 10 112c0000ffff7777
++L 8 2 11 112c0000ffff7777
++L 8 2 12 112c0000ffff7777
++L 8 2 13 112c0000ffff7777
++L 8 2 14 112c0000ffff7777
++L 8 2 15 112c0000ffff7777
++L 8 2 16 112c0000ffff7777
++L 8 2 17 112c0000ffff7777
++L 8 2 18 112c0000ffff7777
++L 8 0 3 112c0203ff00c000
++L 8 1 3 112c0f0300000000
++L 8 7 2 13840000ffff7777
++L 8 7 3 13840000ffff7777
++L 8 7 4 13840000ffff7777
++L 8 7 5 13840000ffff7777
++L 8 7 6 13840000ffff7777
++L 8 7 7 13840000ffff7777
++L 8 7 8 13840000ffff7777
++L 8 7 9 13840000ffff7777
++L 8 7 10 13840000ffff7777
++L 8 7 11 13840000ffff7777
++L 8 7 12 13840000ffff7777
++L 8 7 13 13840000ffff7777
++L 8 7 14 13840000ffff7777
++L 8 7 15 13840000ffff7777
++L 8 7 16 13840000ffff7777
++L 8 7 17 13840000ffff7777
++L 8 7 18 13840000ffff7777
++L 8 7 19 13840000ffff7777
++L 8 7 20 13840000ffff7777
++L 8 7 21 13840000ffff7777
++L 8 7 22 13840000ffff7777
++L 8 7 23 13840000ffff7777
++L 8 7 24 13840000ffff7777
++L 8 7 25 13840000ffff7777
++L 8 7 26 13840000ffff7777
++L 8 7 27 13840000ffff7777
++L 8 7 28 13840000ffff7777
++L 8 7 29 13840000ffff7777
++L 8 7 30 13840000ffff7777
++L 8 7 31 13840000ffff7777
++L 8 7 32 13840000ffff7777
++L 8 7 33 13840000ffff7777
++L 8 7 34 13840000ffff7777
++L 8 7 35 13840000ffff7777
++L 8 7 36 13840000ffff7777
++L 8 7 37 13840000ffff7777
++L 8 7 38 13840000ffff7777
++L 8 7 39 13840000ffff7777
++L 8 7 40 13840000ffff7777
++L 8 7 41 13840000ffff7777
++L 8 7 42 13840000ffff7777
++L 8 7 43 13840000ffff7777
++L 8 7 44 13840000ffff7777
++L 8 7 45 13840000ffff7777
++L 8 7 46 13840000ffff7777
++L 8 7 47 13840000ffff7777
++L 8 7 48 13840000ffff7777
++L 8 7 49 13840000ffff7777
++L 8 7 50 13840000ffff7777
++L 8 7 51 13840000ffff7777
++L 8 7 52 13840000ffff7777
++L 8 7 53 13840000ffff7777
++L 8 7 54 13840000ffff7777
++L 8 7 55 13840000ffff7777
++L 8 7 56 13840000ffff7777
++L 8 7 57 13840000ffff7777
++L 8 7 58 13840000ffff7777
++L 8 7 59 13840000ffff7777
++L 8 7 60 13840000ffff7777
++L 8 7 61 13840000ffff7777
++L 8 7 62 13840000ffff7777
++L 8 7 63 13840000ffff7777
++L 8 7 64 13840000ffff7777
++L 8 7 65 13840000ffff7777
++L 8 7 66 13840000ffff7777
++L 8 7 67 13840000ffff7777
++L 8 7 68 13840000ffff7777
++L 8 7 69 13840000ffff7777
++L 8 7 70 13840000ffff7777
++L 8 7 71 13840000ffff7777
++L 8 7 72 13840000ffff7777
++L 8 7 73 13840000ffff7777
++L 8 7 74 13840000ffff7777
++L 8 7 75 13840000ffff7777
++L 8 7 76 13840000ffff7777
++L 8 7 77 13840000ffff7777
++L 8 7 78 13840000ffff7777
++L 8 7 79 13840000ffff7777
++L 8 7 80 13840000ffff7777
++L 8 7 81 13840000ffff7777
++L 8 0 2 13840002ff00b000
++L 8 1 2 1384000200000000
++L 8 2 2 1384000200000000
++L 8 3 2 1384000200000000
++L 8 4 2 1384000200000000
++L 8 5 2 1384000200000000
++L 8 6 2 13844f0200000000
++L 8 8 2 0000000010c010fa
++L 8 8 3 0000000010d000c8
 +L 0 0 1 13e80001ffffa000
 +L 0 1 1 13e8000100000000
 +L 0 2 1 13e8000100000000
@@ -508,23 +775,30 @@ index 0000000..1511262
 +L 6 8 1 0000000010a063ee
 +L 7 8 1 0000000010a073ef
 +L 8 15 0 0000000000000002
-+K 0 a000226591b7d8f1cd61c3861027414c 13e80a00
-+K 0 a0011e2f7ed4c2ce731178e5a6ce612e 13e90a01
-+K 0 a002c9e935bf18077ce40741e4b0d5f4 13ea0a02
-+K 0 a00363ca6ec99b81c324c464008ab222 13eb0a03
-+K 0 a0047204442eb8b6cd443a909755f1fd 13ec0a04
-+K 0 a0051a2be6c3514307d405b60683a648 13ed0a05
-+K 0 a0068a9a025bf06ce1986196afbd3773 13ee0a06
-+K 0 a007f8136c0fb9d1076f871238c0c381 13ef0a07
-+K 1 f0007019f06d7eed8d883bab587f3b1a 17d0ffff
-+K 1 f001ad453802c2cd75a8f3c64a2fed2f 17d1ffff
-+K 1 f00205806a8ad66bea908e73ec14a46d 17d2ffff
-+K 1 f00319992f97a11dfe17b940dc254be0 17d3ffff
-+K 1 f0041ef2be3e552be544b8b3f927b610 17d4ffff
-+K 1 f0058034efbaf79b6c0f81f9d47de901 17d5ffff
-+K 1 f006ab9930994da948be966bf934e1ea 17d6ffff
-+K 1 f0077fd6d8a0f0df815a64b296c8da71 17d7ffff
-+K 2 000008d67af03e24be65cc22677f6a10 00000000
-+K 2 5555aa2c2c4a5dfb8c7ee1fab3fac69d 00000000
-+K 2 a0f0acabbcfb5fec1622705fa9ec8228 00000000
-+K 2 f00f1ba1c74829e8855cd70764ac5eda 00000000
++U 1 8 15 0 0000000000000005
++K 0 a000226591b7d8f1cd61c3861027414c 13e80a00 13e80a00
++K 0 a0011e2f7ed4c2ce731178e5a6ce612e 13e90a01 13e90a01
++K 0 a002c9e935bf18077ce40741e4b0d5f4 13ea0a02 13ea0a02
++K 0 a00363ca6ec99b81c324c464008ab222 13eb0a03 13eb0a03
++K 0 a0047204442eb8b6cd443a909755f1fd 13ec0a04 13ec0a04
++K 0 a0051a2be6c3514307d405b60683a648 13ed0a05 13ed0a05
++K 0 a0068a9a025bf06ce1986196afbd3773 13ee0a06 13ee0a06
++K 0 a007f8136c0fb9d1076f871238c0c381 13ef0a07 13ef0a07
++K 1 f0007019f06d7eed8d883bab587f3b1a 17d0ffff 17d0ffff
++K 1 f001ad453802c2cd75a8f3c64a2fed2f 17d1ffff 17d1ffff
++K 1 f00205806a8ad66bea908e73ec14a46d 17d2ffff 17d2ffff
++K 1 f00319992f97a11dfe17b940dc254be0 17d3ffff 17d3ffff
++K 1 f0041ef2be3e552be544b8b3f927b610 17d4ffff 17d4ffff
++K 1 f0058034efbaf79b6c0f81f9d47de901 17d5ffff 17d5ffff
++K 1 f006ab9930994da948be966bf934e1ea 17d6ffff 17d6ffff
++K 1 f0077fd6d8a0f0df815a64b296c8da71 17d7ffff 17d7ffff
++K 2 000008d67af03e24be65cc22677f6a10 00000000 00000000
++K 2 5555aa2c2c4a5dfb8c7ee1fab3fac69d 00000000 00000000
++K 2 a0f0acabbcfb5fec1622705fa9ec8228 00000000 00000000
++K 2 f00f1ba1c74829e8855cd70764ac5eda 00000000 00000000
++K 3 b07dbb96079278250b214efbb410d92a 00000000 20000000
++K 3 b0fb9d6497da940364c2a5ac2b9c2b28 00000000 20000000
++K 4 c0803a18fb690326c54133138a24eb8a 00000000 50fa0c01
++K 4 c0dc8c5f3b6f678a83865804f3d4d8f3 00000000 50fa0c01
++K 5 d0935a707589e8e544efa8c28c499be3 00000000 10c80d00
++K 5 d0f5bab901766239c89ddb61d20bf463 00000000 10c80d00
