@@ -32,6 +32,30 @@ proc pin_net {inst pin} {
     return [$term getNet]
 }
 
+# The spares and their tie nets are marked dont_touch against repair, so the
+# mark is lifted for the moment of each change of a pin.
+proc rewire {term net} {
+    set inst [$term getInst]
+    set held [list $inst [$inst isDoNotTouch]]
+    foreach other [list [$term getNet] $net] {
+        if {$other ne "NULL" && $other ne ""} {
+            lappend held $other [$other isDoNotTouch]
+        }
+    }
+    foreach {object mark} $held {
+        $object setDoNotTouch 0
+    }
+    if {[$term getNet] ne "NULL"} {
+        $term disconnect
+    }
+    if {$net ne ""} {
+        $term connect $net
+    }
+    foreach {object mark} $held {
+        $object setDoNotTouch $mark
+    }
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -107,19 +131,17 @@ foreach register $registers {
         set term [$best findITerm $pin]
         if {[$term getNet] ne "NULL"} {
             lappend touched [$term getNet]
-            $term disconnect
         }
     }
-    [$best findITerm A] connect $old
-    [$best findITerm B] connect $timeout_net
+    rewire [$best findITerm A] $old
+    rewire [$best findITerm B] $timeout_net
     set output [$best findITerm Y]
     if {[$output getNet] ne "NULL"} {
         error "spare [$best getName] drives [[$output getNet] getName]"
     }
     set net [odb::dbNet_create [block] "eco_action_$bit"]
-    $data disconnect
-    $data connect $net
-    $output connect $net
+    rewire $data $net
+    rewire $output $net
     lappend touched $old $net
     report_line $reports [format "action bit %2d: %s at %.2f um from %s" $bit [$best getName] \
         [microns $best_distance] [$register getName]]
@@ -141,8 +163,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
     set moved 0
     foreach term [$from getITerms] {
         if {[$term isOutputSignal]} continue
-        $term disconnect
-        $term connect $to
+        rewire $term $to
         incr moved
     }
     if {$moved} {
