@@ -267,3 +267,144 @@ requirement was eased.
      - The distance now counts tree buffer pins only.
      - The bank clock lines of the clock tree log, checked against the
        placed gates.
+
+Release 1.3.1
+-------------
+
+The metal-only ECO of release 1.3.1 was reviewed before it was first built,
+against the interface, the ECO script and its settings, and the routed 1.3
+base top built from the same tree. Slacks of the base come from its extracted
+parasitics. The ECO's share was estimated by making its connections in memory
+on the base database and comparing placement estimates before and after, so
+the figures after the change are estimates. Rows marked open need a change
+outside this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Entry
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - Interface. The result table gives a timeout as hit 0, priority 0,
+       action 0xFFFF, and covers both a key that was not searched and a search
+       that did not finish. A hit on a rule of action 0xFFFF has ``res_hit``
+       = 1 and a priority of at least 1, because priority 0 never matches, so
+       it cannot be read as a timeout. ``ID`` comes from tie cells and reads
+       0x41434C02 in and out of either reset and after a scan test. The 1.3
+       values (action 0, 0x41434C01) and the slice's own action 0 are stated.
+     - none
+     - None needed.
+     - Bench runs ``timeouts`` (hits of action 0xFFFF beside timeouts) and
+       ``reset`` (``ID`` read).
+   * - DR-25
+     - The spares are dont_touch cells on a dont_touch low net. The ECO
+       script's first ``disconnect`` of a spare input stops the run. Making
+       the script's calls on the base database gave ``ODB-0370 Attempt to
+       disconnect term A of dont_touch instance spare_east_0_or2_4``.
+     - high
+     - Open. ``top_metal_eco.tcl`` must clear dont_touch on each chosen spare
+       and on its cluster's low net before rewiring it, and set it again
+       afterwards. With that change all 16 bits and the revision were
+       rewired in memory.
+     - ``make eco-layout`` reaching the final database, and the rewiring
+       lines of ``metal_eco.txt``.
+   * - DR-26
+     - ``make signoff`` runs ``md5sum -c eco/base_layout.md5`` before the
+       ECO, but the file is not in the repository, so the ECO sign-off stops
+       at its first step.
+     - high
+     - Open. Once the base build matches the layout that release 1.3 signed
+       off, ``make eco-start-digest`` must write the file and it must be
+       committed.
+     - ``make check-eco-start``.
+   * - DR-27
+     - Timing of the patched paths. In the routed base the action registers'
+       D inputs have +208.5 to +224.4 ps of setup slack at SS and +40.3 to
+       +51.7 ps of hold slack at FF, and the timeout register's D has +525.8
+       ps and +79.0 ps. The estimates lose 40 to 43 ps of setup on bits 0 to
+       7 and 63 to 70 ps on bits 8 to 15, which leaves about +145 ps. The
+       timeout net grows from 1 to 17 loads (14.8 to 28.2 fF, 157 ps slew at
+       SS on its BUFx3), and its own setup slack drops by 51.5 ps. The path
+       from it through an OR2 keeps +353 ps at SS and +123 ps of hold at FF.
+       Hold at FF on every action D rises by 14 to 34 ps. No slew, capacitance or
+       fanout limit is broken. The res_* output paths and every slice port
+       path end before the OR2s, so no port budget moves.
+     - none
+     - None needed. The patched paths stay well above the top's worst slacks
+       (+103.2 ps setup, +10.5 ps hold).
+     - ECO sign-off timing at SS and FF, and the before and after reports
+       of ``metal_eco.txt``.
+   * - DR-28
+     - Spare reach. Each east cluster holds 8 OR2s, and all 16 action
+       registers stand within 5 um of the first cluster. Bits 0 to 7 take
+       its spares at 4.6 to 8.9 um, and bits 8 to 15 must take those at the
+       result pins, 19.0 to 24.0 um away, which adds about 40 um to each of
+       those D paths. The timeout net's driver stands 80 um west of the
+       registers, and its route already runs to them, so only the branches
+       are new (wire estimate 14.3 to 19.9 fF). After the ECO no OR2 is left
+       at the east output.
+     - low
+     - None needed for 1.3.1, since the cost is inside DR-27. A later change
+       of the action field will need other kinds of spare there.
+     - The distance lines of ``metal_eco.txt``.
+   * - DR-29
+     - Scan and reset. The action registers are SDFHx1 cells, and the OR2
+       drives only their D pin, so ``SI``, ``SE`` and the chain order are
+       unchanged and capture takes the new D. The east output registers
+       have no reset. While ``east_reset_n`` is 0 the gate ahead of the
+       timeout NOR2 is high, so the OR2's B input is a known 0 and the old D
+       passes unchanged. Before the synchronizer has taken ``rst_n`` low both
+       inputs can be X, as the register already was in release 1.3.
+     - none
+     - None needed.
+     - Scan shift simulation and the four-state reset simulation of the ECO
+       netlist, and bench run ``reset`` on it.
+   * - DR-30
+     - Equivalence. The old D is ``found & action`` and the timeout D is
+       ``answer & timeout``, so their OR is the patched RTL's mux. Both
+       registers hold the true value (QN drives an inverter to the port),
+       and synthesis keeps register polarity and names, so every design
+       register pairs by name. The 36 spare flip-flops (inputs on low ties,
+       outputs open) pair with nothing, as in the base. The ECO adds,
+       removes, moves and resizes no cell, which the frozen goals hold at 0.
+       The top's equivalence was not run in this review, because the
+       project's equivalence script stops at an X constant in the top's
+       reference.
+     - none
+     - None needed.
+     - ECO sign-off equivalence and frozen checks.
+   * - DR-31
+     - The script makes its connections before
+       ``global_route -start_incremental`` and only removes wires inside the
+       session, while the router updates the routes of edits made in the
+       session. The new ``eco_action_*`` nets can then reach detailed
+       routing without guides. Detailed routing may also move sound wires of
+       other nets to make way, and the sign-off goal ``nets_rerouted`` has no
+       maximum, so such moves would pass unseen.
+     - medium
+     - Open. The session must start before the first edit, and
+       ``nets_rerouted`` needs a maximum of the 39 nets that the script
+       touches (16 old D nets, 16 new ones, the timeout net, two low nets and
+       four revision tie nets).
+     - The ``nets touched`` line of ``metal_eco.txt`` and the ECO sign-off
+       frozen figures.
+   * - DR-32
+     - Revision re-tie. In the base only bit 0 (one load, on its high tie)
+       and bit 1 (two loads, on its low tie) change. The tie cells are
+       dont_touch, but their nets are not, so the loads move without an
+       error. No other net takes a tie.
+     - none
+     - None needed.
+     - Bench run ``reset`` on the ECO netlist, which reads ``ID``.
+   * - DR-33
+     - Bench coverage. Every check of a timeout expects action 0xFFFF, so a
+       missing OR2 on any one bit fails each timeout in the ``timeouts`` run
+       (each slice position, key spacing at the top, and keys collected in
+       mid-search). The sign-off runs the patched bench on the ECO netlist.
+     - none
+     - None needed.
+     - Sign-off bench on the ECO's RTL and netlist.
