@@ -276,8 +276,8 @@ against the interface, the ECO script and its settings, and the routed 1.3
 base top built from the same tree. Slacks of the base come from its extracted
 parasitics. The ECO's share was estimated by making its connections in memory
 on the base database and comparing placement estimates before and after, so
-the figures after the change are estimates. Rows marked open need a change
-outside this document.
+the figures after the change are estimates. The three rows that needed a
+change of the flow were fixed before the release build.
 
 .. list-table::
    :header-rows: 1
@@ -306,10 +306,9 @@ outside this document.
        the script's calls on the base database gave ``ODB-0370 Attempt to
        disconnect term A of dont_touch instance spare_east_0_or2_4``.
      - high
-     - Open. ``top_metal_eco.tcl`` must clear dont_touch on each chosen spare
-       and on its cluster's low net before rewiring it, and set it again
-       afterwards. With that change all 16 bits and the revision were
-       rewired in memory.
+     - Fixed. ``top_metal_eco.tcl`` lifts dont_touch on the spare and on
+       both nets only while it moves a pin, and sets the marks again. All 16
+       bits and the revision are rewired.
      - ``make eco-layout`` reaching the final database, and the rewiring
        lines of ``metal_eco.txt``.
    * - DR-26
@@ -317,9 +316,8 @@ outside this document.
        ECO, but the file is not in the repository, so the ECO sign-off stops
        at its first step.
      - high
-     - Open. Once the base build matches the layout that release 1.3 signed
-       off, ``make eco-start-digest`` must write the file and it must be
-       committed.
+     - Fixed. ``eco/base_layout.md5`` is written by ``make eco-start-digest``
+       from the release 1.3 build and committed with it.
      - ``make check-eco-start``.
    * - DR-27
      - Timing of the patched paths. In the routed base the action registers'
@@ -386,8 +384,8 @@ outside this document.
        other nets to make way, and the sign-off goal ``nets_rerouted`` has no
        maximum, so such moves would pass unseen.
      - medium
-     - Open. The session must start before the first edit, and
-       ``nets_rerouted`` needs a maximum of the 39 nets that the script
+     - Fixed. The session starts before the first edit, and the ECO's
+       configuration bounds ``nets_rerouted`` at the 39 nets that the script
        touches (16 old D nets, 16 new ones, the timeout net, two low nets and
        four revision tie nets).
      - The ``nets touched`` line of ``metal_eco.txt`` and the ECO sign-off

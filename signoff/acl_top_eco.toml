@@ -34,8 +34,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Only the nets whose pins the script moves: 16 old and 16 new D nets of the
+# action bits, the timeout's D net, two spare tie nets and four revision ties
 [[goal]]
 figure = "nets_rerouted"
+max = 39
 
 [[mode]]
 name = "func"

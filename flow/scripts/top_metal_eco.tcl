@@ -95,6 +95,10 @@ proc report_patched {reports title registers} {
 extracted_timing 6_1_start
 report_patched $reports "before the ECO" [concat $registers [list $timeout_register]]
 
+# The edits are made inside an incremental global route, so that the
+# router gives guides to every net whose pins change.
+global_route -start_incremental
+
 # Spares
 # Each action bit takes the free spare of its kind that lies nearest to its
 # register, so the new wires stay short.
@@ -191,7 +195,6 @@ if {$end_cells != [dict size $start_cells]} {
 # Routing of the touched nets
 set touched [lsort -unique $touched]
 report_line $reports "nets touched: [llength $touched]"
-global_route -start_incremental
 foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
