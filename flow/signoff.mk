@@ -39,4 +39,4 @@ eco-start-digest:
 
 signoff-checks: signoff-eco
 	$(MAKE) $(ECO_CHECKS) netsim-all netsim-probes netsim-probe-faults netsim-bank-gates netsim-bank-gate-faults check-flat check-bus-plan check-targets \
-	  check-views check-pin-order pin-order-faults check-cell-counts budget-table gate-enables check-faults
+	  check-views check-pin-order pin-order-faults check-cell-counts check-spares budget-table gate-enables check-faults

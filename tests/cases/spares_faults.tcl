@@ -1,4 +1,4 @@
-# Faults laid onto a routed slice, each of which the spare check must catch
+# Faults laid onto a slice, each of which the spare check must catch
 
 foreach name {spare_l2_nand2_0 spare_l4_inv_1 spare_collect_xor2_1 spare_l6_aoi21_0 spare_leaf_or2_1} {
     [$block findInst $name] setDoNotTouch 0
