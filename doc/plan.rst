@@ -1278,6 +1278,7 @@ chain 5 its ``pclk`` registers. Clock gates (ICG cells with the scan enable on
 SE) serve the key chunk stores, the queue entries, the SRAM banks and the
 stations. SRAMs, clock gates and synchronizers sit behind wrappers. SLVT stays
 under 25% of cells.
+
 Revision field and metal-only changes
 -------------------------------------
 
