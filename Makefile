@@ -46,7 +46,8 @@ include flow/signoff.mk
 include flow/eco.mk
 
 # Small copies of the layout pictures for runs/, drawn by the flows
-RUN_PICTURES := runs/slice_place.png runs/slice_final.png runs/top_place.png runs/top_final.png
+RUN_PICTURES := runs/slice_place.png runs/slice_final.png runs/top_place.png runs/top_final.png runs/top_west.png \
+  runs/top_eco_east.png
 .PHONY: pictures
 pictures: $(RUN_PICTURES)
 
@@ -60,6 +61,12 @@ runs/top_place.png: build/acl_top/4_place.png
 	convert $< -resize 1200x -strip -colors 64 PNG8:$@
 
 runs/top_final.png: build/acl_top/6_final.png
+	convert $< -resize 1200x -strip -colors 64 PNG8:$@
+
+runs/top_west.png: build/acl_top/6_final_west.png
+	convert $< -resize 1200x -strip -colors 64 PNG8:$@
+
+runs/top_eco_east.png: build/acl_top_eco/6_final_east.png
 	convert $< -resize 1200x -strip -colors 64 PNG8:$@
 
 # Pin order of the slice's spine edge and of the strip's edges for chip

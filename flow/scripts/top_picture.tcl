@@ -16,7 +16,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Supply shapes hide the cells, so they are left out. Cells are too small to
 # be drawn in the whole strip, so a second picture shows the west end and the
-# spine of the first pair.
+# spine of the first pair, and a third the east end.
 set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
 
 # The congestion map needs routes of this session, so the global routes of
@@ -37,3 +37,5 @@ set height [expr {double([$die dy]) / $units}]
 save_image -area [list 0 0 $width $height] -width 2400 {*}$options $::env(OUTPUT_DIR)/$stage.png
 save_image -area [list 0 [expr {0.3 * $height}] [expr {0.3 * $width}] [expr {0.7 * $height}]] -width 2400 \
     {*}$options $::env(OUTPUT_DIR)/${stage}_west.png
+save_image -area [list [expr {0.85 * $width}] [expr {0.3 * $height}] $width [expr {0.7 * $height}]] -width 2400 \
+    {*}$options $::env(OUTPUT_DIR)/${stage}_east.png
