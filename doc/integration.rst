@@ -308,10 +308,25 @@ because the ``clk`` side of the table write handshake follows the request
 rather than its own reset. The first key is taken two ``clk`` edges after the
 first edge that samples ``rst_n`` high.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is the 1.3 strip with one change made in metal. ``make``
+builds the 1.3 base first (``build/acl_top``), and ``make eco-sources
+eco-all`` then writes the 1.3.1 database and every hand-off view under the
+same names in ``build/acl_top_eco``. Those are the views to integrate. The
+slice and its views are the same as in 1.3. The strip's pins, their order,
+the outline and every cell, fill included, are those of 1.3, so a floorplan
+or power plan made for 1.3 holds. The base layers of both levels still carry
+their spares, except the sixteen OR2 cells of the top's east output that the
+change used.
+
 Software
 --------
 
-Tables are loaded over APB as the interface describes. After ``rst_n`` every
+Tables are loaded over APB as the interface describes. From release 1.3.1 a
+result with ``res_timeout`` = 1 carries ``res_action`` = 0xFFFF, and ``ID``
+reads 0x41434C02, whose low byte is the revision. After ``rst_n`` every
 slice's root count is 0, so software must write the root counts again before
 lookups hit; the SRAM contents are kept. A change of a slice's search budget
 takes effect only after that slice has seen no key for 42 cycles, so software
