@@ -30,3 +30,20 @@ acl_top,setup_slack_ns,0.094719
 acl_top,synth_cells,5297
 acl_top,timed_endpoints,13610
 acl_top,wire_length_um,360416
+acl_top_eco,bench_latency_cycles,48
+acl_top_eco,bench_lookups_per_us,500
+acl_top_eco,bench_lowest_budget,29
+acl_top_eco,bench_ready_cycles,39
+acl_top_eco,cell_area_um2,1744.72
+acl_top_eco,core_area_um2,231544
+acl_top_eco,die_area_um2,231544
+acl_top_eco,excepted_endpoints,364
+acl_top_eco,exceptions,10
+acl_top_eco,hold_slack_ns,0.008158
+acl_top_eco,max_delays_ns,16
+acl_top_eco,period_ns,1
+acl_top_eco,power_mw,338.312
+acl_top_eco,setup_slack_ns,0.094653
+acl_top_eco,synth_cells,5360
+acl_top_eco,timed_endpoints,13610
+acl_top_eco,wire_length_um,360917
