@@ -10,7 +10,7 @@ estimate after placement, and for the top from r08 on the tracks over the
 adjusted capacity at the end of global routing (no edge was short of real
 tracks). ``runs/signoff.csv`` holds the main figures of the last record
 runs as the sign-off command wrote them with ``--record`` (r30 for both
-levels of release 1.3), and the release runs found them unchanged.
+levels of release 1.3, r32 for the 1.3.1 ECO top), and the release runs found them unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -355,3 +355,33 @@ levels of release 1.3), and the release runs found them unchanged.
      - 0
      - 0
      - 11,349 cells and 356 spares, 338.31 mW
+   * - r32
+     - 8b0d5ed
+     - top ECO
+     - signoff --record of the 1.3.1 metal-only ECO on the r30 base: SIGNOFF PASS, 0 cells added, removed, moved or resized, 39 nets rerouted
+     - +94.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 11,349 cells and 356 spares (16 used), 338.31 mW
+   * - r33
+     - 4e22bf2
+     - slice
+     - make signoff with the release bars from a clean checkout: SIGNOFF PASS (release 1.3.1, slice as in 1.3)
+     - +65.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 52.2%, 30,549 cells and 360 spares, 41.83 mW
+   * - r33
+     - 4e22bf2
+     - top ECO
+     - make signoff with the release bars from a clean checkout: SIGNOFF PASS (release 1.3.1), base equal to r31's, frozen check passed
+     - +94.7
+     - 0
+     - +8.2
+     - 0 (39 nets rerouted)
+     - 0
+     - 11,349 cells and 356 spares (16 used), 338.31 mW
