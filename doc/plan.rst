@@ -25,7 +25,7 @@ Levels, clocks and modes
    * - top
      - ``acl_top``
      - 1
-     - 5,272 (10,000)
+     - 5,297 (10,000)
      - none of its own
    * - partition
      - ``acl_slice``
@@ -34,13 +34,13 @@ Levels, clocks and modes
      - 8 ``fakeram_256x64`` (node banks), 1 ``fakeram7_256x32`` (rule list)
 
 The planned sizes were estimates. The table below gives the measured counts
-of the release 1.2 build (run r22, ``make check-cell-counts``), by
+of the release 1.3 build (run r31, ``make check-cell-counts``), by
 the names that the flow gives the cells it inserts. Taps include the row end
-cells. Fill and decap cells (61,733 in a slice, 111,968 at the top) and the
-macros are not counted. The top is about half its planned size after
-synthesis, because the slices hold all the search logic, but the spine's
-repeaters, the hold buffers and the taps of its long rows more than double it
-once it is laid out.
+cells. The spares are counted apart and are not in the total. Fill and decap
+cells (61,615 in a slice, 112,282 at the top) and the macros are not counted.
+The top is about half its planned size after synthesis, because the slices
+hold all the search logic, but the spine's repeaters, the hold buffers and
+the taps of its long rows more than double it once it is laid out.
 
 .. list-table:: Measured cells by kind
    :header-rows: 1
@@ -52,7 +52,8 @@ once it is laid out.
      - Clock tree
      - Hold buffers
      - Repeaters
-     - Total
+     - Spares
+     - Total without spares
    * - slice
      - synthesis
      - 25,507
@@ -60,50 +61,57 @@ once it is laid out.
      - 0
      - 0
      - 0
+     - 0
      - 25,507
    * - slice
      - placed
-     - 25,527
+     - 25,526
      - 3,803
      - 0
      - 0
-     - 2,266
-     - 31,596
+     - 2,279
+     - 360
+     - 31,608
    * - slice
      - routed
-     - 25,480
+     - 25,479
      - 3,803
-     - 868
-     - 3,305
-     - 2,006
-     - 35,462
+     - 738
+     - 2,403
+     - 1,929
+     - 360
+     - 34,352
    * - top
      - synthesis
-     - 5,272
+     - 5,297
      - 0
      - 0
      - 0
      - 0
-     - 5,272
+     - 0
+     - 5,297
    * - top
      - placed
-     - 5,281
+     - 5,296
      - 8,897
      - 0
      - 0
-     - 5,292
-     - 19,470
+     - 5,062
+     - 356
+     - 19,255
    * - top
      - routed
-     - 5,282
+     - 5,309
      - 8,897
-     - 449
-     - 1,985
-     - 3,634
-     - 20,247
+     - 472
+     - 1,669
+     - 3,899
+     - 356
+     - 20,246
 
-With eight slices the strip holds 209,328 cells after synthesis, 272,238 as
-placed and 303,943 as routed, or 264,622 routed without the taps.
+With eight slices the strip holds 209,353 cells after synthesis, 272,119 as
+placed and 295,062 as routed, or 255,741 routed without the taps, and 3,236
+spares besides. Release 1.3.1 has the same cells as 1.3.
 
 .. list-table::
    :header-rows: 1
