@@ -12,7 +12,31 @@ close $file
 if {![regexp {fakeram7_256x32 [^;]*?\.ce_in\(([^)]+)\)} $text -> enable]} {
     error "no chip enable of the rule bank in $good"
 }
-set driver [format {\n (OR2)(x[0-9]+_ASAP7_75t_[RL]) ([^ ]+) \(\.A\([^)]+\),\s*\.B\([^)]+\),\s*\.Y\(%s\)\);} [string map {\\ \\\\ [ \\[ ] \\] $ \\$ . \\.} $enable]]
+# Repair may put buffers or inverter pairs between the OR2 and the pin, so
+# they are followed back to it.
+proc escaped {name} {
+    return [string map {\\ \\\\ [ \\[ ] \\] $ \\$ . \\.} $name]
+}
+proc driver_input {text kind net} {
+    set pattern [format {\n %sx[0-9a-z]+_ASAP7_75t_[RL] [^ ]+ \(\.A\(([^)]+)\),\s*\.Y\(%s\)\);} $kind [escaped $net]]
+    if {[regexp $pattern $text -> input]} {
+        return $input
+    }
+    return ""
+}
+for {set hop 0} {$hop < 8} {incr hop} {
+    set input [driver_input $text BUF $enable]
+    if {$input ne ""} {
+        set enable $input
+        continue
+    }
+    set inverted [driver_input $text INV $enable]
+    if {$inverted eq ""} break
+    set input [driver_input $text INV $inverted]
+    if {$input eq ""} break
+    set enable $input
+}
+set driver [format {\n (OR2)(x[0-9]+_ASAP7_75t_[RL]) ([^ ]+) \(\.A\([^)]+\),\s*\.B\([^)]+\),\s*\.Y\(%s\)\);} [escaped $enable]]
 if {![regexp -indices $driver $text -> kind]} {
     error "the chip enable $enable of the rule bank is not driven by an OR2"
 }
