@@ -82,6 +82,11 @@ Open:
   ([runs/r33_release.rst](runs/r33_release.rst)).
 - After the ECO no OR2 spare is left at the east output, so a later change
   there must use other kinds (NOR2 with an inverter, AO21 or OA21).
+- CI (`make ci`, 14 steps) passes at 6ccc2dc in about 18 minutes. At the
+  tags `v1.3` and `v1.3.1` its equivalence fault case stops before it
+  changes a gate, because the placement with the spares put an inverter
+  pair between the rule bank's chip enable and its OR2; 6ccc2dc mends the
+  case. The release runs do not include that step.
 - DRC is sampled (52 of the slice's 260 windows and 476 of the top's 2,376
   at each draw), so windows that no draw met were never judged. Release
   1.3's and 1.3.1's layouts were judged at the default draw only.
