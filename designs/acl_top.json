@@ -63,7 +63,8 @@
       "+test=paths",
       "+test=reset",
       "+test=ready",
-      "+test=groups"
+      "+test=groups",
+      "+test=timeouts"
     ]
   },
   "spec": "doc/interface.rst",

@@ -32,8 +32,12 @@ class Result:
         return self.hit << 28 | self.priority << 16 | self.action
 
 
+# The top gives a timeout action 0xFFFF from release 1.3.1 on. A slice's own
+# result keeps action 0, and only merge() makes a timeout.
+TIMEOUT_ACTION = 0xFFFF
+
 MISS = Result()
-TIMEOUT = Result(timeout=1)
+TIMEOUT = Result(action=TIMEOUT_ACTION, timeout=1)
 
 
 def best_of_rules(rules, key):

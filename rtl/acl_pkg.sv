@@ -69,7 +69,7 @@ package acl_pkg;
   localparam logic [APB_ADDR_BITS-1:0] APB_WTARGET = 12'h010;
   localparam int REVISION_BITS = 8;
   localparam logic [APB_DATA_BITS-REVISION_BITS-1:0] ID_PREFIX = 24'h41434C;
-  localparam logic [REVISION_BITS-1:0] REVISION = 8'h01;
+  localparam logic [REVISION_BITS-1:0] REVISION = 8'h02;
 
   // WTARGET fields
   localparam int TARGET_BITS = 16;

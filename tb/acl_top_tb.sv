@@ -10,6 +10,7 @@ module acl_top_tb;
   localparam logic [31:0] MAY_TIMEOUT = 32'h4000_0000;
   localparam logic [31:0] MUST_TIMEOUT = 32'h2000_0000;
   localparam logic [31:0] NO_EXPECT = 32'hFFFF_FFFF;
+  localparam logic [15:0] TIMEOUT_ACTION = 16'hFFFF;
 
   // register addresses
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -28,6 +29,7 @@ module acl_top_tb;
   real pclk_phase_ns = 0.3;
   string test_name;
   string case_file;
+  string case_dir = "tests/cases";
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -84,6 +86,7 @@ module acl_top_tb;
   // clocks
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0) clk = ~clk;
@@ -129,6 +132,10 @@ module acl_top_tb;
   int set_size[10];
   logic [127:0] case_key[10][MAX_CASE_KEYS];
   logic [31:0] case_code[10][MAX_CASE_KEYS][MAX_VERSIONS];
+
+  function automatic string case_path(input string name);
+    return {case_dir, "/", name};
+  endfunction
 
   task automatic read_case(input string name);
     int fd;
@@ -461,10 +468,10 @@ module acl_top_tb;
     if (res_tag != number[11:0]) begin
       fail($sformatf("key %0d: tag %03h, expected %03h", number, res_tag, number[11:0]));
     end
-    if (res_timeout && (res_hit || res_priority != 0 || res_action != 0)) begin
+    if (res_timeout && (res_hit || res_priority != 0 || res_action != TIMEOUT_ACTION)) begin
       fail($sformatf("key %0d: timeout with fields %08h", number, seen));
     end
-    if (!res_hit && (res_priority != 0 || res_action != 0)) begin
+    if (!res_hit && !res_timeout && (res_priority != 0 || res_action != 0)) begin
       fail($sformatf("key %0d: miss with fields %08h", number, seen));
     end
     key_seen[number] = 1;
@@ -661,7 +668,7 @@ module acl_top_tb;
   // workload: one key every two cycles, all groups loaded
 
   task automatic run_workload();
-    if (!$value$plusargs("case=%s", case_file)) case_file = "tests/cases/workload.txt";
+    if (!$value$plusargs("case=%s", case_file)) case_file = case_path("workload.txt");
     read_case(case_file);
     start_up();
     load_tables();
@@ -689,7 +696,7 @@ module acl_top_tb;
   task automatic run_merge();
     longint base;
     int index;
-    read_case("tests/cases/merge.txt");
+    read_case(case_path("merge.txt"));
     start_up();
     load_tables();
     wait_not_busy();
@@ -762,7 +769,7 @@ module acl_top_tb;
   endtask
 
   task automatic run_trie();
-    read_case("tests/cases/trie.txt");
+    read_case(case_path("trie.txt"));
     start_up();
     load_tables();
     wait_not_busy();
@@ -799,7 +806,7 @@ module acl_top_tb;
   task automatic run_paths();
     int first;
     int late;
-    read_case("tests/cases/paths.txt");
+    read_case(case_path("paths.txt"));
     start_up();
     load_tables();
     wait_not_busy();
@@ -872,7 +879,7 @@ module acl_top_tb;
   endfunction
 
   task automatic one_slice_decides();
-    next_case("tests/cases/slices.txt");
+    next_case(case_path("slices.txt"));
 
     // Each deep key loses its path at one level of one slice, where its
     // reader goes stale long before the 16 words are read. Keys every two
@@ -1020,7 +1027,7 @@ module acl_top_tb;
 
   task automatic run_groups();
     int status;
-    read_case("tests/cases/top_groups.txt");
+    read_case(case_path("top_groups.txt"));
     start_up();
     load_tables();
     wait_not_busy();
@@ -1135,7 +1142,7 @@ module acl_top_tb;
   task automatic run_writes();
     int first;
     int status;
-    read_case("tests/cases/writes.txt");
+    read_case(case_path("writes.txt"));
     start_up();
     load_tables();
     wait_not_busy();
@@ -1226,7 +1233,7 @@ module acl_top_tb;
 
   task automatic run_budget();
     int first;
-    read_case("tests/cases/budget.txt");
+    read_case(case_path("budget.txt"));
     start_up();
     load_tables();
     wait_not_busy();
@@ -1513,9 +1520,9 @@ module acl_top_tb;
     int offset;
     logic [31:0] status_word;
     longint edge_e;
-    read_case("tests/cases/reset.txt");
+    read_case(case_path("reset.txt"));
     start_up();
-    expect_read(ADDR_ID, 32'h41434C01, 32'hFFFF_FFFF, 0);
+    expect_read(ADDR_ID, 32'h41434C02, 32'hFFFF_FFFF, 0);
     expect_read(ADDR_STATUS, 32'h0, 32'h7, 0);
     load_tables();
     wait_not_busy();
@@ -1767,7 +1774,7 @@ module acl_top_tb;
     int answered;
     int slowest = 0;
     void'($value$plusargs("ready_cycles=%d", promised));
-    read_case("tests/cases/ready.txt");
+    read_case(case_path("ready.txt"));
     start_up();
     load_tables();
     wait_not_busy();
@@ -1809,6 +1816,120 @@ module acl_top_tb;
     finish_run();
   endtask
 
+  //--------------------------------------------------------------------------
+  // timeouts: action 0xFFFF from every slice position, beside hits on a rule of action 0xFFFF,
+  // and keys that time out in mid-search ahead of keys that must not
+
+  localparam int TIMEOUT_BUDGET = 2;
+
+  // At these budgets a retire key reaches level 7 at slice edge 18, after its
+  // stale edge there, and is still reading the long node at its collect edge.
+  // No root visit goes stale below budget 27, so the miss key is answered.
+  localparam int RETIRE_BUDGETS[3] = '{20, 21, 22};
+  localparam int TS_PERIOD = 64;
+
+  // Six passes are 336 edges, so each ring place comes back with its
+  // timestamp 16 higher and 18 passes give one place three timestamps.
+  localparam int STALE_PASSES = 18;
+  localparam int FOLLOW_DELAY = 12;
+  localparam int STALE_PASS_EDGES = 56;
+
+  task automatic run_timeouts();
+    int first;
+    int status;
+    read_case(case_path("timeouts.txt"));
+    start_up();
+    load_tables();
+    wait_not_busy();
+    idle(60);
+
+    // each group's rules and misses, alone
+    for (int group = 0; group < 8; group++) begin
+      alone(0, group, 0);
+      alone(1, group, 0);
+    end
+    for (int number = 0; number < set_size[2]; number++) alone(2, number, 0);
+
+    // A key that is not searched times out at the top. Right after a hit of
+    // action 0xFFFF, only res_hit and the priority tell the two apart.
+    for (int group = 0; group < 8; group++) begin
+      offer_key(1, group, 0, NO_EXPECT);
+      idle(1);
+      offer_key(0, group, 0, NO_EXPECT);
+      idle(4);
+    end
+    drain();
+
+    // At the lowest budget every key times out in the slice that has it, so
+    // the group's own hit and a hit of the next group both become timeouts.
+    for (int group = 0; group < 8; group++) begin
+      budget_write(group, TIMEOUT_BUDGET);
+      idle(44);
+      offer_key(0, group, 0, MUST_TIMEOUT);
+      idle(2);
+      offer_key(1, (group + 1) % 8, 0, MUST_TIMEOUT);
+      idle(2);
+      budget_write(group, 32'd38);
+      idle(44);
+      alone(0, group, 0);
+    end
+
+    // a write to one slice withholds one key of full-rate traffic from it
+    for (int group = 0; group < 8; group++) begin
+      first = write_count;
+      traffic_run = 1;
+      fork
+        background_traffic(0);
+        begin
+          repeat (4) pclk_step();
+          table_write(group, 8, 255, 64'h0, -1, status);
+          if (status != 0) fail("write of an unused rule failed");
+          repeat (4) pclk_step();
+          traffic_run = 0;
+        end
+      join
+      drain();
+      check_withheld(first, write_count);
+    end
+    traffic(1, 16, 0, 0);
+    drain();
+
+    // ROOT_COUNT 5 reaches the retire, stale and follow words
+    apply_version(1, 0);
+    wait_not_busy();
+    idle(10);
+    for (int number = 0; number < set_size[5]; number++) alone(5, number, 1);
+
+    // The retire key is collected while it reads the level-7 node, and its
+    // reader must stop there. A reader that read on would meet its stale edge
+    // again 64 edges later and mark the slot lost, which by then belongs to
+    // the miss key of the same timestamp.
+    foreach (RETIRE_BUDGETS[position]) begin
+      budget_write(8, RETIRE_BUDGETS[position]);
+      wait_not_busy();
+      idle(44);
+      offer_key(3, position % 2, 1, MUST_TIMEOUT);
+      idle(TS_PERIOD);
+      offer_key(2, 0, 1, NO_EXPECT);
+      idle(LATENCY);
+    end
+    budget_write(8, 32'd38);
+    wait_not_busy();
+    idle(50);
+
+    // The stale key loses its second and third fork children at level 2,
+    // where they wait in the head register and the ring while the first
+    // reads 16 misses. The follow key's level-2 path comes just after the
+    // first child's reader goes stale, and must find the bank free.
+    for (int pass = 0; pass < STALE_PASSES; pass++) begin
+      offer_key(4, pass % 2, 1, MUST_TIMEOUT);
+      idle(FOLLOW_DELAY);
+      offer_key(5, pass % 2, 1, NO_EXPECT);
+      idle(STALE_PASS_EDGES - FOLLOW_DELAY);
+    end
+    finish_run();
+  endtask
+
   initial begin
     #(0.01);
     case (test_name)
@@ -1821,6 +1942,7 @@ module acl_top_tb;
       "reset": run_reset();
       "ready": run_ready();
       "groups": run_groups();
+      "timeouts": run_timeouts();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
