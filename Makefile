@@ -20,11 +20,6 @@ slice-%:
 top-%:
 	$(MAKE) -f flow/top.mk $*
 
-# Metal-only ECO of the strip on the routed base: eco-all, eco-synth,
-# eco-layout, eco-gds, eco-picture, eco-views
-eco-%:
-	$(MAKE) -f flow/top_eco.mk $*
-
 # Netlist simulation: netsim-all, netsim-scan-slice, netsim-scan-top,
 # netsim-reset-slice(-rtl), netsim-reset-top(-rtl), netsim-faults,
 # netsim-probes (bank reads, prune timing, the top's cycles), netsim-probe-faults,
@@ -42,12 +37,8 @@ include flow/checks.mk
 # Whole sign-off of both levels and the checks across them: make signoff
 include flow/signoff.mk
 
-# Release 1.3.1 as an ECO on the frozen design: make eco-sources
-include flow/eco.mk
-
 # Small copies of the layout pictures for runs/, drawn by the flows
-RUN_PICTURES := runs/slice_place.png runs/slice_final.png runs/top_place.png runs/top_final.png runs/top_west.png \
-  runs/top_eco_east.png
+RUN_PICTURES := runs/slice_place.png runs/slice_final.png runs/top_place.png runs/top_final.png runs/top_west.png
 .PHONY: pictures
 pictures: $(RUN_PICTURES)
 
@@ -64,9 +55,6 @@ runs/top_final.png: build/acl_top/6_final.png
 	convert $< -resize 1200x -strip -colors 64 PNG8:$@
 
 runs/top_west.png: build/acl_top/6_final_west.png
-	convert $< -resize 1200x -strip -colors 64 PNG8:$@
-
-runs/top_eco_east.png: build/acl_top_eco/6_final_east.png
 	convert $< -resize 1200x -strip -colors 64 PNG8:$@
 
 # Pin order of the slice's spine edge and of the strip's edges for chip

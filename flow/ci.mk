@@ -6,15 +6,14 @@ CI_SIGNOFF_JOBS := 4
 # The top's mutants take longest, so that lane gets the most jobs.
 SLICE_BENCH_JOBS := 3
 TOP_BENCH_JOBS := 5
-ECO_BENCH_JOBS := 4
 
 # Lanes run side by side, each step of a lane after the one before. The
 # benches and mutants take longest and need nothing that the flow builds.
-CI_LANES := "bench-slice" "bench-top" "bench-eco" \
+CI_LANES := "bench-slice" "bench-top" \
   "tests lock bank-gates slice-flow floorplan-faults spares equiv equiv-fault top-synth early-slice early-top"
 CI_STEPS := $(subst ",,$(CI_LANES))
 
-.PHONY: ci ci-tests ci-lock ci-bank-gates ci-bench-slice ci-bench-top ci-bench-eco ci-slice-flow ci-floorplan-faults ci-spares \
+.PHONY: ci ci-tests ci-lock ci-bank-gates ci-bench-slice ci-bench-top ci-slice-flow ci-floorplan-faults ci-spares \
   ci-equiv ci-equiv-fault ci-top-synth ci-early-slice ci-early-top equiv-run equiv-fault-run
 
 # Every step runs, whatever failed before it, and counts once. A step's log
@@ -65,12 +64,6 @@ ci-bench-slice:
 
 ci-bench-top:
 	signoff run signoff/acl_top.toml --only lock,design,bench,coverage,mutants -j $(TOP_BENCH_JOBS) --out $(CI_DIR)/bench_top
-
-# The 1.3.1 sources: the patch must apply, and the patched bench must pass
-# on the patched RTL with its coverage and mutants
-ci-bench-eco:
-	$(MAKE) eco-sources
-	signoff run signoff/acl_top_eco.toml --only lock,design,bench,coverage,mutants -j $(ECO_BENCH_JOBS) --out $(CI_DIR)/bench_eco
 
 # Slice through placement, with its own checks of constraints, macros,
 # supplies, floorplan and scan

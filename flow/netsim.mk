@@ -97,7 +97,6 @@ $(2)/reset.pass: tests/netsim/$(1)_reset_tb.sv tests/netsim/check_result.py $(4)
 endef
 RTL_MODELS = $(SRAM_MODELS) $(call netsim_library,$(CELL_MODELS))
 SLICE_RTL := tests/netsim/slice_rtl.f $(shell cat tests/netsim/slice_rtl.f)
-# The ECO's checks point the top's RTL list and bench at the patched copy.
 TOP_RTL_LIST ?= tests/netsim/top_rtl.f
 TOP_BENCH ?= tb/acl_top_tb.sv
 TOP_RTL := $(TOP_RTL_LIST) $(shell cat $(TOP_RTL_LIST))
