@@ -1287,6 +1287,95 @@ SE) serve the key chunk stores, the queue entries, the SRAM banks and the
 stations. SRAMs, clock gates and synchronizers sit behind wrappers. SLVT stays
 under 25% of cells.
 
+Scan chains
+~~~~~~~~~~~
+
+Up to release 1.3.1 the chains were stitched by location after the first
+global placement, before the clock tree existed: the slice's four chains take
+bands of equal size from south to north and walk each band from west to east
+in 5 um columns, and the top walks its ``clk`` and ``pclk`` registers the same
+way. Neighbours in such a chain often sit on different leaves of the tree,
+and at FF the spread between leaves is larger than the margin of a direct
+Q-to-SI link, so hold repair buffers those links. In the layouts of the 1.3.1
+function built by the 1.3 flow (run r34), 1,722 of the slice's 2,403 hold
+buffers and 926 of the top's 1,839 serve scan inputs only
+(``make hold-buffers``, runs/r34_hold_buffers.rst).
+
+Measured before hold repair on r34's slice, with the tree built and the
+wires estimated from the placement: of the 9,846 flop-to-flop links of the
+location order, 2,650 join two flops on one leaf net. Their clock arrivals at
+FF differ by 1.4 ps at most, and their least hold slack is +13.1 ps after the
+10 ps hold uncertainty, so no link within a leaf needs a buffer at the
+repair's 5 ps margin. The other 7,196 join different leaves, whose arrivals
+differ by up to 27 ps either way; 531 of them lie under the margin.
+
+From release 1.4 the chains are stitched again inside the clock tree stage
+of each level, after the tree and the bank clock buffers stand and before any
+timing repair, so that hold repair sees the final order:
+
+- **Leaf of a flop.** The net on the flop's clock pin: a leaf net of the tree,
+  or the output of the clock gate that clocks it (chunk slots, queue entries,
+  slot table, key and write gates in the slice; tag store payloads, stations,
+  ingress and write launch at the top). The script finds the tree by query,
+  from each scan flop's clock pin through clock buffers and clock gates (their
+  ``CLK`` pin) up to the clock port. Nothing is taken from names.
+- **Between leaves.** The tree is walked depth first from its root. Below each
+  net, the flops on that net form one item and each net that it clocks forms
+  another, and the items are taken from west to east by the centre of their
+  flops. The walk therefore crosses the block from west to east, and passes
+  from one leaf to the next within the smallest branch that holds both: a
+  gated branch is walked whole before the walk leaves the gate.
+- **Within a leaf.** From the flop nearest the point where the chain stands,
+  each next flop the nearest one not yet taken.
+- **Chains and their lengths.** The slice cuts the walk into four pieces of
+  equal length, 2,463 or 2,464 flops; chain ``j`` is the ``j``-th piece from the
+  west. At the top, chain 4 is the walk of every ``clk`` register (2,365) and
+  chain 5 that of the ``pclk`` registers (91). Chains 0 to 3 hold no top
+  register and still run from ``scan_in[j]`` through chain ``j`` of every slice in
+  group order to ``scan_out[j]``; the top's order does not touch them.
+- **Chain ends.** The first flop's scan input joins the net that the port's
+  input buffer drives, and the last flop drives the head of the path that
+  ends at ``scan_out[j]``, so the ports, the pins, their order and the slice's
+  LEF stay as they are. The end rules stay: a slice chain ends on a flop that
+  the reset clears, and no top chain ends on a synchronizer's first stage.
+  Each rule moves one flop from inside the chain to its end. Buffers of the
+  old order left without a load are removed.
+- **Lock-up latches.** None. Every chain holds registers of one clock, and a
+  chain only crosses from one branch of that clock's tree to another, gated
+  or not. In shift mode ``scan_en`` opens every clock gate, so each flop of a
+  chain takes every edge.
+
+What it predicts, from the new walk on the same placement and tree (r34,
+estimated wires, before repair):
+
+- Slice: 9,288 of the walk's 9,853 steps stay within one leaf, where arrivals at FF
+  differ by 4.7 ps at most against the +13.1 ps that a direct link has left
+  after the uncertainty. The other 565 pass between leaves: 181 between two
+  leaves of one parent, whose capture arrival is 6.3 ps before to 8.7 ps after
+  the launch, and 384 between leaves further apart, 17.3 ps before to 20.5 ps
+  after. Fifteen of them capture more than 8 ps after they launch, about the
+  room that a direct link has above the margin, so hold repair should buffer
+  some 15 to 40 scan links in the slice where it buffered 739 endpoints.
+- Top chain 4: 2,190 of 2,364 links within one leaf (3.5 ps at most), 174
+  between leaves, of which 17 capture more than 8 ps late. Chain 5: 3 leaf
+  changes, none late. The location order had 274 top links under the margin.
+- The chains get longer wires, since a walk by leaves jumps where a walk by
+  columns does not: the slice's links add up to 26.2 mm against 19.0 mm
+  (longest 181 um), chain 4's to 8.1 mm. The first and last flop of a slice
+  chain lie up to 190 um from its pins on the spine edge, which costs the
+  shift paths some repeaters and nothing against their 4 ns budgets.
+- Slice-to-slice hops at the top keep their wires; only the slice's own path
+  from ``scan_in[j]`` to its first flop and from its last flop to
+  ``scan_out[j]`` changes, and a longer path there only adds hold margin at the
+  hop.
+- The goal of release 1.4 is at most 20% of r34's scan-only hold buffers:
+  344 in the slice, 185 at the top. Functional hold closure is unchanged:
+  the 10 ps hold uncertainty, the corners and the 5 ps repair margin stay.
+
+The flow writes a chain report among the hand-off views of each level
+(``<level>_chains.txt``): every chain's ports, length, flops in shift order
+and the parity of its inversions.
+
 Revision field and metal-only changes
 -------------------------------------
 
