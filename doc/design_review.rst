@@ -406,3 +406,147 @@ change of the flow were fixed before the release build.
      - none
      - None needed.
      - Sign-off bench on the ECO's RTL and netlist.
+
+Release 1.4: scan chains in clock tree order
+--------------------------------------------
+
+The re-stitch of the chains inside the clock tree stage was reviewed against
+the requirements and the plan's section on scan chains before the first
+build with it, together with the new script, the stages around it, the
+constraints, the scan netlist simulation and the chain report. Figures came
+from the r34 netlists, and nothing was built for the review. The four rows
+that needed a change of the flow or the documents were fixed before the first
+1.4 build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Entry
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-34
+     - Gated and ungated siblings. Below each net the items go by the x of
+       their centre alone, so an ungated leaf followed by a sibling chunk slot
+       or queue entry gate launches on the early clock and captures on the
+       late one. The plan's figures include such links, but they are taken at
+       FF only, and hold is also repaired and signed off at SS.
+     - low
+     - None in the walk. The 1.4 record gives the scan-only hold buffers and
+       the shift hold at SS and FF.
+     - ``make hold-buffers`` on the 1.4 build against 344 and 185, and
+       sign-off hold in shift mode at every corner.
+   * - DR-35
+     - Scan enable and clocks. Every clock gate is an ICG with SE on
+       ``scan_en``, none sits behind another and none is on ``pclk``. Chains 0
+       to 4 hold ``clk`` registers only and chain 5 ``pclk`` registers only, and
+       a hop between slices joins two taps of one clock, so no lock-up latch
+       is needed. The plan's list of slice gates left out the leaf stage's
+       broadcast gate.
+     - none
+     - The broadcast gate is added to the plan's list.
+     - ``make netsim-scan-slice``, ``netsim-scan-top`` and ``netsim-faults``.
+   * - DR-36
+     - Bank clock gates. No scan flop sits behind a bank gate, so the walk
+       never reaches one. The re-stitch runs after the bank buffers are
+       placed and does not move them.
+     - none
+     - None needed.
+     - ``make netsim-bank-gates`` and the tree stage's bank clock lines.
+   * - DR-37
+     - Chain lengths, parity and pins. The slice splits its 9,854 flops by the
+       same formula as before (2,463, 2,464, 2,463 and 2,464). The ports,
+       their buffers, the pins and their order are not touched.
+     - none
+     - None needed.
+     - Chain reports of both levels and ``make check-pin-order``.
+   * - DR-38
+     - Top chain ends after reset. The top's chains 4 and 5 end where the
+       walk ends, which can be a data register without reset, so
+       ``scan_out[4]`` and ``scan_out[5]`` can be unknown after reset. The
+       location order had the same property, and ``pclk`` has no register
+       that the reset clears.
+     - low
+     - Stated in the plan and the integration notes.
+     - ``doc/integration.rst`` (test).
+   * - DR-39
+     - Slice ports and hops. Chain ``j`` starts about ``j`` quarters of the slice
+       from its input pin and ends about ``3 - j`` quarters from its output
+       pin, so each hop gains about 190 um of wire inside the slices. Outside
+       shift mode the scan ports keep their 300 and 400 ps budgets at 1 ns,
+       and the first flop of a chain sits on a new leaf.
+     - low
+     - Both effects stated in the plan and read on the 1.4 layouts.
+     - ``make budget-table`` and the sign-off setup and hold at both levels.
+   * - DR-40
+     - Scan netlist simulation. The chain script traces each chain from the
+       netlist and gives the bench its length and parity, so the new order
+       needs no change there. The run has no cell delays, so a link across
+       leaves whose capture clock passes several more cells than its launch
+       clock could take the new bit in zero-delay simulation although its
+       hold is met.
+     - low
+     - None before the first run. A chain that comes out short at such a
+       link would need a run with the cells' delays, not a new order.
+     - ``make netsim-scan-slice`` and ``netsim-scan-top`` on the 1.4 build.
+   * - DR-41
+     - Integration. The integration notes did not list the chain report, gave
+       no chain lengths or parity, and did not say that the order changes in
+       1.4, so that patterns made from the 1.3 order shift bits into the
+       wrong flops. No scan DEF is written.
+     - medium
+     - Fixed. The notes list the chain report among the views, give a table
+       of the six chains, and say that patterns must come from the report of
+       the release they run on and that no scan DEF is delivered.
+     - ``doc/integration.rst`` and the chain reports of the 1.4 build.
+   * - DR-42
+     - No design rule repair after the re-stitch. The new links and port runs
+       are made after the last design rule repair of placement, and the
+       slice's tree stage then showed scan inputs at 617 ps of slew against
+       320 ps. At the top, a jump between neighbouring taps' subtrees can load
+       a flop's output past its capacitance and slew limits, and the top's
+       global routing repairs design rules only when a miss is left.
+     - high
+     - Fixed. Both tree stages run the design rule repair right after the
+       stitch, before timing repair. The top stage also checks that every
+       scan flop falls in a chain.
+     - The violator lines of ``cts.txt`` at both levels and ``make
+       check-cell-counts``.
+   * - DR-43
+     - Checks of the final order. CI runs the slice only through placement,
+       and the floorplan check reads the location order that the tree stage
+       takes apart. Nothing held the end rules or the length spread of the
+       final chains.
+     - medium
+     - Fixed. The chain report fails on a broken end rule and on slice chains
+       that differ by more than one flop, and the plan says that the
+       placement check covers the location order only.
+     - ``chains-faults``, with a broken chain and a chain ending on a
+       renamed data register.
+   * - DR-44
+     - Top flops by clock. The top stage takes each chain's flops by timing
+       clock and had lost the check that every scan flop falls in a chain, and
+       the walk took any clock net without a driver as a root.
+     - low
+     - Fixed. The count check is back, and a root that is no clock port's
+       net stops the stage.
+     - An error in the tree stage.
+   * - DR-45
+     - Walk, ends and buffer removal. Each net and flop is visited once and
+       the walk's count is checked. The port heads are found before any scan
+       input is cut, the climb from ``scan_out`` stops at the old last flop's
+       shared output, and only buffers without a load are removed, spares and
+       clock nets aside.
+     - none
+     - None needed.
+     - ``make check-spares`` and the chain reports.
+   * - DR-46
+     - Plan figures. The location order had 9,850 links, not 9,846, the
+       walk's 565 leaf changes include the three cuts between chains, the end
+       rules were not counted, and the plan cited a record that did not
+       exist yet.
+     - low
+     - Fixed in the plan, and the r34 record and its row added.
+     - ``runs/r34_hold_buffers.rst`` and ``runs/runs.rst``.

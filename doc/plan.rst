@@ -1302,21 +1302,22 @@ buffers and 926 of the top's 1,839 serve scan inputs only
 (``make hold-buffers``, runs/r34_hold_buffers.rst).
 
 Measured before hold repair on r34's slice, with the tree built and the
-wires estimated from the placement: of the 9,846 flop-to-flop links of the
-location order, 2,650 join two flops on one leaf net. Their clock arrivals at
+wires estimated from the placement: of the 9,850 flop-to-flop links of the
+location order (four scan inputs sit on ports), 2,650 join two flops on one leaf net. Their clock arrivals at
 FF differ by 1.4 ps at most, and their least hold slack is +13.1 ps after the
 10 ps hold uncertainty, so no link within a leaf needs a buffer at the
 repair's 5 ps margin. The other 7,196 join different leaves, whose arrivals
-differ by up to 27 ps either way; 531 of them lie under the margin.
+differ by up to 27 ps either way. 531 of them lie under the margin.
 
 From release 1.4 the chains are stitched again inside the clock tree stage
 of each level, after the tree and the bank clock buffers stand and before any
 timing repair, so that hold repair sees the final order:
 
 - **Leaf of a flop.** The net on the flop's clock pin: a leaf net of the tree,
-  or the output of the clock gate that clocks it (chunk slots, queue entries,
-  slot table, key and write gates in the slice; tag store payloads, stations,
-  ingress and write launch at the top). The script finds the tree by query,
+  or the output of the clock gate that clocks it. In the slice these are the
+  chunk slots, queue entries, slot table, key, write and broadcast gates, and
+  at the top the tag store payloads, the stations' key and write gates, the
+  ingress and the write launch. The script finds the tree by query,
   from each scan flop's clock pin through clock buffers and clock gates (their
   ``CLK`` pin) up to the clock port. Nothing is taken from names.
 - **Between leaves.** The tree is walked depth first from its root. Below each
@@ -1338,8 +1339,17 @@ timing repair, so that hold repair sees the final order:
   ends at ``scan_out[j]``, so the ports, the pins, their order and the slice's
   LEF stay as they are. The end rules stay: a slice chain ends on a flop that
   the reset clears, and no top chain ends on a synchronizer's first stage.
-  Each rule moves one flop from inside the chain to its end. Buffers of the
-  old order left without a load are removed.
+  Each rule moves one flop from inside the chain to its end, which replaces
+  two links by two others. The top has no register that the reset clears on
+  ``pclk``, and on ``clk`` only the stations' pair results, so its chains 4 and
+  5 keep ending where the walk ends and their ``scan_out`` is unknown until
+  the first shift, as before. Buffers of the old order left without a load
+  are removed, and the new links and port runs get the design rule repair
+  before timing repair.
+- **Checks.** The floorplan check at placement still reads the location
+  order. The chain report of the final layout fails when a chain does not
+  reach its port, passes a flop twice, leaves a scan flop out, breaks an end
+  rule, or when the slice's chains differ by more than one flop.
 - **Lock-up latches.** None. Every chain holds registers of one clock, and a
   chain only crosses from one branch of that clock's tree to another, gated
   or not. In shift mode ``scan_en`` opens every clock gate, so each flop of a
@@ -1348,13 +1358,15 @@ timing repair, so that hold repair sees the final order:
 What it predicts, from the new walk on the same placement and tree (r34,
 estimated wires, before repair):
 
-- Slice: 9,288 of the walk's 9,853 steps stay within one leaf, where arrivals at FF
-  differ by 4.7 ps at most against the +13.1 ps that a direct link has left
+- Slice: 9,288 of the walk's 9,850 links stay within one leaf, where
+  arrivals at FF differ by 4.7 ps at most against the +13.1 ps that a direct link has left
   after the uncertainty. The other 565 pass between leaves: 181 between two
   leaves of one parent, whose capture arrival is 6.3 ps before to 8.7 ps after
   the launch, and 384 between leaves further apart, 17.3 ps before to 20.5 ps
-  after. Fifteen of them capture more than 8 ps after they launch, about the
-  room that a direct link has above the margin, so hold repair should buffer
+  after (three of the 565 are the cuts between chains, and the end rules
+  move four flops, which the figures leave out). Fifteen capture more than
+  8 ps after they launch, about the room that a direct link has above the
+  margin, so hold repair should buffer
   some 15 to 40 scan links in the slice where it buffered 739 endpoints.
 - Top chain 4: 2,190 of 2,364 links within one leaf (3.5 ps at most), 174
   between leaves, of which 17 capture more than 8 ps late. Chain 5: 3 leaf
@@ -1364,10 +1376,16 @@ estimated wires, before repair):
   (longest 181 um), chain 4's to 8.1 mm. The first and last flop of a slice
   chain lie up to 190 um from its pins on the spine edge, which costs the
   shift paths some repeaters and nothing against their 4 ns budgets.
-- Slice-to-slice hops at the top keep their wires; only the slice's own path
+- Slice-to-slice hops at the top keep their wires. The slice's own path
   from ``scan_in[j]`` to its first flop and from its last flop to
-  ``scan_out[j]`` changes, and a longer path there only adds hold margin at the
-  hop.
+  ``scan_out[j]`` changes: chain ``j`` starts about ``j`` quarters of the slice
+  from its input pin and ends about ``3 - j`` quarters from its output pin, so
+  each hop gains about 190 um of wire inside the slices, some 100 ps at SS.
+  Outside shift mode these ports keep the slice's 300 and 400 ps budgets at
+  1 ns, and the longer paths inside the slice use part of that margin. The first flop of
+  a chain also sits on a new leaf, whose arrival can differ from the old
+  one's by up to 27 ps at FF. Both are read on the 1.4 layouts in the
+  budget table and the flow's timing reports.
 - The goal of release 1.4 is at most 20% of r34's scan-only hold buffers:
   344 in the slice, 185 at the top. Functional hold closure is unchanged:
   the 10 ps hold uncertainty, the corners and the 5 ps repair margin stay.
