@@ -7,8 +7,8 @@ CHECK_THREADS ?= 4
 # the root, where they would leak into the slice's flow.
 ifeq ($(CHECK_SETTINGS),)
 
-.PHONY: check-flat check-bus-plan check-targets check-views check-faults check-cell-counts check-spares spares-faults budget-table power-report gate-enables
-check-flat check-bus-plan check-targets check-views check-faults check-cell-counts check-spares spares-faults budget-table power-report gate-enables:
+.PHONY: check-flat check-bus-plan check-targets check-views check-faults check-cell-counts check-spares spares-faults budget-table power-report gate-enables hold-buffers
+check-flat check-bus-plan check-targets check-views check-faults check-cell-counts check-spares spares-faults budget-table power-report gate-enables hold-buffers:
 	$(MAKE) --no-print-directory -f flow/checks.mk CHECK_SETTINGS=1 \
 	  LAYOUT_THREADS=$(CHECK_THREADS) $(patsubst check-%,%,$@)
 
@@ -63,7 +63,7 @@ export SLICE_INSTANCES STATION_INSTANCES
 sram_libs = $(foreach macro,$(SLICE_MACROS),$(LIB_DIR)/$(macro).lib)
 
 .PHONY: flat bus-plan targets views faults flat-faults bus-plan-faults targets-faults views-faults \
-  cell-counts power-report power-report-faults
+  cell-counts power-report power-report-faults hold-buffers hold-buffers-faults insertion-faults
 
 # Estimated top
 $(OUT)/top/4_place.v $(OUT)/top/4_place.spef &: $(TOP_DEF) flow/checks/top_estimate.tcl
@@ -73,7 +73,11 @@ $(OUT)/top/4_place.v $(OUT)/top/4_place.spef &: $(TOP_DEF) flow/checks/top_estim
 	  $(LAYOUT) -log $(LOGS)/top_estimate.log flow/checks/top_estimate.tcl > /dev/null
 	test -s $(OUT)/top/4_place.v && test -s $(OUT)/top/4_place.spef
 
-# Flat timing, one mode and corner a session as sign-off times them
+# Flat timing, one mode and corner a session as sign-off times them. The
+# slice insertion that the top's flow took must match flat timing's within
+# the tolerance, in ps. The slice alone and flat timing differ by up to
+# 1.2 ps, by the slew at the clock pin.
+export SLICE_INSERTION_TOLERANCE := 2.0
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 
 # The reports are no targets, so that a failed run keeps its report.
@@ -201,6 +205,35 @@ power-report:
 	done; \
 	exit $$status
 
+# Hold buffers of each level by what they serve, with the power of each from
+# a sign-off run of the level (HOLD_POWER names the folder that holds them)
+HOLD_BUILD ?= build
+HOLD_POWER ?= $(SIGNOFF_RUNS)
+HOLD_OUT ?= $(POWER)
+hold_inputs = --level $(1) --netlist $(HOLD_BUILD)/$(1)/6_final.v $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+  --tsv $(2)/$(1)/power/instances.tsv --label "$(HOLD_LABEL)"
+
+hold-buffers:
+	mkdir -p $(HOLD_OUT)
+	status=0; \
+	for level in acl_slice acl_top; do \
+	  python3 flow/checks/hold_buffers.py $(call hold_inputs,$$level,$(HOLD_POWER)) \
+	    --output $(HOLD_OUT)/hold_buffers_$$level.txt --list $(HOLD_OUT)/hold_buffers_$$level.tsv || status=1; \
+	done; \
+	exit $$status
+
+# A power table without the row of one hold buffer must fail.
+hold-buffers-faults:
+	rm -rf $(FAULTS)/hold_buffers
+	mkdir -p $(FAULTS)/hold_buffers/acl_slice/power
+	sed -f $(CASES)/hold_buffers_faults.sed $(HOLD_POWER)/acl_slice/power/instances.tsv \
+	  > $(FAULTS)/hold_buffers/acl_slice/power/instances.tsv
+	if python3 flow/checks/hold_buffers.py $(call hold_inputs,acl_slice,$(FAULTS)/hold_buffers) \
+	  --output $(FAULTS)/hold_buffers/hold_buffers_acl_slice.txt > /dev/null; then \
+	  echo "the hold buffer table passed a power table with a row missing"; exit 1; \
+	fi
+	grep '^FAIL .*no row in the power table' $(FAULTS)/hold_buffers/hold_buffers_acl_slice.txt
+
 # Written SDC of each mode against the committed one, at each level, mode and
 # sign-off corner, on the final layout. The written SDC keeps one reference
 # register for all corners, where a session of one corner picks its own, so
@@ -287,12 +320,23 @@ define fault_run
 	grep '^FAIL' $(FAULTS)/$(1)/$(3)
 endef
 
-faults: flat-faults bus-plan-faults targets-faults views-faults power-report-faults budget-faults gate-enables-faults spares-faults
+faults: flat-faults bus-plan-faults targets-faults views-faults power-report-faults budget-faults gate-enables-faults spares-faults \
+  hold-buffers-faults insertion-faults
 
 flat-faults: $(TOP_NETLIST) $(call top_spef,SS)
 	$(call fault_run,flat_timing,flat-func_SS,flat_func_SS.txt)
 	grep -q '^FAIL setup slack' $(FAULTS)/flat_timing/flat_func_SS.txt
 	grep -q '^FAIL untimed endpoints' $(FAULTS)/flat_timing/flat_func_SS.txt
+
+# Constants of release 1.3, which no longer fit the slice, must fail.
+insertion-faults: $(TOP_NETLIST) $(call top_spef,SS)
+	rm -rf $(FAULTS)/insertion
+	mkdir -p $(FAULTS)/insertion
+	if $(MAKE) --no-print-directory -f flow/checks.mk REPORTS=$(FAULTS)/insertion \
+	  SLICE_INSERTION_EARLY=265.3 SLICE_INSERTION_LATE=314.2 flat-func_SS > $(FAULTS)/insertion/make.log 2>&1; then \
+	  echo "flat timing passed a stale slice insertion"; exit 1; \
+	fi
+	grep '^FAIL slice insertion stale' $(FAULTS)/insertion/flat_func_SS.txt
 
 bus-plan-faults: $(call top_spef,SS)
 	$(call fault_run,bus_plan,bus-plan,bus_plan.txt)

@@ -28,7 +28,7 @@ timed = /usr/bin/time -f 'elapsed %e s, peak memory %M kB' -a -o $(LOG_DIR)/$(1)
 
 LAYOUT_SCRIPTS := flow/scripts/common.tcl flow/scripts/spares.tcl
 
-.PHONY: all synth floorplan pdn place cts global_route route eco final views check picture congestion run clean FORCE
+.PHONY: all synth floorplan pdn place cts global_route route eco final views check picture congestion chains-faults run clean FORCE
 all: place check picture congestion final views
 
 synth: $(SYNTH_NETLIST)
@@ -55,7 +55,7 @@ $(OUTPUT_DIR)/1_synth.v: $(OUTPUT_DIR)/.synth.digest
 # Layout stages: stage, script, input
 define stage
 $(OUTPUT_DIR)/.$(1).digest: $(3) FORCE
-	@$$(call digest,$(3) $(2) $(LAYOUT_SCRIPTS) $(SDC_FILE) $(SETTINGS),$$(LAYOUT))
+	@$$(call digest,$(3) $(2) $(4) $(LAYOUT_SCRIPTS) $(SDC_FILE) $(SETTINGS),$$(LAYOUT))
 
 $(OUTPUT_DIR)/$(1).odb: $(OUTPUT_DIR)/.$(1).digest
 	rm -f $$@ $(LOG_DIR)/$(1).log
@@ -69,7 +69,7 @@ $(eval $(call stage,3_pdn,flow/scripts/pdn.tcl,$(OUTPUT_DIR)/2_2_scan_swap.odb))
 $(eval $(call stage,4_1_global_place,flow/scripts/place.tcl,$(OUTPUT_DIR)/3_pdn.odb))
 $(eval $(call stage,4_2_scan_stitch,flow/scripts/scan_stitch.tcl,$(OUTPUT_DIR)/4_1_global_place.odb))
 $(eval $(call stage,4_place,flow/scripts/detail_place.tcl,$(OUTPUT_DIR)/4_2_scan_stitch.odb))
-$(eval $(call stage,5_1_cts,flow/scripts/cts.tcl,$(OUTPUT_DIR)/4_place.odb))
+$(eval $(call stage,5_1_cts,flow/scripts/cts.tcl,$(OUTPUT_DIR)/4_place.odb,flow/scripts/scan_order.tcl))
 $(eval $(call stage,5_2_global_route,flow/scripts/global_route.tcl,$(OUTPUT_DIR)/5_1_cts.odb))
 $(eval $(call stage,5_3_route,flow/scripts/detail_route.tcl,$(OUTPUT_DIR)/5_2_global_route.odb))
 $(eval $(call stage,5_4_eco,flow/scripts/route_eco.tcl,$(OUTPUT_DIR)/5_3_route.odb))
@@ -124,6 +124,9 @@ FF_LIBS := $(FAST_LIBS)
 SS_SPEF := $(OUTPUT_DIR)/6_final_SS.spef
 TT_SPEF := $(OUTPUT_DIR)/6_final_SS.spef
 FF_SPEF := $(OUTPUT_DIR)/6_final_FF.spef
+CHAIN_REPORT := $(OUTPUT_DIR)/$(DESIGN)_chains.txt
+INSERTION_VIEW := $(OUTPUT_DIR)/$(DESIGN)_insertion.mk
+HANDOFF_VIEWS += $(CHAIN_REPORT) $(INSERTION_VIEW)
 views: $(HANDOFF_VIEWS)
 
 $(HANDOFF_SDC): $(SDC_FILE)
@@ -147,6 +150,34 @@ $(foreach corner,SS TT FF,$(eval $(call handoff,$(corner),$(OUTPUT_DIR)/$(DESIGN
 $(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call handoff,$(mode)_$(corner), \
   $(OUTPUT_DIR)/$(DESIGN)_$(mode)_$(corner).sdc,$($(corner)_SPEF), \
   SIGNOFF_MODE=$(mode) HANDOFF_LIBS="$($(corner)_LIBS)" HANDOFF_SPEF=$($(corner)_SPEF)))))
+
+# Chain report, from the final layout
+$(OUTPUT_DIR)/.chains.digest: $(OUTPUT_DIR)/6_final.odb FORCE
+	@$(call digest,$< flow/scripts/chains.tcl $(LAYOUT_SCRIPTS) $(SETTINGS),$(LAYOUT))
+
+$(CHAIN_REPORT): $(OUTPUT_DIR)/.chains.digest
+	rm -f $@ $(LOG_DIR)/chains.log
+	CHAIN_REPORT=$@ $(LAYOUT) -log $(LOG_DIR)/chains.log flow/scripts/chains.tcl > /dev/null
+	grep -qx pass $@
+
+# Mean clock insertion of the registers at SS, which the top's budgets take
+$(OUTPUT_DIR)/.insertion.digest: $(OUTPUT_DIR)/6_final.odb $(SS_SPEF) FORCE
+	@$(call digest,$< $(SS_SPEF) flow/scripts/insertion.tcl $(SDC_FILE) $(LAYOUT_SCRIPTS) $(SETTINGS),$(LAYOUT))
+
+$(INSERTION_VIEW): $(OUTPUT_DIR)/.insertion.digest
+	rm -f $@ $(LOG_DIR)/insertion.log
+	INSERTION_OUTPUT=$@ $(LAYOUT) -log $(LOG_DIR)/insertion.log flow/scripts/insertion.tcl > /dev/null
+	test -f $@
+
+# The chain report must fail on a broken chain.
+chains-faults: $(OUTPUT_DIR)/6_final.odb
+	rm -f $(OUTPUT_DIR)/chains_faults.txt
+	if CHECK_FAULTS=tests/cases/chains_faults.tcl CHAIN_REPORT=$(OUTPUT_DIR)/chains_faults.txt \
+	  $(LAYOUT) -log $(LOG_DIR)/chains_faults.log flow/scripts/chains.tcl > /dev/null; then \
+	  echo "the chain report passed a broken chain"; exit 1; \
+	fi
+	grep '^FAIL chain .* scan inputs after net' $(OUTPUT_DIR)/chains_faults.txt
+	$(if $(SCAN_LAST),grep '^FAIL chain 1 ends on renamed_data' $(OUTPUT_DIR)/chains_faults.txt)
 
 # Floorplan and scan targets
 $(OUTPUT_DIR)/.check.digest: $(OUTPUT_DIR)/4_place.odb FORCE

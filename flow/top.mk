@@ -90,7 +90,8 @@ $(SYNTH_NETLIST): $(OUTPUT_DIR)/.synth.digest
 	$(call timed,$(LOG_DIR)/1_synth.log) $(SYNTH) 2>&1 | tee -a $(LOG_DIR)/1_synth.log
 
 # Layout stages: stage, script, input
-LAYOUT_INPUTS := flow/scripts/common.tcl flow/scripts/spares.tcl $(LAYOUT_HOOKS) $(SDC_FILE) $(SLICE_BUDGET_SDC) $(MACRO_LEFS) $(MACRO_LIBS) $(SETTINGS)
+LAYOUT_INPUTS := flow/scripts/common.tcl flow/scripts/spares.tcl $(LAYOUT_HOOKS) $(SDC_FILE) $(SLICE_BUDGET_SDC) $(wildcard $(SLICE_INSERTION)) \
+  $(MACRO_LEFS) $(MACRO_LIBS) $(SETTINGS)
 
 define stage
 $(OUTPUT_DIR)/.$(1).digest: $(3) FORCE
@@ -127,7 +128,7 @@ route: $(OUTPUT_DIR)/5_3_route.odb
 eco: $(OUTPUT_DIR)/5_4_eco.odb
 final: $(OUTPUT_DIR)/6_final.gds $(OUTPUT_DIR)/6_final.png
 
-$(eval $(call stage,5_1_cts,flow/scripts/top_cts.tcl,$(OUTPUT_DIR)/4_place.odb,$(BUILT_INPUTS)))
+$(eval $(call stage,5_1_cts,flow/scripts/top_cts.tcl,$(OUTPUT_DIR)/4_place.odb,$(BUILT_INPUTS) flow/scripts/scan_order.tcl))
 $(eval $(call stage,5_2_global_route,flow/scripts/top_global_route.tcl,$(OUTPUT_DIR)/5_1_cts.odb,$(BUILT_INPUTS)))
 $(eval $(call stage,5_3_route,flow/scripts/top_detail_route.tcl,$(OUTPUT_DIR)/5_2_global_route.odb,$(BUILT_INPUTS)))
 $(eval $(call stage,5_4_eco,flow/scripts/top_route_eco.tcl,$(OUTPUT_DIR)/5_3_route.odb,$(BUILT_INPUTS)))
@@ -181,6 +182,9 @@ FF_HANDOFF_LIBS := $(FF_LIBS) $(MACRO_LIBS_FF)
 SS_SPEF := $(OUTPUT_DIR)/6_final_SS.spef
 TT_SPEF := $(OUTPUT_DIR)/6_final_SS.spef
 FF_SPEF := $(OUTPUT_DIR)/6_final_FF.spef
+CHAIN_REPORT := $(OUTPUT_DIR)/$(DESIGN)_chains.txt
+SLICE_CHAINS := build/acl_slice/acl_slice_chains.txt
+HANDOFF_VIEWS += $(CHAIN_REPORT)
 views: $(HANDOFF_VIEWS)
 
 $(HANDOFF_SDC): $(SDC_FILE)
@@ -204,6 +208,15 @@ $(foreach corner,SS TT FF,$(eval $(call handoff,$(corner),$(OUTPUT_DIR)/$(DESIGN
 $(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call handoff,$(mode)_$(corner), \
   $(OUTPUT_DIR)/$(DESIGN)_$(mode)_$(corner).sdc,$($(corner)_SPEF) $($(corner)_HANDOFF_LIBS), \
   SIGNOFF_MODE=$(mode) HANDOFF_LIBS="$($(corner)_HANDOFF_LIBS)" HANDOFF_SPEF=$($(corner)_SPEF)))))
+
+# Chain report, from the final layout and the slice's own report
+$(OUTPUT_DIR)/.chains.digest: $(OUTPUT_DIR)/6_final.odb $(SLICE_CHAINS) FORCE
+	@$(call digest,$< $(SLICE_CHAINS) flow/scripts/chains.tcl $(LAYOUT_INPUTS),$(LAYOUT))
+
+$(CHAIN_REPORT): $(OUTPUT_DIR)/.chains.digest
+	rm -f $@ $(LOG_DIR)/chains.log
+	CHAIN_REPORT=$@ SLICE_CHAINS=$(SLICE_CHAINS) $(LAYOUT) -log $(LOG_DIR)/chains.log flow/scripts/chains.tcl > /dev/null
+	grep -qx pass $@
 
 # A script of one's own in the top's settings: make -f flow/top.mk run SCRIPT=file
 run:

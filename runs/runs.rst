@@ -385,3 +385,13 @@ levels of release 1.3, r32 for the 1.3.1 ECO top), and the release runs found th
      - 0 (39 nets rerouted)
      - 0
      - 11,349 cells and 356 spares (16 used), 338.31 mW
+   * - r34
+     - 8039d72
+     - slice, top
+     - make all with the 1.3 flow on the 1.3.1 function, and the power check alone: hold buffers by kind (slice 1,722 of 2,403 and top 926 of 1,839 serve scan inputs only), the slice equal to 1.3's
+     - +53.9 / +96.7 (flow)
+     - 0
+     - +6.9 / +9.1 (flow)
+     - 0
+     - not run
+     - 30,549 / 11,451 cells, 41.83 mW a slice

@@ -5,12 +5,12 @@ export RTL_FILES := rtl/acl_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(
   rtl/acl_top.sv $(sort $(wildcard rtl/slice/*.sv))
 export SDC_FILE := constraints/acl_top.sdc
 # Slice port budgets held by the layout's repairs, and the mean clock
-# insertion of the slice's registers behind its clock pin at SS, in ps, from
-# flat timing of the release 1.2 slice (mean arrival less the clock pin's
-# arrival, the same at all eight copies within 0.1 ps)
+# insertion of the slice's registers behind its clock pin at SS, which the
+# slice's flow writes from its final layout
 export SLICE_BUDGET_SDC := constraints/acl_top_budgets.sdc
-export SLICE_INSERTION_EARLY := 265.3
-export SLICE_INSERTION_LATE := 314.2
+SLICE_INSERTION := build/acl_slice/acl_slice_insertion.mk
+-include $(SLICE_INSERTION)
+export SLICE_INSERTION_EARLY SLICE_INSERTION_LATE
 export SYNTH_BLACKBOXES := acl_slice
 # Both ties of every revision bit, wired or not
 export KEEP_CELLS := apb_regs.revision_field.*.tie_*

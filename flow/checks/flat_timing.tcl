@@ -142,13 +142,13 @@ if {[llength $missing]} {
 # Spare flops have their clock pin on a tie, so those pins are taken off the
 # list, and a heading with no pin left under it goes too.
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock}
-set lines [split $text \n]
-set spare_pins [llength [lsearch -all -regexp $lines {^\s+(\S+/)?spare_\S+/CLK\s*$}]]
-set lines [lsearch -all -inline -not -regexp $lines {^\s+(\S+/)?spare_\S+/CLK\s*$}]
+set setup_lines [split $text \n]
+set spare_pins [llength [lsearch -all -regexp $setup_lines {^\s+(\S+/)?spare_\S+/CLK\s*$}]]
+set setup_lines [lsearch -all -inline -not -regexp $setup_lines {^\s+(\S+/)?spare_\S+/CLK\s*$}]
 set kept {}
-for {set index 0} {$index < [llength $lines]} {incr index} {
-    set line [lindex $lines $index]
-    if {[string match Warning:* $line] && ![string match { *} [lindex $lines $index+1]]} continue
+for {set index 0} {$index < [llength $setup_lines]} {incr index} {
+    set line [lindex $setup_lines $index]
+    if {[string match Warning:* $line] && ![string match { *} [lindex $setup_lines $index+1]]} continue
     lappend kept $line
 }
 set text [string trim [join $kept \n]]
@@ -219,6 +219,50 @@ foreach {way pins} [list into $inputs "out of" $outputs] {
         }
         lappend details [dict get $path text]
         lappend summary "$side [lindex $way 0]" [dict get $path slack]
+    }
+}
+
+# Slice insertion of the top's budgets
+# The top's flow counts each slice's budgets from its clock pin plus the mean
+# insertion of the slice's registers, which the slice's flow measures alone.
+# A value that no longer fits the flat design is stale.
+if {!$estimated && $mode eq "func" && $corner eq "SS"} {
+    set worst 0.0
+    set sums {}
+    foreach slice $slices {
+        dict set sums [get_full_name $slice] {0.0 0.0 0}
+    }
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        set slice [string range $name 0 [expr {[string first / $name] - 1}]]
+        if {![dict exists $sums $slice]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
+        if {[string match */spare_* [get_full_name $cell]]} continue
+        lassign [dict get $sums $slice] early late count
+        dict set sums $slice [list [expr {$early + [get_property $pin arrival_min_rise]}] \
+            [expr {$late + [get_property $pin arrival_max_rise]}] [incr count]]
+    }
+    foreach slice $slices {
+        set name [get_full_name $slice]
+        lassign [dict get $sums $name] early late count
+        if {!$count} {
+            error "no registers found in $name"
+        }
+        set clock [get_pins $name/clk]
+        set early [expr {$early / $count - [get_property $clock arrival_min_rise]}]
+        set late [expr {$late / $count - [get_property $clock arrival_max_rise]}]
+        foreach {kind measured} [list EARLY $early LATE $late] {
+            set gap [expr {$measured - $::env(SLICE_INSERTION_$kind)}]
+            if {abs($gap) > abs($worst)} {
+                set worst $gap
+            }
+        }
+        note [format "slice insertion %s: %.1f / %.1f ps early / late, the top's flow took %.1f / %.1f" \
+            $name $early $late $::env(SLICE_INSERTION_EARLY) $::env(SLICE_INSERTION_LATE)]
+    }
+    if {abs($worst) > $::env(SLICE_INSERTION_TOLERANCE)} {
+        fault [format "slice insertion stale: off by %+.1f ps, more than %.1f" $worst $::env(SLICE_INSERTION_TOLERANCE)]
     }
 }
 

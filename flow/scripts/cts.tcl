@@ -143,6 +143,33 @@ foreach item $bank_clocks {
         $bank [[lindex $best 0] getName] [microns [distance [lindex $best 0] $input]] [arrival $term] $mean]
 }
 
+# Scan chains in tree order
+source flow/scripts/scan_order.tcl
+set flops [lmap inst [[block] getInsts] {
+    expr {[$inst findITerm SI] ne "NULL" && ![is_spare $inst] ? $inst : [continue]}
+}]
+set order [scan_tree_order $flops]
+set total [llength $order]
+set chains {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set part [lrange $order [expr {$chain * $total / $::env(SCAN_CHAINS)}] \
+        [expr {($chain + 1) * $total / $::env(SCAN_CHAINS) - 1}]]
+    if {$::env(SCAN_NOT_LAST) ne ""} {
+        set part [scan_chain_end $part $::env(SCAN_NOT_LAST) 0]
+    }
+    if {$::env(SCAN_LAST) ne ""} {
+        set part [scan_chain_end $part $::env(SCAN_LAST) 1]
+    }
+    lappend chains $chain $part
+}
+file delete $::env(REPORTS_DIR)/scan_order.txt
+scan_stitch_chains $chains scan_order.txt
+
+# The new links and the runs to the ports can be long, so they are buffered
+# for slew and load before timing repair sees them.
+estimate_parasitics -placement
+repair_design
+
 # Budgets behind the tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

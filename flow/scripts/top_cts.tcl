@@ -192,6 +192,38 @@ balance_clock_tree [list $west $east] $reports
 estimate_parasitics -placement
 report_top_clock_tree $reports
 
+# Scan chains of the top's own registers in tree order, one chain a clock
+source flow/scripts/scan_order.tcl
+set chains {}
+set counted 0
+foreach entry $::env(TOP_CHAINS) {
+    lassign $entry chain clock
+    set flops {}
+    foreach cell [get_cells -quiet [all_registers -clock [get_clocks $clock] -cells]] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[$inst findITerm SI] ne "NULL" && ![is_spare $inst]} {
+            lappend flops $inst
+        }
+    }
+    set order [scan_chain_end [scan_tree_order $flops] $::env(SCAN_NOT_LAST) 0]
+    lappend chains $chain $order
+    incr counted [llength $order]
+}
+set total [llength [lmap inst [[block] getInsts] {
+    expr {[$inst findITerm SI] ne "NULL" && ![is_spare $inst] ? $inst : [continue]}
+}]]
+if {$counted != $total} {
+    error "$counted of $total scan flops fall in the chains of $::env(TOP_CHAINS)"
+}
+file delete $::env(REPORTS_DIR)/scan_order.txt
+scan_stitch_chains $chains scan_order.txt
+
+# The jumps between taps run up to a station's width, so the new links are
+# buffered for slew and load before timing repair sees them.
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+
 # Budgets behind the tree
 set ::clock_tree_built 1
 refresh_top_budgets
