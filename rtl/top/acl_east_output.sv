@@ -48,8 +48,7 @@ module acl_east_output
     res_timeout <= answer & timeout;
     res_hit <= found & merged.hit;
     res_priority <= found ? merged.prio : '0;
-    // A timeout carries an all-ones action. It stays a term of its own beside
-    // the found mux, because the metal-only change ORs it into each D pin.
+    // A timed-out result carries an all-ones action
     res_action <= found ? merged.action : {ACTION_BITS{answer & timeout}};
   end
 
