@@ -12,10 +12,10 @@ Views
 
 Plain ``make`` builds both levels and every view from a clean checkout, the
 slice first, because the top is built on the slice's views. The views land
-under ``build/`` and are not kept in the repository. A clean build took 4.4
-minutes at two threads (commit 27919f5). Its DEF, netlists, parasitics and
-views were the same, byte for byte, as those of the r13 layouts, and the top's
-GDS differed only in the date in its header.
+under ``build/`` and are not kept in the repository. A clean build took 4.1
+minutes with 12 layout threads (run r34, commit 8039d72). Builds repeat: the
+DEF and netlist of a slice built twice from the same sources are the same,
+byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +51,17 @@ GDS differed only in the date in its header.
      - ``write_sdc`` after the committed constraints are read with the mode
        set, one corner a session, on the final layout with that corner's
        parasitics
+   * - Chain report
+     - ``build/acl_slice/acl_slice_chains.txt``
+     - ``build/acl_top/acl_top_chains.txt``
+     - traced on the final database from each ``scan_in`` port to its
+       ``scan_out`` port: length, the flops in shift order and the parity of
+       the inversions before each one (see Scan below)
+   * - Clock insertion of the slice
+     - ``build/acl_slice/acl_slice_insertion.mk``
+     -
+     - mean clock arrival of the slice's registers behind its clock pin at
+       SS, early and late, which the top's budget constraints read
 
 The kit has one set of extraction rules, so the SS and FF parasitics hold the
 same values, and the TT Liberty is written from the SS file. Each Liberty view
@@ -309,18 +320,19 @@ because the ``clk`` side of the table write handshake follows the request
 rather than its own reset. The first key is taken two ``clk`` edges after the
 first edge that samples ``rst_n`` high.
 
-Release 1.3.1
--------------
+Releases 1.4 and 1.3.1
+----------------------
 
-Release 1.3.1 is the 1.3 strip with one change made in metal. ``make``
-builds the 1.3 base first (``build/acl_top``), and ``make eco-sources
-eco-all`` then writes the 1.3.1 database and every hand-off view under the
-same names in ``build/acl_top_eco``. Those are the views to integrate. The
-slice and its views are the same as in 1.3. The strip's pins, their order,
-the outline and every cell, fill included, are those of 1.3, so a floorplan
-or power plan made for 1.3 holds. The base layers of both levels still carry
-their spares, except the sixteen OR2 cells of the top's east output that the
-change used.
+Release 1.4 carries the function of 1.3.1 in its RTL and is laid out again
+from it at both levels, so ``make`` writes its views under ``build/acl_slice``
+and ``build/acl_top``. The pins, their order and the outlines are those of
+1.3 and 1.3.1, so a floorplan or power plan made for those holds, but the
+cells, their placement and the routing differ, and so does the order of the
+scan chains. Every spare of both levels is free again.
+
+Release 1.3.1 was the 1.3 strip with one change made in metal. Its views
+are built at tag ``v1.3.1`` (``make`` for the 1.3 base, then ``make
+eco-sources eco-all`` into ``build/acl_top_eco``).
 
 Software
 --------
@@ -363,3 +375,47 @@ only an inverted output, so a chain may invert its data. The SRAM banks are not 
 the chains, and their clock gates pass every edge while ``scan_en`` is 1, so
 a scan test leaves the rule tables undefined and software must load them
 again.
+
+.. list-table:: Chains of release 1.4
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - Inversions from ``scan_in`` to ``scan_out``
+   * - 0 to 3 of a slice
+     - ``scan_in[j]``, ``scan_out[j]`` of the slice
+     - ``clk``
+     - 2,463 (chains 0 and 2), 2,464 (1 and 3)
+     - odd for chains 0 and 2, even for 1 and 3
+   * - 0 to 3 of the strip
+     - ``scan_in[j]``, ``scan_out[j]``
+     - ``clk``
+     - 19,704 (0 and 2), 19,712 (1 and 3), all in the slices
+     - even
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - 2,365
+     - odd
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``pclk``
+     - 91
+     - odd
+
+From release 1.4 each level stitches its chains in the order of its clock
+tree, so that neighbours in a chain share a leaf of the tree and shift hold
+needs almost no buffers. The lengths and parities are those of 1.3, but the
+order of the flops in every chain is new, so test patterns must be made from
+the chain report of the release that they run on. The reports list every
+flop in shift order with the parity of the inversions between ``scan_in``
+and its scan input, and at the top each slice's chain as one entry of that
+slice's length. No scan DEF is written, because the layout tool has no
+command for one, and the chains cannot be reordered outside the strip.
+
+A slice chain ends on a register that the reset clears, so ``scan_out[0]`` to
+``scan_out[3]`` are known from the reset on. Chains 4 and 5 end on data
+registers, so ``scan_out[4]`` and ``scan_out[5]`` are unknown until the first
+shift after reset.

@@ -176,8 +176,9 @@ tag. Results leave in the order of their keys.
 
 A timed-out key carries action 0xFFFF, so that action resolution can map it to
 an action of its own. A rule may have action 0xFFFF too, and a hit on it is
-told apart from a timeout by ``res_hit`` = 1 and its priority. Release 1.3
-gives action 0 on a timeout, and release 1.3.1 gives 0xFFFF.
+told apart from a timeout by ``res_hit`` = 1 and its priority. Releases up to
+1.3 gave action 0 on a timeout. The change came in 1.3.1 as a metal-only
+ECO and is part of the RTL from 1.4 on.
 
 The best rule is the one with the highest priority among all matching rules of
 all eight groups. Priorities are unique within a group. Between groups a tie
@@ -347,8 +348,8 @@ addresses end with ``apb_pslverr`` and change nothing; reads then return 0.
      - bits 7:0 address, 11:8 bank, 14:12 slice, 15 all slices; writing it
        starts a table write
 
-The revision field is 0x02 in release 1.3.1, and ``ID`` reads 0x41434C01 in
-release 1.3.
+The revision field is 0x02, so ``ID`` reads 0x41434C02, in releases 1.3.1 and
+1.4, which share the function. It was 0x01 in release 1.3.
 
 ``clk_reset`` is 1 while the ``clk`` domain is in reset, as seen through a
 two-stage synchronizer on ``pclk``. ``busy`` is 1 from the first access cycle

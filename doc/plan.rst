@@ -1169,6 +1169,16 @@ bit-wise change of ``res_action`` (16 bits), such as masking it or forcing
 bits, needs one two-input gate a bit and may need the bit inverted, so the
 two east clusters together hold 16 OR2, 16 AND2 and 16 inverters.
 
+From release 1.4 each action register loads ``found ? action : all ones on
+a timeout``, synthesized with the rest of the east output, and the 16 OR2
+cells that the 1.3.1 ECO used are spares again. A later change there takes
+the same cells as before: an OR2 per bit to force ones (a new all-ones
+case, as in 1.3.1), an AND2 per bit with the condition inverted to force
+zeros (masking bits), and an AOI22 with an inverter per bit where a bit must
+choose between two sources. The timeout term is now merged into the found
+multiplexer, so a change that must tell a timeout apart at a D pin takes the
+timeout register's D net (``answer & timeout``).
+
 Where the clusters stand
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1401,32 +1411,18 @@ The low byte of the ID register is the revision field. Each of its eight bits
 has a high and a low tie cell of its own (``acl_revision``), and only the one
 that the revision names is wired to the read multiplexer. Synthesis and the
 layout keep all sixteen, so a new revision moves the loads of a bit from one
-tie to the other and touches no cell. Release 1.3 reads 0x41434C01.
+tie to the other and touches no cell. Release 1.3 read 0x41434C01.
 
-Release 1.3.1 changes one function as a metal-only ECO on the routed 1.3 top.
-A result with ``res_timeout`` = 1 carries ``res_action`` = 0xFFFF. The east
-output register loads the action as ``found ? action : 0`` today, and the
-timeout register loads ``answer & timeout``, so the new next state of action
-bit ``i`` is the old one ORed with the timeout register's next state. The two
-terms are never both 1, because a found result is never a timeout. Each of
-the sixteen action registers therefore gets one OR2 spare between its old D
-net and its D pin, with the timeout register's D net on the second input. The
-spares are the OR2 cells of the east output's clusters, taken nearest first.
-The revision is re-tied to 2 in the same step.
+Release 1.3.1 changed one function as a metal-only ECO on the routed 1.3
+top: a result with ``res_timeout`` = 1 carries ``res_action`` = 0xFFFF. Each
+of the sixteen action registers got one OR2 spare of the east output's
+clusters between its old D net and its D pin, with the timeout register's D
+net on the second input, and the revision was re-tied to 2 in the same step.
+The script started from the routed 1.3 database, added, removed, moved and
+resized no cell, and routed again only the 39 nets whose pins changed. The
+changed RTL, benches, cases and model were kept as a patch, and that stage
+is kept at tag ``v1.3.1``.
 
-The ECO script starts from the routed 1.3 database, makes these connections,
-destroys the wires of every net whose pins changed and routes those nets
-again, and then writes the final database and every hand-off view. It adds,
-removes, moves and resizes no cell, fill included. The top's sign-off
-configuration for 1.3.1 compares the result with its start and holds the
-base layers, the pins, their order and the outline. Its equivalence check
-runs against the changed RTL synthesized anew, and the RTL check against the
-changed RTL itself. The changed RTL, benches, cases and model are kept as a
-patch in ``eco/``, which make applies to a copy, so the tree still builds the
-1.3 base.
-
-The timeout's D net is on the result paths from the last pair, whose top
-part is held to the slice's result budget. The OR2 adds one gate and a short
-wire to the action bits' paths, about 20 ps at SS. Hold into the action
-registers holds wherever it holds at the timeout register, because the new
-input reaches them through one more gate on the same clock.
+From release 1.4 the RTL, model, benches and cases carry the 1.3.1 function,
+and both levels are laid out again from it. ``ID`` still reads 0x41434C02,
+because the function is that of 1.3.1.
