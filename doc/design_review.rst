@@ -277,7 +277,8 @@ base top built from the same tree. Slacks of the base come from its extracted
 parasitics. The ECO's share was estimated by making its connections in memory
 on the base database and comparing placement estimates before and after, so
 the figures after the change are estimates. The three rows that needed a
-change of the flow were fixed before the release build.
+change of the flow were fixed before the release build. The ECO's make
+targets and files named in these rows are kept at tag ``v1.3.1``.
 
 .. list-table::
    :header-rows: 1

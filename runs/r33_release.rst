@@ -130,3 +130,22 @@ run, with the slice's and the top's checks sharing the machine.
 Not run or not judged: DRC outside the sampled windows, and an equivalence
 proof of the ECO's netlist at its unrouted stage by the project's own
 script, which is set up for the slice.
+
+Port register spread and hold at the top
+----------------------------------------
+
+The ECO touched no clock net, yet the top's port registers moved from 7.7 ps
+(r31) to 5.9 ps (r33) from their clock's mean, and the worst hold at FF from
++7.7 to +8.2 ps. Both figures were traced afterwards on the r31 and r33
+builds. The clock nets' wires are the same in both DEFs, but the rerouted D
+nets of the action registers now run beside the east end's tap nets, and
+extraction gives those nets more coupling capacitance (``clk_tap_east_1_net``
+14.32 to 15.44 fF, ``clk_tap_east_2_net`` 5.43 to 5.67 fF, FF). The 45 east
+output registers therefore arrive 1.65 ps later at FF on average, and they
+were the port registers furthest before the mean, so the spread shrank by
+about that much. The mean itself moved by 0.03 to 0.06 ps, enough for the
+input budgets to take another register as the one nearest the mean
+(``pair[0].station.write_data[3]`` in r31, ``tag_store.entry[55].payload[0]``
+in r33, as the sign-off's constraints name them). The worst hold path, from
+``key_data[32]`` into the ingress register, counts from that register, which
+gives the 0.4 ps. Both figures in the table above stand as measured.
