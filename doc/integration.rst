@@ -114,9 +114,9 @@ from flat timing of the strip, both netlists linked with their extracted
 parasitics. The scan groups are timed in shift mode (100 MHz), the others in
 functional mode. Setup is at SS and hold at FF.
 
-.. Printed by flow/checks/budget_table.py (make budget-table) from layout r33 (commit 4e22bf2, release 1.3.1).
+.. Printed by flow/checks/budget_table.py (make budget-table) in run r36 (commit 3634eda, release 1.4).
 
-.. list-table:: Slice budgets on the release 1.3.1 layouts, r33 (slack: slice alone / flat)
+.. list-table:: Slice budgets on the release 1.4 layouts, r36 (slack: slice alone / flat)
    :header-rows: 1
 
    * - Group
@@ -133,55 +133,55 @@ functional mode. Setup is at SS and hold at FF.
      - func
      - 135
      - 450 after
-     - 341.5
-     - +108.5
-     - +214.8 / +394.5
-     - +15.6 / +46.7
+     - 306.9
+     - +143.1
+     - +218.3 / +410.0
+     - +23.9 / +51.4
    * - ``wr_*``
      - input
      - func
      - 77
      - 300 after
-     - 212.4
-     - +87.6
-     - +431.6 / +534.6
-     - +11.2 / +40.7
+     - 203.6
+     - +96.4
+     - +429.9 / +534.6
+     - +18.8 / +47.7
    * - ``rst_n``
      - input
      - func
      - 1
      - 300 after
-     - 160.6
-     - +139.4
-     - +94.7 / +224.7
-     - +24.9 / +62.6
+     - 184.9
+     - +115.1
+     - +82.0 / +177.9
+     - +24.5 / +54.8
    * - ``scan_*``
      - input
      - shift
      - 5
      - 4000 after
-     - 494.2
-     - +3505.8
-     - +5745.5 / +9232.2
-     - +20.3 / +35.3
+     - 542.5
+     - +3457.5
+     - +5745.1 / +9210.3
+     - +18.8 / +39.2
    * - ``res_*``
      - output
      - func
      - 31
      - 650 before
-     - 531.2
-     - +118.8
-     - +108.7 / +160.4
-     - +28.6 / +48.7
+     - 538.1
+     - +111.9
+     - +105.7 / +169.5
+     - +26.6 / +58.3
    * - ``scan_*``
      - output
      - shift
      - 4
      - 4000 before
-     - 427.8
-     - +3572.2
-     - +5693.5 / +9215.5
-     - +55.6 / +66.0
+     - 425.6
+     - +3574.4
+     - +5609.5 / +9137.0
+     - +66.1 / +53.3
 
 The top keeps every budget and the slice meets every budget alone, each
 with margin, so either side can be rebuilt against its budgets. Flat timing
@@ -191,7 +191,7 @@ few picoseconds from sign-off's, which extracts again. Every figure on a path
 through an SRAM is an estimate. ``make budget-table`` fails if the top's use
 of a group exceeds its budget or any slack in the table is not positive.
 
-The table comes from the release 1.3.1 layouts (run r33), whose top keeps
+The table comes from the release 1.4 layouts (run r36), whose top keeps
 the budgets by its own constraints (``constraints/acl_top_budgets.sdc``). To update the table
 for another build, run ``make budget-table LAYOUT_NAME=...`` and paste what
 it prints.
@@ -353,13 +353,13 @@ The strip's mesh is on M8 and M9, and its supply pins are the M9 straps
 (1.6 um wide, 21.6 um apart for each rail). The static drop is budgeted at 2%
 of the supply inside the strip and 1% inside each slice, so the supply at the
 strip's pins must stay within the remainder of the switch's own budget. With
-every M9 strap held at the supply, the drop was 0.94% in the strip and 0.35%
-in a slice (run r33, TT, 2.0 mW for each node bank and 1.5 mW for each leaf
+every M9 strap held at the supply, the drop was 0.94% in the strip and 0.21%
+in a slice (run r36, TT, 2.0 mW for each node bank and 1.5 mW for each leaf
 bank on top of the cells). Feeding the M9 straps from bumps at a coarser
 pitch adds to that.
 
-On the testbench's workload at TT the strip draws 338.3 mW and each slice
-41.8 mW (run r33), of which 32.5 mW are the SRAMs' own figures, so these
+On the testbench's workload at TT the strip draws 338.1 mW and each slice
+41.8 mW (run r36), of which 32.5 mW are the SRAMs' own figures, so these
 numbers are estimates. Each SRAM bank is clocked through its own clock gate
 and sees an edge only in the cycles that access it. A workload that keeps
 every bank busy in every cycle brings a slice back to about 53 mW, the

@@ -9,8 +9,8 @@ count of global-route edges over their adjusted capacity in the congestion
 estimate after placement, and for the top from r08 on the tracks over the
 adjusted capacity at the end of global routing (no edge was short of real
 tracks). ``runs/signoff.csv`` holds the main figures of the last record
-runs as the sign-off command wrote them with ``--record`` (r30 for both
-levels of release 1.3, r32 for the 1.3.1 ECO top), and the release runs found them unchanged.
+runs as the sign-off command wrote them with ``--record`` (r35 for both
+levels of release 1.4), and the release run r36 found them unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -395,3 +395,33 @@ levels of release 1.3, r32 for the 1.3.1 ECO top), and the release runs found th
      - 0
      - not run
      - 30,549 / 11,451 cells, 41.83 mW a slice
+   * - r35
+     - 611fa71
+     - slice
+     - make signoff --record on the first 1.4 layouts (chains in clock tree order): SIGNOFF PASS, every project check passed, runs/signoff.csv renewed at 3634eda; scan-only hold buffers 30
+     - +51.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 51.8%, 29,134 cells and 360 spares, 41.82 mW
+   * - r35
+     - 611fa71
+     - top
+     - make signoff --record on the first 1.4 layouts: SIGNOFF PASS; scan-only hold buffers 49
+     - +92.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 10,619 cells and 356 spares, 338.13 mW
+   * - r36
+     - 3634eda
+     - slice, top
+     - make signoff with the release bars from a clean checkout: SIGNOFF PASS at both levels (29 and 30 checks), nothing pending, record figures unchanged, every project check passed (release 1.4, tag v1.4)
+     - +51.9 / +92.9
+     - 0
+     - +10.1 / +10.0
+     - 0
+     - 0
+     - the layouts of r35, byte for byte

@@ -12,115 +12,112 @@ ASAP7 with 72 SRAMs.
 
 ## Status
 
-Release 1.3.1 is built from commit 4e22bf2, from a clean checkout and an
-empty build folder, by `make signoff SIGNOFF_FLAGS=--release` (run r33). That
-build makes the 1.3 base from the committed files, checks that its layout is
-the one that release 1.3 signed off, and then changes one function in metal
-alone: a timed-out result carries the action 0xFFFF, and `ID` reads
-0x41434C02. Sixteen OR2 spares and the revision ties were rewired, no cell
-was added, removed, moved or resized, and only the 39 touched nets were
-routed again. The slice and the ECO top end SIGNOFF PASS under the release
-bars, the ECO's frozen check included, and every project check passes on
-the same build.
+Release 1.4 is built from commit 3634eda, from a clean checkout and an empty
+build folder, by `make signoff SIGNOFF_FLAGS=--release` (run r36). It carries
+the function of release 1.3.1 in the tree's RTL (a timed-out result carries
+the action 0xFFFF, and `ID` reads 0x41434C02), and both levels are laid out
+again from it with the scan chains stitched in the order of each level's
+clock tree. Both levels end SIGNOFF PASS under the release bars, with
+nothing pending, and every project check passes on the same build. The
+scan-only hold buffers fell from 1,722 to 30 in a slice and from 926 to 49 at
+the top, against the goal of at most 344 and 185 (20% of run r34, the 1.3.1
+function built by the 1.3 flow). Figures that involve an SRAM pin rest on the
+SRAMs' typical-only views (derated by 10% at SS and FF), so they are
+estimates, and so is every power figure of the banks.
 
-Release 1.3 is built from commit 08d645a, from a clean checkout and an empty
-build folder, by `make signoff SIGNOFF_FLAGS=--release` (run r31). Both
-levels are routed to GDS and end SIGNOFF PASS under the release bars, with
-nothing pending, and every project check passes on the same build. Against
-release 1.2 the function is unchanged. Both levels carry spare cell
-clusters (360 cells a slice, 356 at the top) for late changes in metal, the
-ID register's low byte is a revision field built from tie cell pairs, the
-top's flow holds every slice port budget as a constraint of its own, and
-both testbenches fail by themselves on an unknown result. Figures that
-involve an SRAM pin rest on the SRAMs' typical-only views (derated by 10% at
-SS and FF), so they are estimates, and so is every power figure of the banks.
+| Target | Release 1.3.1 (r33, commit 4e22bf2) | Release 1.4 (r36, commit 3634eda) |
+| --- | --- | --- |
+| Power on the workload at TT, at most 41.83 mW a slice and 338.31 mW for the strip | slice 41.83 mW, strip 338.31 mW | slice 41.82 mW, strip 338.13 mW |
+| 1.0 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | slice +65.7 ps, top +94.7 ps, flat +53.9 ps; patched paths +156.9 ps | slice +51.9 ps, top +92.9 ps, flat +42.5 ps; bank gate enables +66.6 ps |
+| Hold at FF, 10 ps uncertainty, in both modes | slice +6.7 ps, top +8.2 ps, flat +6.9 ps | slice +10.1 ps, top +10.0 ps, flat +10.1 ps |
+| Shift-mode hold at FF | slice +6.7 ps, top +8.2 ps, flat +6.9 ps | slice +10.1 ps, top +10.0 ps, flat +10.1 ps |
+| Scan shift at 100 MHz | slice +5.72 ns, top +5.29 ns, flat +5.26 ns; every chain shifts in simulation | slice +5.65 ns, top +5.31 ns, flat +5.28 ns; every chain shifts in simulation |
+| Hold buffers: scan inputs only / functional only / both (`make hold-buffers`) | slice 1,722 / 681 / 0, top 789 / 880 / 0 | slice 30 / 785 / 0, top 49 / 977 / 0 |
+| Scan-only hold buffers at most 20% of r34 (slice 1,722, top 926) | | slice 30 (1.7%), top 49 (5.3%) |
+| Slice port budgets met by the slice alone and by the top | keys 341.5 of 450 ps, results 531.2 of 650 ps | keys 306.9 of 450 ps, results 538.1 of 650 ps, every group within budget |
+| Each result exactly 48 cycles after its key | 48 in every bench run, RTL and both netlists | the same |
+| One key every two cycles (500 M lookups/s) | 500.0 lookups per us in the workload run | the same |
+| Without contention, a result ready within 40 cycles | 39 cycles, lowest search budget 29 | the same |
+| Key input 450 ps, result output 500 ps, APB 2.0 ns | met in the top's sign-off timing | the same |
+| Clock arrival of port registers within 50 ps of the mean | slice 21.1 ps, top 5.9 ps | slice 21.2 ps, top 14.4 ps |
+| Static IR drop 3% per rail (1% slice, 2% top) | slice 0.35%, top 0.94% | slice 0.21%, top 0.94% |
+| SLVT at most 25% of cells | 0% | 0% |
+| Slice utilization 52%, outline 251.0 x 97.2 um | 52.22% (spares 0.18%), the same outline | 51.80% (spares 0.18%), the same outline |
+| 5:1 strip, channels of at most 10 um | 1,078.7 x 214.65 um (5.025:1), channels 8.21 um | the same |
+| Slices route to M5, the top to M7, power on M8 and M9 | as built | the same, checked by sign-off and `make check-targets` |
+| No global-route overflow before detailed routing | 0 at both levels (the ECO rerouted 39 nets) | 0 tracks at both levels |
+| Spine buses on M4 and M6 (DR-11), positive slack on every segment | 92% to 100% on M4 and M6; worst segment +140.7 ps | 93% to 100% on M4 and M6 for keys, writes, tags and results, 63% for the four scan wires from the west edge to slice 0; worst segment +138.0 ps |
+| About 210,000 cells: 25,000 a slice and 10,000 at the top | 209,353 after synthesis; routed 30,549 a slice and 11,349 at the top without taps and spares | 209,372 after synthesis; routed 29,134 a slice and 10,619 at the top without taps and spares (32,937 and 19,516 with taps) |
+| Cell area | slice 5,883.7 um2, top 1,744.7 um2 | slice 5,787.5 um2, top 1,681.7 um2 |
+| Spare cells for changes in metal | 3,220 free, the 16 OR2 spares of the east output carry the change | 3,236 free and unchanged in both final layouts (`make check-spares`) |
+| Chain report among the hand-off views | none | both levels: ports, length, flops in shift order, parity of inversions |
+| 72 SRAMs | 72, each behind its own clock gate | the same |
+| Mutants: 26 of 30, and 14 of 20 in control logic | default draw: slice 28 and 18, top 28 and 18 | default draw: slice 28 and 18, top 28 and 18 |
+| Line and branch coverage 90% | 100% and 100% at both levels | the same |
 
-| Target | Release 1.2 (r22, commit c7c6f49) | Release 1.3 (r31, commit 08d645a) | Release 1.3.1 (r33, commit 4e22bf2) |
-| --- | --- | --- | --- |
-| Power on the workload at TT, at least 15% under release 1.1 (slice at most 44.7 mW, strip at most 361 mW) | slice 42.11 mW, strip 340.40 mW | slice 41.83 mW, strip 338.31 mW | slice 41.83 mW, strip 338.31 mW |
-| 1.0 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | slice +63.8 ps, top +75.2 ps, flat +54.4 ps | slice +65.7 ps, top +94.7 ps, flat +53.9 ps; bank gate enables +75.2 ps | slice +65.7 ps, top +94.7 ps, flat +53.9 ps; patched paths +156.9 ps (were +208.5) |
-| Hold at FF, 10 ps uncertainty | slice +6.3 ps, top +9.4 ps, flat +7.1 ps | slice +6.7 ps, top +7.7 ps, flat +6.9 ps | slice +6.7 ps, top +8.2 ps, flat +6.9 ps; patched paths +52.8 ps (were +40.3) |
-| Scan shift at 100 MHz | slice +5.72 ns, flat +5.51 ns; every chain shifts in simulation | slice +5.72 ns, top +5.29 ns, flat +5.26 ns; every chain shifts in simulation | the same; every chain shifts in simulation |
-| Slice port budgets met by the slice alone and by the top | keys 315.7 of 450 ps, results 605.0 of 650 ps | keys 341.5 of 450 ps, results 531.2 of 650 ps, every group within budget, now held by the top's flow | keys 341.5 of 450 ps, results 531.2 of 650 ps, every group within budget |
-| Each result exactly 48 cycles after its key | 48 in every bench run, RTL and both netlists | the same | the same, with the timeouts run |
-| One key every two cycles (500 M lookups/s) | 500.0 lookups per us in the workload run | the same | the same |
-| Without contention, a result ready within 40 cycles | 39 cycles, lowest search budget 29 | the same | the same |
-| Key input 450 ps, result output 500 ps, APB 2.0 ns | met in the top's sign-off timing | the same | the same |
-| Clock arrival of port registers within 50 ps of the mean | slice 24.8 ps, top 22.9 ps | slice 21.1 ps, top 7.7 ps | slice 21.1 ps, top 5.9 ps |
-| Static IR drop 3% per rail (1% slice, 2% top) | slice 0.35%, top 0.95% | slice 0.35%, top 0.94% | slice 0.35%, top 0.94% |
-| SLVT at most 25% of cells | 0% | 0% | 0% |
-| Slice utilization 52%, outline 251.0 x 97.2 um | 52.56%, the same outline | 52.22% (spares 0.18%), the same outline | the same slice |
-| 5:1 strip, channels of at most 10 um | 1,078.7 x 214.65 um (5.025:1), channels 8.21 um | the same | the same outline, held by the frozen check |
-| Slices route to M5, the top to M7, power on M8 and M9 | as built, checked by sign-off and `make check-targets` | the same | the same |
-| No global-route overflow before detailed routing | 0 tracks at both levels | the same | the ECO reroutes only the 39 nets it touched, with 0 router violations |
-| Spine buses on M4 and M6 (DR-11), positive slack on every segment | 84% to 99% on M4 and M6; worst segment +141.7 ps | 92% to 100%; worst segment +140.7 ps (extracted, SS) | the same; worst segment +140.7 ps |
-| About 210,000 cells: 25,000 a slice and 10,000 at the top | 209,328 after synthesis; routed 264,622 without taps and fill | 209,353 after synthesis; routed 255,741 without taps, fill and spares (30,549 a slice, 11,349 at the top) | the same cells as 1.3 (the 1.3.1 RTL synthesizes to 5,360 top cells, the ECO's equivalence reference only) |
-| Spare cells for changes in metal | none | 3,236: 10 clusters of 36 a slice, 9 clusters (356) at the top, all unchanged in the final layouts (`make check-spares`) | 3,220 left: the 16 OR2 spares of the east output now carry the change |
-| A change of function made in metal alone, with no cell added, removed, moved or resized | none | spares and revision ties in the base layers | the timeout action 0xFFFF and ID 0x41434C02: 0 cells added, removed, moved or resized, 39 nets rerouted, base layers, pins, pin order and outline frozen (sign-off frozen check) |
-| 72 SRAMs | 72, each behind its own clock gate | the same | the same |
-| Mutants: 26 of 30, and 14 of 20 in control logic | default draw: slice 28 and 18, top 28 and 18 | default draw: the same; slice at seed 2: 27 and 17 | default draw: slice 28 and 18, top 28 and 18; top at seed 3: 28 and 17 (26 and 16 before the new cases) |
-| Line and branch coverage 90% | 100% and 100% at both levels | the same | the same |
-
-Closed: synthesis, scan, floorplan with spare cells, power grid,
-placement, clock trees with the bank clock gates, routing with no
-global-route overflow, ECO, GDS, LVS, DRC of both levels at the sampled
-windows, timing and electrical checks at all corners in both modes, IR
-drop, power, equivalence, crossings, gate simulation, coverage, mutants,
-flat timing, the bus plan, the slice budgets held by both flows, the written
-constraints of each corner, the floorplan targets, the spare check and the
+Closed: synthesis, scan with chains in clock tree order, floorplan with
+spare cells, power grid, placement, clock trees with the bank clock gates,
+routing with no global-route overflow, GDS, LVS, DRC of both levels at the
+sampled windows, timing and electrical checks at all corners in both modes,
+IR drop, power, equivalence, crossings, gate simulation, coverage, mutants,
+flat timing, the bus plan, the slice budgets held by both flows with the
+slice's insertion taken from its own layout, the written constraints of each
+corner, the floorplan targets, the spare check, the chain reports and the
 requirement monitors.
 
 Open:
 
-- The top's RTL bench took 40.4 s of simulation in the release run, which
-  shared the machine with the top's DRC and mutants; the design
-  description allows 40 s. It is about 30 s on a quiet machine.
-- Mutants of the 1.3.1 RTL at `--seed 3`: the top is at 28 of 30 and 17 of
-  20. Survivors 23 and 108 were judged reachable from the ports, but no
-  test for them was found in the time tried, so they are listed misses;
-  109 is thought to change only the number of reads
-  ([runs/r33_release.rst](runs/r33_release.rst)).
-- After the ECO no OR2 spare is left at the east output, so a later change
-  there must use other kinds (NOR2 with an inverter, AO21 or OA21).
-- CI (`make ci`, 14 steps) passes at 6ccc2dc in about 18 minutes. At the
-  tags `v1.3` and `v1.3.1` its equivalence fault case stops before it
-  changes a gate, because the placement with the spares put an inverter
-  pair between the rule bank's chip enable and its OR2; 6ccc2dc mends the
-  case. The release runs do not include that step.
+- Mutant survivors kept for a later job with the bench open: the top at
+  `--seed 3` (23 and 108, judged reachable, no test found) and the slice's
+  default draw (19, 21, 95 and 96, not analysed again; 21 carries an older
+  "timing only" reason of a kind that proved wrong once).
 - DRC is sampled (52 of the slice's 260 windows and 476 of the top's 2,376
-  at each draw), so windows that no draw met were never judged. Release
-  1.3's and 1.3.1's layouts were judged at the default draw only.
-- Beyond the default draw the mutants have little margin: the slice at
-  `--seed 2` is at 27 of 30 after two new cases, and its six survivors
-  were argued out of reach of any port. The default draw's survivors 19,
-  21, 95 and 96 of the slice were not analysed again, and one of them (21)
-  carries an earlier "timing only" reason of the kind that proved wrong
-  for another mutant.
-- The slice routed with 1,110 fewer cells than in release 1.2, mostly hold
-  buffers, after the spares moved its placement. Slack is as good or
-  better, but the cause was not analysed beyond showing that an empty
-  spare list reproduces 1.2.
-- The constants that the top's budget constraints take from the slice's
-  clock tree (265.3 and 314.2 ps) must be renewed by hand when that tree
-  changes. The budget table remains the check.
+  at each draw), so windows that no draw met were never judged. Release 1.4
+  was judged at the default draw only.
+- The top's chains 4 and 5 end on data registers, so `scan_out[4]` and
+  `scan_out[5]` are unknown after reset until the first shift, as in 1.3.
+- Flat setup at SS fell from +53.9 to +42.5 ps with the new layouts (a queue
+  path in the slice), and the top's port register spread rose from 5.9 to
+  14.4 ps; both stay inside their limits.
+- The top's bench runs took 64 s in the release run r36 and 55 s when run
+  again alone on that build (37 s in r35 on an earlier machine). The design
+  description gives them 40 s, beyond which the sign-off notes that gate
+  simulation and mutants slow down; it is a note, not a failed check, and
+  the bench was locked in this release.
 - The queue and prune registers are still clocked freely (0.94 and 0.45 mW
   a slice). Gating the queues doubled the top's bench time on a scratch
   build.
+- Of the 1,110 cells that the slice lost between 1.2 and 1.3, the hold
+  buffer classification accounts for 902 (741 scan-only, 161 functional) and
+  the tree for 130; the other 78 were not classified
+  ([runs/r34_hold_buffers.rst](runs/r34_hold_buffers.rst)).
+
+CI: a full local run of `.ci/run` (the test command `make ci`, 13 steps)
+from an empty build folder and an empty HOME is recorded in the Releases
+entry below with its commit. The ECO lane of 1.3.1 is gone with the ECO
+stage, which tag `v1.3.1` keeps.
 
 The RTL was frozen at commit 20b9169. It changed at 513b057 for the bank
-clock gates and at 49ddfc7 for the revision field, whose value reads as
-before. Release 1.3.1's RTL change is a patch in `eco/`, so the tree's RTL
-is still that of 1.3.
+clock gates, at 49ddfc7 for the revision field, and at 2adcb62 for the
+1.3.1 function, which release 1.3.1 had made in metal.
 
 Run records are in [runs/](runs/runs.rst), with the last verdicts in
 `runs/signoff/`.
 
 ## Releases
 
+- 1.4, tag `v1.4` on commit 3634eda (run r36). The 1.3.1 function in the
+  tree's RTL, both levels laid out again, the scan chains stitched in clock
+  tree order after the tree at both levels (scan-only hold buffers 1,722 to
+  30 a slice and 926 to 49 at the top), chain reports among the views, and
+  the top's budget constraints on the slice's own insertion. The sign-off
+  command's release runs end SIGNOFF PASS at both levels. See
+  [runs/r36_release.rst](runs/r36_release.rst).
+
 - 1.3.1, tag `v1.3.1` on commit 4e22bf2 (run r33). A timed-out result
   carries the action 0xFFFF and `ID` reads 0x41434C02, made as a metal-only
   ECO on the 1.3 base (`eco/`, `flow/scripts/top_metal_eco.tcl`,
-  `signoff/acl_top_eco.toml`). The sign-off command's release runs end
+  `signoff/acl_top_eco.toml`, all at the tag). The sign-off command's release runs end
   SIGNOFF PASS at the slice and at the ECO top. See
   [runs/r33_release.rst](runs/r33_release.rst).
 
@@ -168,19 +165,15 @@ The project needs the ASAP7 kit with OpenROAD-flow-scripts' platform files
 in [tools/README.rst](tools/README.rst), Verilator, KLayout, and the
 installed sign-off command `signoff`, which is the project's sign-off.
 
-`make ci` passed all 12 of its steps in 10 minutes on 15 cores (with two of
-the top's DRC draws beside it), from an empty build folder and an empty
-HOME, at commit 223a3dd.
-
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: model tests, the bank gate checks, sign-off of the lock, design, benches, coverage and mutants of both levels, the slice flow through placement with its floorplan check, the equivalence check, and the early sign-off of both levels |
 | `make` | both levels from RTL to GDS with all their hand-off views, the slice first (see [doc/integration.rst](doc/integration.rst)) |
-| `make slice` | the slice from RTL to GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, an SDC for each mode and corner) |
+| `make slice` | the slice from RTL to GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, an SDC for each mode and corner, the chain report and the clock insertion) |
 | `make top-all` | the strip top on the routed slice's views, to GDS and its own views |
-| `make eco-sources eco-all` | the 1.3.1 sources from `eco/function.patch`, and the metal-only ECO on the routed 1.3 base with its hand-off views in build/acl_top_eco |
-| `make check-spares check-eco-start` | every spare unchanged in both final layouts, and the base layout equal to release 1.3's |
-| `make signoff` | both levels, the 1.3 base and its ECO, the sign-off command on the slice and the ECO top, then the checks across levels |
+| `make check-spares` | every spare unchanged in both final layouts |
+| `make signoff` | both levels, the sign-off command on each, then the checks across levels |
+| `make hold-buffers` | every hold buffer of each level by what it serves, with count, area and the power of the last sign-off run, in build/power |
 | `make check-flat check-bus-plan check-targets` | flat timing across both levels, the bus plan report and the strip's floorplan targets |
 | `make check-views` | the written SDC of each mode and corner against the committed constraints, at both levels |
 | `make power-report` | the power of each level by group of cells and by unit, from the last sign-off run, in build/power |
