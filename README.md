@@ -92,10 +92,15 @@ Open:
   the tree for 130; the other 78 were not classified
   ([runs/r34_hold_buffers.rst](runs/r34_hold_buffers.rst)).
 
-CI: a full local run of `.ci/run` (the test command `make ci`, 13 steps)
-from an empty build folder and an empty HOME is recorded in the Releases
-entry below with its commit. The ECO lane of 1.3.1 is gone with the ECO
-stage, which tag `v1.3.1` keeps.
+CI: `.ci/run` (which installs what it uses and calls the test command
+`make ci`) passed all 13 of its steps in 1,209 s (20 minutes) on 15 cores,
+from an empty build folder and an empty HOME, at commit df3ef2e (the
+release record; the commit after it changes only this paragraph). The
+steps run side by side; the longest is the top's bench, mutants and
+coverage, 1,199 s. The ECO lane of 1.3.1 is gone with the ECO stage, which
+tag `v1.3.1` keeps. At the tags `v1.3` and `v1.3.1` the equivalence fault
+case of CI is the older one, which stops before it changes a gate; the
+release runs do not include that step.
 
 The RTL was frozen at commit 20b9169. It changed at 513b057 for the bank
 clock gates, at 49ddfc7 for the revision field, and at 2adcb62 for the
