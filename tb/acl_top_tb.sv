@@ -106,6 +106,23 @@ module acl_top_tb;
   always @(posedge clk) edge_now <= edge_now + 1;
   always @(posedge pclk) pedge_now <= pedge_now + 1;
 
+  // Cycles of each clock by phase of the run, printed at its end: start-up,
+  // table loads, waits for a write to land, drains, keys alone, rst_n pulses,
+  // other APB accesses, and traffic. Processes that run side by side share
+  // one phase, the one set last.
+  string phase = "start";
+  longint phase_clk[string];
+  longint phase_pclk[string];
+  always @(posedge clk) phase_clk[phase] += 1;
+  always @(posedge pclk) phase_pclk[phase] += 1;
+
+  function automatic string enter(input string name);
+    string saved;
+    saved = phase;
+    phase = name;
+    return saved;
+  endfunction
+
   int errors = 0;
 
   function automatic void fail(string message);
@@ -330,16 +347,21 @@ module acl_top_tb;
   endtask
 
   task automatic load_tables();
+    string saved_phase;
     int status;
+    saved_phase = enter("load");
     for (int index = 0; index < load_count; index++) begin
       table_write(load_target[index], load_bank[index], load_addr[index], load_word[index], -1, status);
       if (status != 0) fail($sformatf("load write %0d ended with status %0d", index, status));
     end
+    phase = saved_phase;
   endtask
 
   task automatic apply_version(input int version, input bit linking);
+    string saved_phase;
     int status;
     int last;
+    saved_phase = enter("load");
     last = -1;
     for (int index = 0; index < update_count; index++) begin
       if (update_version[index] == version) last = index;
@@ -351,6 +373,7 @@ module acl_top_tb;
         if (status != 0) fail($sformatf("update write %0d ended with status %0d", index, status));
       end
     end
+    phase = saved_phase;
   endtask
 
   // key records
@@ -598,6 +621,7 @@ module acl_top_tb;
     repeat (4) pclk_step();
     wait_clk_out_of_reset();
     monitor_on = 1;
+    phase = "traffic";
   endtask
 
   task automatic wait_clk_out_of_reset();
@@ -611,23 +635,43 @@ module acl_top_tb;
   endtask
 
   task automatic wait_not_busy();
+    string saved_phase;
     logic [31:0] status_word;
     int status;
+    saved_phase = enter("wait");
     for (int tries = 0; tries < 40; tries++) begin
       apb_read(ADDR_STATUS, status_word, status);
-      if (status == 0 && !status_word[1]) return;
+      if (status == 0 && !status_word[1]) begin
+        phase = saved_phase;
+        return;
+      end
     end
     fail("STATUS.busy never fell");
+    phase = saved_phase;
+  endtask
+
+  // idle cycles after a write has landed, before the next keys
+  task automatic settle(input int cycles);
+    string saved_phase;
+    saved_phase = enter("wait");
+    idle(cycles);
+    phase = saved_phase;
   endtask
 
   task automatic drain();
+    string saved_phase;
+    saved_phase = enter("drain");
     idle(LATENCY + 4);
+    phase = saved_phase;
   endtask
 
   // keys spaced so that no other key is in flight
   task automatic alone(input int set, input int index, input int version);
+    string saved_phase;
+    saved_phase = enter("alone");
     offer_key(set, index, version, NO_EXPECT);
     idle(LATENCY);
+    phase = saved_phase;
   endtask
 
   task automatic traffic(input int set, input int count, input int start, input int version);
@@ -648,6 +692,7 @@ module acl_top_tb;
       if (key_mode[number] == MODE_CHECK && !key_seen[number]) fail($sformatf("key %0d never answered", number));
     end
     print_figures();
+    foreach (phase_clk[name]) $display("PHASE %s clk %0d pclk %0d", name, phase_clk[name], phase_pclk[name]);
     $display("results %0d, timeouts %0d, table writes %0d", results_total, results_timeout, write_count);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
@@ -673,7 +718,7 @@ module acl_top_tb;
     start_up();
     load_tables();
     wait_not_busy();
-    idle(60);
+    settle(60);
     window_open = 1;
     for (int number = 0; number < WORKLOAD_KEYS; number++) begin
       offer_key(0, (number * 263) % set_size[0], 0, NO_EXPECT);
@@ -700,7 +745,7 @@ module acl_top_tb;
     start_up();
     load_tables();
     wait_not_busy();
-    idle(60);
+    settle(60);
 
     // spacing patterns against the model's verdicts
     for (int round = 0; round < 3; round++) begin
@@ -773,7 +818,7 @@ module acl_top_tb;
     start_up();
     load_tables();
     wait_not_busy();
-    idle(60);
+    settle(60);
 
     // root of 256 edges
     for (int number = 0; number < set_size[0]; number++) alone(0, number, 0);
@@ -781,13 +826,13 @@ module acl_top_tb;
     // root of three edges
     apply_version(1, 0);
     wait_not_busy();
-    idle(10);
+    settle(10);
     for (int number = 0; number < set_size[0]; number++) alone(0, number, 1);
 
     // slice 1 empty; the hit prunes the queued paths of its own key
     apply_version(2, 0);
     wait_not_busy();
-    idle(10);
+    settle(10);
     for (int number = 0; number < set_size[1]; number++) alone(1, number, 2);
     for (int number = 0; number < set_size[2]; number++) alone(2, number, 2);
 
@@ -810,7 +855,7 @@ module acl_top_tb;
     start_up();
     load_tables();
     wait_not_busy();
-    idle(60);
+    settle(60);
     foreach (path_spacing[position]) begin
       first = key_count;
       for (int number = 0; number < set_size[0]; number++) begin
@@ -852,7 +897,7 @@ module acl_top_tb;
     forget_staging();
     load_tables();
     wait_not_busy();
-    idle(10);
+    settle(10);
   endtask
 
   // a write that holds one bank of every slice, and a stall key some edges after its call
@@ -959,7 +1004,7 @@ module acl_top_tb;
     // ROOT_COUNT 256: every root visit stops at the invalid word 1
     apply_version(1, 0);
     wait_not_busy();
-    idle(10);
+    settle(10);
     for (int number = 0; number < 32; number++) begin
       offer_key(0, number * 3 % set_size[0], 1, NO_EXPECT);
       idle(4);
@@ -969,7 +1014,7 @@ module acl_top_tb;
     // ROOT_COUNT 4 and the queue tables below root word 1
     apply_version(2, 0);
     wait_not_busy();
-    idle(10);
+    settle(10);
 
     // A key of child 2, 3 or 4 waits in the level-5 ring while child 0 holds
     // the reader, so its result is lost with any ring entry.
@@ -1031,7 +1076,7 @@ module acl_top_tb;
     start_up();
     load_tables();
     wait_not_busy();
-    idle(60);
+    settle(60);
 
     // A visit must stop on the first word whose bound equals the best, once
     // the fast path's hit is broadcast.
@@ -1094,12 +1139,12 @@ module acl_top_tb;
     // every slice now collects a timeout and a miss in turn.
     budget_write(8, 32'd36);
     wait_not_busy();
-    idle(50);
+    settle(50);
     for (int pass = 0; pass < 8; pass++) stale_pass(pass % STALE_LEVELS);
     drain();
     budget_write(8, 32'd38);
     wait_not_busy();
-    idle(50);
+    settle(50);
 
     // With one root word, a key that misses at the root is still in its root
     // visit at collect edge 3 and done by edge 4. Budget 3 is set in one slice
@@ -1146,7 +1191,7 @@ module acl_top_tb;
     start_up();
     load_tables();
     wait_not_busy();
-    idle(60);
+    settle(60);
     traffic_run = 1;
     first = write_count;
     fork
@@ -1179,9 +1224,12 @@ module acl_top_tb;
   // budget: writes in traffic, clamping, the 41-edge rule and budget 30
 
   task automatic budget_write(input int target, input logic [31:0] value);
+    string saved_phase;
     int status;
+    saved_phase = enter("apb");
     table_write(target, 15, 1, {32'h0, value}, -1, status);
     if (status != 0) fail("budget write failed");
+    phase = saved_phase;
   endtask
 
   // The timed keys were measured on this design: at budget 38 the key of timed
@@ -1237,7 +1285,7 @@ module acl_top_tb;
     start_up();
     load_tables();
     wait_not_busy();
-    idle(60);
+    settle(60);
 
     // budget 0 (clamped to 2) written in full-rate traffic stays pending
     traffic_run = 1;
@@ -1307,11 +1355,11 @@ module acl_top_tb;
     // budget 30 everywhere: keys alone are answered
     budget_write(8, 32'd30);
     wait_not_busy();
-    idle(50);
+    settle(50);
     for (int number = 0; number < 8; number++) alone(0, number * 5, 0);
     budget_write(8, 32'd38);
     wait_not_busy();
-    idle(50);
+    settle(50);
     traffic(0, 40, 0, 0);
     finish_run();
   endtask
@@ -1429,14 +1477,20 @@ module acl_top_tb;
 
   // as apply_version, but a reset may cut it
   task automatic apply_version_abortable(input int version, output int status);
+    string saved_phase;
+    saved_phase = enter("load");
     status = 0;
     for (int index = 0; index < update_count; index++) begin
       if (update_version[index] == version) begin
         forget_staging();
         table_write(update_target[index], update_bank[index], update_addr[index], update_word[index], -1, status);
-        if (status == 2) return;
+        if (status == 2) begin
+          phase = saved_phase;
+          return;
+        end
       end
     end
+    phase = saved_phase;
   endtask
 
   //--------------------------------------------------------------------------
@@ -1459,7 +1513,9 @@ module acl_top_tb;
 
   // assert rst_n between edges, drop what the specification drops, release it
   task automatic pulse_rst(input int low_cycles);
+    string saved_phase;
     longint first_low;
+    saved_phase = enter("reset");
     first_low = edge_now;
     rst_n = 1'b0;
     accepting = 0;
@@ -1474,6 +1530,7 @@ module acl_top_tb;
     reset_first_high = edge_now;
     last_accepted = -10;
     last_searched = -10;
+    phase = saved_phase;
   endtask
 
   task automatic restore_root_count();
@@ -1526,7 +1583,7 @@ module acl_top_tb;
     expect_read(ADDR_STATUS, 32'h0, 32'h7, 0);
     load_tables();
     wait_not_busy();
-    idle(60);
+    settle(60);
     probe_toggle(toggle_state);
 
     // rst_n at points of a write, counted in clk cycles from its second pclk edge
@@ -1778,13 +1835,13 @@ module acl_top_tb;
     start_up();
     load_tables();
     wait_not_busy();
-    idle(60);
+    settle(60);
     for (int index = 0; index < set_size[0]; index++) lowest[index] = 39;
     answered = set_size[0];
     for (int value = 38; value >= 2 && answered > 0; value--) begin
       budget_write(8, value);
       wait_not_busy();
-      idle(50);
+      settle(50);
       first = key_count;
       allow_timeouts = 1;
       for (int index = 0; index < set_size[0]; index++) alone(0, index, 0);
@@ -1811,7 +1868,7 @@ module acl_top_tb;
     $display("FIGURE ready_cycles %0d", slowest + 10);
     budget_write(8, 32'd38);
     wait_not_busy();
-    idle(50);
+    settle(50);
     traffic(0, 20, 0, 0);
     finish_run();
   endtask
@@ -1841,7 +1898,7 @@ module acl_top_tb;
     start_up();
     load_tables();
     wait_not_busy();
-    idle(60);
+    settle(60);
 
     // each group's rules and misses, alone
     for (int group = 0; group < 8; group++) begin
@@ -1897,7 +1954,7 @@ module acl_top_tb;
     // ROOT_COUNT 5 reaches the retire, stale and follow words
     apply_version(1, 0);
     wait_not_busy();
-    idle(10);
+    settle(10);
     for (int number = 0; number < set_size[5]; number++) alone(5, number, 1);
 
     // The retire key is collected while it reads the level-7 node, and its
@@ -1915,7 +1972,7 @@ module acl_top_tb;
     end
     budget_write(8, 32'd38);
     wait_not_busy();
-    idle(50);
+    settle(50);
 
     // The stale key loses its second and third fork children at level 2,
     // where they wait in the head register and the ring while the first
