@@ -25,8 +25,13 @@ module acl_top_tb;
   localparam int MODE_PROBE = 2;
 
   real period_ns = 1.0;
+  real clk_half_ns = 0.5;
   real pclk_period_ns = 5.0;
-  real pclk_phase_ns = 0.3;
+  // pclk rises on a falling clk edge and falls on a rising one, and the bench
+  // drives its inputs at falling clk edges, so that every change of the run
+  // falls on one of the two clk edges. Each extra time step costs a whole pass
+  // over the design's clock gates in the simulator.
+  real pclk_phase_ns = 0.5;
   string test_name;
   string case_file;
   string case_dir = "tests/cases";
@@ -88,8 +93,9 @@ module acl_top_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("period_ns=%f", period_ns));
+    clk_half_ns = period_ns / 2.0;
     forever begin
-      #(period_ns / 2.0) clk = ~clk;
+      #(clk_half_ns) clk = ~clk;
     end
   end
 
@@ -99,6 +105,21 @@ module acl_top_tb;
       #(pclk_period_ns / 2.0) pclk = ~pclk;
     end
   end
+
+  // A table write needs a few clk cycles of the fifty that it takes at 1 ns,
+  // so tables loaded with no key in flight are loaded with clk at the pclk
+  // rate. The workload run keeps clk at its period throughout, because its
+  // activity gives the power figures. clk_shift_ns keeps the edge times of
+  // the steady clock after such a load.
+  real clk_shift_ns = 0.0;
+
+  task automatic clock_rate(input bit slow);
+    @(posedge clk);
+    clk_half_ns = slow ? pclk_period_ns / 2.0 : period_ns / 2.0;
+    @(posedge clk);
+    #(0.5 * period_ns);
+    clk_shift_ns = $realtime - period_ns - (edge_now - 1) * period_ns;
+  endtask
 
   // edge counters; readers in other always blocks see the index of the current edge
   longint edge_now = 0;
@@ -254,7 +275,7 @@ module acl_top_tb;
     while (!apb_abort) begin
       // the sampler runs at the edge, so read its values just after it
       @(posedge pclk);
-      #(0.1);
+      #(0.2 * pclk_period_ns);
       if (apb_abort) break;
       if (apb_ready_seen) begin
         if ($isunknown(apb_error_seen)) fail($sformatf("unknown apb_pslverr in the access to %03h", addr));
@@ -270,7 +291,6 @@ module acl_top_tb;
       end
     end
     apb_done_edge = edge_now;
-    #(0.2 * pclk_period_ns - 0.1);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   endtask
@@ -349,11 +369,15 @@ module acl_top_tb;
   task automatic load_tables();
     string saved_phase;
     int status;
+    bit slow;
     saved_phase = enter("load");
+    slow = quiet();
+    if (slow) clock_rate(1);
     for (int index = 0; index < load_count; index++) begin
       table_write(load_target[index], load_bank[index], load_addr[index], load_word[index], -1, status);
       if (status != 0) fail($sformatf("load write %0d ended with status %0d", index, status));
     end
+    if (slow) clock_rate(0);
     phase = saved_phase;
   endtask
 
@@ -361,7 +385,10 @@ module acl_top_tb;
     string saved_phase;
     int status;
     int last;
+    bit slow;
     saved_phase = enter("load");
+    slow = quiet();
+    if (slow) clock_rate(1);
     last = -1;
     for (int index = 0; index < update_count; index++) begin
       if (update_version[index] == version) last = index;
@@ -373,6 +400,7 @@ module acl_top_tb;
         if (status != 0) fail($sformatf("update write %0d ended with status %0d", index, status));
       end
     end
+    if (slow) clock_rate(0);
     phase = saved_phase;
   endtask
 
@@ -403,6 +431,13 @@ module acl_top_tb;
   real last_result_ns = 0.0;
   int window_good = 0;
   bit window_open = 0;
+  bit traffic_run = 0;
+
+  // no key in flight and none to come from a process beside the caller
+  function automatic bit quiet();
+    if (test_name == "workload" || traffic_run) return 0;
+    return key_count == 0 || edge_now > key_edge[key_count - 1] + LATENCY + 2;
+  endfunction
 
   // Offer a key for the next clk edge; the caller is between edges
   task automatic offer_key(input int set, input int index, input int version, input logic [31:0] fixed);
@@ -439,7 +474,7 @@ module acl_top_tb;
 
   task automatic clk_step();
     @(posedge clk);
-    #(0.2 * period_ns);
+    #(0.5 * period_ns);
     key_valid = 1'b0;
   endtask
 
@@ -451,7 +486,7 @@ module acl_top_tb;
   task automatic tick(input int cycles);
     repeat (cycles) begin
       @(posedge clk);
-      #(0.2 * period_ns);
+      #(0.5 * period_ns);
     end
   endtask
 
@@ -1172,8 +1207,6 @@ module acl_top_tb;
   //--------------------------------------------------------------------------
   // writes: table updates during full-rate traffic
 
-  bit traffic_run = 0;
-
   task automatic background_traffic(input int set);
     int number;
     number = 0;
@@ -1500,7 +1533,7 @@ module acl_top_tb;
   longint reset_first_high;
 
   function automatic real clk_edge_time(input longint edge_index);
-    return period_ns / 2.0 + edge_index * period_ns;
+    return clk_shift_ns + period_ns / 2.0 + edge_index * period_ns;
   endfunction
 
   // index of the first rising pclk edge strictly after a time
