@@ -590,6 +590,58 @@ module acl_slice_tb;
     end
   endtask
 
+  // Offers index first of a set at cycle 0 and index second, unless it is
+  // negative, at cycle gap. The bank is held from slice edge hold_from to
+  // hold_to of the first key.
+  task automatic offer_pair_held(input int set, input int first, input int second, input int gap,
+                                 input int version, input logic [31:0] first_fixed,
+                                 input logic [31:0] second_fixed, input int bank, input int hold_from,
+                                 input int hold_to, input int span);
+    for (int cycle = 0; cycle < span; cycle++) begin
+      if (cycle == 0) offer(set, first, version, first_fixed, NO_EXPECT);
+      if (second >= 0 && cycle == gap) offer(set, second, version, second_fixed, NO_EXPECT);
+      if (cycle >= hold_from - 1 && cycle <= hold_to - 1) begin
+        wr_valid = 1'b1;
+        wr_bank = 4'(bank);
+        wr_addr = 8'd255;
+        wr_data = '0;
+      end
+      step();
+    end
+  endtask
+
+  // Version 0 of the late case. Key A forks above level 3 into its hit, a
+  // path Z that level 3 reads at edge 19 and a path X that waits in the ring
+  // behind Z until edge 19, when the hit of A must prune it. Key B, two edges
+  // later, reads a node of three words at level 3 behind X, the last at the
+  // reader's limit of edge 21, so a read of X times B out. A round without B
+  // moves the ring by one entry, so X takes every entry in the rounds with B.
+  task automatic pruned_ring();
+    budget(38);
+    apply_version(0);
+    idle(50);
+    for (int round = 0; round < 8; round++) begin
+      offer_pair_held(0, 0, round % 4 == 3 ? -1 : 1, 2, 0, NO_EXPECT, NO_EXPECT, 3, 9, 18, 50);
+    end
+  endtask
+
+  // Version 1 at budget 20, where every path runs behind its stale limits
+  // and reaches the leaf too late to hit. The second path of the key arrives
+  // while the leaf is held, so it waits in the leaf's ring at the collect
+  // edge, which must remove it. The hold lasts until the key's timestamp
+  // comes round again, and the key taken then (a miss at the root) must not
+  // see the stale drop of a path left behind. Six rounds use every entry.
+  task automatic late_leaf();
+    budget(20);
+    apply_version(1);
+    idle(50);
+    for (int round = 0; round < 6; round++) begin
+      offer_pair_held(1, 0, 1, 64, 1, MUST_TIMEOUT, NO_EXPECT, 8, 19, 82, 110);
+    end
+    budget(38);
+    idle(50);
+  endtask
+
   // switch to another case file between tests of one run
   task automatic next_case(input string name);
     load_count = 0;
@@ -874,6 +926,9 @@ module acl_slice_tb;
         full_queue();
         stale_edges(38);
         stale_edges(31);
+        next_case("tests/cases/slice_late.txt");
+        pruned_ring();
+        late_leaf();
       end
       "ready": ready_sweep();
       "forked": begin
