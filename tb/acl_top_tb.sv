@@ -26,6 +26,7 @@ module acl_top_tb;
 
   real period_ns = 1.0;
   real clk_half_ns = 0.5;
+  real apb_step_ns = 1.0;
   real pclk_period_ns = 5.0;
   // pclk rises on a falling clk edge and falls on a rising one, and the bench
   // drives its inputs at falling clk edges, so that every change of the run
@@ -113,9 +114,14 @@ module acl_top_tb;
   // the steady clock after such a load.
   real clk_shift_ns = 0.0;
 
+  // The half period changes between edges at a point that puts the slow
+  // clk edges on the pclk edges, and the APB then steps at the falling pclk
+  // edge, so that a slow cycle also has two time steps.
   task automatic clock_rate(input bit slow);
-    @(posedge clk);
+    @(posedge pclk);
+    #(slow ? pclk_period_ns - 0.25 : 0.25 * pclk_period_ns);
     clk_half_ns = slow ? pclk_period_ns / 2.0 : period_ns / 2.0;
+    apb_step_ns = slow ? 0.5 * pclk_period_ns : 0.2 * pclk_period_ns;
     @(posedge clk);
     #(0.5 * period_ns);
     clk_shift_ns = $realtime - period_ns - (edge_now - 1) * period_ns;
@@ -255,7 +261,7 @@ module acl_top_tb;
 
   task automatic pclk_step();
     @(posedge pclk);
-    #(0.2 * pclk_period_ns);
+    #(apb_step_ns);
   endtask
 
   // One transfer from the setup phase; returns 0 done, 1 error, 2 aborted by presetn
@@ -275,7 +281,7 @@ module acl_top_tb;
     while (!apb_abort) begin
       // the sampler runs at the edge, so read its values just after it
       @(posedge pclk);
-      #(0.2 * pclk_period_ns);
+      #(apb_step_ns);
       if (apb_abort) break;
       if (apb_ready_seen) begin
         if ($isunknown(apb_error_seen)) fail($sformatf("unknown apb_pslverr in the access to %03h", addr));
