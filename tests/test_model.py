@@ -178,3 +178,35 @@ def test_top_groups_keys_end_at_their_deciding_rule():
     leaves = [hit(max(order)) for order in top_groups.LEAF_PRIORITIES for _ in range(16)]
     assert [code & 0x1FFF0000 for code in keys[4]] == leaves
     assert [code & 0x1FFF0000 for code in keys[5]] == [hit(top_groups.QUEUE_PRIORITY)] * 8
+
+
+def test_snoops_keys_end_at_their_deciding_rule():
+    sys.path.insert(0, str(Path(__file__).resolve().parent / "cases"))
+    import argparse
+    import snoops
+    case = snoops.build(argparse.Namespace(seed=1, command="test"))
+    keys = {}
+    for key_set, key, codes in case.keys:
+        keys.setdefault(key_set, []).append(codes)
+
+    def hit(priority):
+        return 1 << 28 | priority << 16
+
+    def found(key_set, version):
+        return [codes[version] & 0x1FFF0000 for codes in keys[key_set]]
+
+    order = []
+    for level in snoops.ORDER_LEVELS:
+        order += [hit(snoops.order_priority(level))] * 8 + [0] * 16
+    assert found(0, snoops.ORDER) == order
+    assert found(1, snoops.SNOOP) == [hit(snoops.SNOOP_PRIORITY)] * 8
+    assert found(2, snoops.OVERFLOW) == [0] * 8 + [hit(snoops.OVERFLOW_PRIORITY)] * 8
+    heads = [hit(snoops.HEAD_HIGH_PRIORITY)] * 8 + [0] * 8 + [hit(snoops.HEAD_LOW_PRIORITY)] * 8
+    assert found(3, snoops.HEAD) == heads
+    rings = [hit(snoops.RING_PRIORITY)] * 8 + [hit(snoops.RING_LATE_PRIORITY)] * 8 + [0] * 8
+    assert found(4, snoops.RING) == rings
+
+    # the hits that the waiting paths must not see are above their bounds
+    assert snoops.RING_LATE_PRIORITY < snoops.RING_PRIORITY
+    assert snoops.HEAD_LOW_PRIORITY < snoops.HEAD_HIGH_PRIORITY
+    assert all(priority < snoops.SNOOP_PRIORITY for priority in snoops.SNOOP_LOWER)
