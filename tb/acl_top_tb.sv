@@ -2020,6 +2020,141 @@ module acl_top_tb;
     finish_run();
   endtask
 
+  //--------------------------------------------------------------------------
+  // snoops: the order of queued paths, their snoops of the leaf hit and a
+  // full queue decide the result, in every slice
+
+  // versions of snoops.txt, one structure each
+  localparam int ORDER = 0;
+  localparam int SNOOP = 1;
+  localparam int OVERFLOW = 2;
+  localparam int HEAD = 3;
+  localparam int RING = 4;
+
+  localparam int ORDER_LEVELS = 2;
+  localparam int ORDER_ROUNDS = 3;
+  localparam int OVERFLOW_DELAY = 10;
+  localparam int RING_FILLERS = 7;
+  localparam int QUEUE_PLACES = 6;
+
+  // A long pass adds three entries to the ring of the order level in every
+  // slice and a short pass one.
+  task automatic order_pass(input int level, input bit long_key);
+    for (int group = 0; group < 8; group++) begin
+      if (long_key) begin
+        offer_key(0, level * 24 + group, ORDER, NO_EXPECT);
+        idle(2);
+        offer_key(0, level * 24 + 16 + group, ORDER, MUST_TIMEOUT);
+        idle(2);
+      end else begin
+        offer_key(0, level * 24 + 8 + group, ORDER, NO_EXPECT);
+        idle(4);
+      end
+    end
+    idle(16);
+  endtask
+
+  task automatic run_snoops();
+    read_case(case_path("snoops.txt"));
+    start_up();
+    load_tables();
+    wait_not_busy();
+    settle(60);
+
+    // The long key's last two children and the younger key's path queue in
+    // the ring in that order. A round of two long passes and a short one
+    // moves the ring's tail on by seven, so three rounds give the first
+    // ring entry six places, and in one of them the younger path wraps to
+    // ring entry 0. Taken before the deciding child, its 20 words would hold
+    // the reader until that child goes stale.
+    for (int level = 0; level < ORDER_LEVELS; level++) begin
+      for (int round = 0; round < ORDER_ROUNDS; round++) begin
+        order_pass(level, 1);
+        order_pass(level, 1);
+        order_pass(level, 0);
+      end
+    end
+    drain();
+
+    // The fast path's hit must prune the two level-4 children that wait
+    // behind the long visit, in the head register and in the ring. Read
+    // on, either would reach its lower rule before the collect edge.
+    // Each key adds one entry to the level-4 ring, so six rounds give the
+    // ring's child six ring places.
+    apply_version(SNOOP, 0);
+    wait_not_busy();
+    settle(10);
+    for (int round = 0; round < QUEUE_PLACES; round++) begin
+      for (int group = 0; group < 8; group++) begin
+        offer_key(1, group, SNOOP, NO_EXPECT);
+        idle(4);
+      end
+      idle(10);
+    end
+    drain();
+
+    // The older key's long visit empties the level-4 head register, whose
+    // next path must fill it while the reader is busy. Then its six
+    // children and the younger key's path just fit in the head register
+    // and the ring.
+    apply_version(OVERFLOW, 0);
+    wait_not_busy();
+    settle(10);
+    for (int step = 0; step < 8 + OVERFLOW_DELAY / 4; step++) begin
+      if (step < 8) offer_key(2, step, OVERFLOW, MUST_TIMEOUT);
+      idle(2);
+      if (step >= OVERFLOW_DELAY / 4) offer_key(2, 8 + step - OVERFLOW_DELAY / 4, OVERFLOW, NO_EXPECT);
+      idle(2);
+    end
+    drain();
+
+    // A high hit leaves its priority in the leaf's broadcast register. The
+    // low key's level-1 path then waits in the head register behind the
+    // level-1 visit of the miss key before it, and must keep its own best.
+    apply_version(HEAD, 0);
+    wait_not_busy();
+    settle(10);
+    for (int group = 0; group < 8; group++) begin
+      offer_key(3, group, HEAD, NO_EXPECT);
+      idle(4);
+    end
+    for (int group = 0; group < 8; group++) begin
+      offer_key(3, 8 + group, HEAD, NO_EXPECT);
+      idle(2);
+      offer_key(3, 16 + group, HEAD, NO_EXPECT);
+      idle(2);
+    end
+    drain();
+
+    // With three root words, keys two edges apart back up the root queue.
+    // The late key, the ninth of a burst, waits in the root ring while the
+    // first key's fast hit is broadcast, and must not take that priority as
+    // its best, which would stop its root visit before its own word.
+    // A burst leaves six entries in the root ring, and four misses two edges
+    // apart leave one, so six rounds give the late key six ring places.
+    apply_version(RING, 0);
+    wait_not_busy();
+    settle(10);
+    for (int round = 0; round < QUEUE_PLACES; round++) begin
+      for (int group = 0; group < 8; group++) begin
+        offer_key(4, group, RING, NO_EXPECT);
+        idle(2);
+        for (int filler = 0; filler < RING_FILLERS; filler++) begin
+          offer_key(4, 16 + filler, RING, NO_EXPECT);
+          idle(2);
+        end
+        offer_key(4, 8 + group, RING, NO_EXPECT);
+        idle(14);
+      end
+      for (int filler = 0; filler < 4; filler++) begin
+        offer_key(4, 16 + filler, RING, NO_EXPECT);
+        idle(2);
+      end
+      idle(12);
+    end
+    finish_run();
+  endtask
+
   initial begin
     #(0.01);
     case (test_name)
@@ -2033,6 +2168,7 @@ module acl_top_tb;
       "ready": run_ready();
       "groups": run_groups();
       "timeouts": run_timeouts();
+      "snoops": run_snoops();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
