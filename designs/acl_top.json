@@ -64,7 +64,8 @@
       "+test=reset",
       "+test=ready",
       "+test=groups",
-      "+test=timeouts"
+      "+test=timeouts",
+      "+test=limits"
     ]
   },
   "spec": "doc/interface.rst",

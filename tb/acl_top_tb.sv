@@ -2020,6 +2020,101 @@ module acl_top_tb;
     finish_run();
   endtask
 
+  //--------------------------------------------------------------------------
+  // limits: keys one cycle from a stale edge, a full queue, a held bank and a
+  // collect
+
+  // A stall write started at a rising pclk edge holds bank 3 at slice edge
+  // 16 of a key offered 15 clk edges later. The stall key's reader reads the
+  // last and deciding word of its level-3 node at that edge.
+  localparam int STALL_KEY_DELAY = 15;
+  localparam int RING_BUDGET = 24;
+  localparam int FAN_PASSES = 32;
+  localparam int RING_PASSES = 12;
+
+  task automatic run_limits();
+    int status;
+    read_case(case_path("limits.txt"));
+    start_up();
+    load_tables();
+    wait_not_busy();
+    settle(60);
+
+    // The leaf reader frees after it has evaluated the second of A's three
+    // rules, and B, which waits in the head register, is selected at edge 35
+    // for the late key. That is B's stale edge at budget 38 (b - 3), so the
+    // late key must time out. The early key runs one edge ahead and is answered.
+    for (int late = 0; late < 2; late++) begin
+      for (int group = 0; group < 8; group++) begin
+        offer_key(late, group, 0, late ? MUST_TIMEOUT : NO_EXPECT);
+        idle(8);
+      end
+    end
+    idle(40);
+
+    // Key B pushes its level-4 path into the queue that A has filled, so B
+    // is lost. Each pass moves the slot of B on by one, and 32 passes give it
+    // every slot in every slice.
+    for (int pass = 0; pass < FAN_PASSES; pass++) begin
+      for (int group = 0; group < 8; group++) begin
+        offer_key(2, group, 0, NO_EXPECT);
+        idle(2);
+        offer_key(3, group, 0, MUST_TIMEOUT);
+        idle(6);
+      end
+      idle(2);
+    end
+    drain();
+
+    // A write to an unused word of bank 3 holds the bank in the cycle that
+    // the stall key's reader would read its deciding edge, so the visit must
+    // read that word one cycle later. The staging registers are set first, so
+    // that each stall write is one WTARGET access.
+    table_write(8, 3, 255, 64'h0, -1, status);
+    if (status != 0) fail("stall write failed");
+    wait_not_busy();
+    for (int group = 0; group < 8; group++) begin
+      pclk_step();
+      fork
+        begin
+          table_write(8, 3, 255, 64'h0, -1, status);
+          if (status != 0) fail("stall write failed");
+        end
+        begin
+          idle(STALL_KEY_DELAY);
+          offer_key(4, group, 0, NO_EXPECT);
+          idle(1);
+        end
+      join
+      idle(40);
+    end
+    drain();
+
+    // At budget 24 the ring key's third child enters the level-6 ring at
+    // edge 18, after that level's stale edge (b - 9), and waits there at edge
+    // 19, when the miss key four edges ahead is collected. The miss key must
+    // be answered. Passes of 66 edges move the ring place on by one and the
+    // miss key's timestamp by two, so 12 passes give each place two values of
+    // timestamp bit 2.
+    budget_write(8, RING_BUDGET);
+    wait_not_busy();
+    settle(50);
+    for (int pass = 0; pass < RING_PASSES; pass++) begin
+      for (int group = 0; group < 8; group++) begin
+        offer_key(6, pass % 4, 0, NO_EXPECT);
+        idle(4);
+        offer_key(5, group, 0, NO_EXPECT);
+        idle(4);
+      end
+      idle(2);
+    end
+    drain();
+    budget_write(8, 32'd38);
+    wait_not_busy();
+    settle(50);
+    finish_run();
+  endtask
+
   initial begin
     #(0.01);
     case (test_name)
@@ -2033,6 +2128,7 @@ module acl_top_tb;
       "ready": run_ready();
       "groups": run_groups();
       "timeouts": run_timeouts();
+      "limits": run_limits();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
