@@ -178,3 +178,19 @@ def test_top_groups_keys_end_at_their_deciding_rule():
     leaves = [hit(max(order)) for order in top_groups.LEAF_PRIORITIES for _ in range(16)]
     assert [code & 0x1FFF0000 for code in keys[4]] == leaves
     assert [code & 0x1FFF0000 for code in keys[5]] == [hit(top_groups.QUEUE_PRIORITY)] * 8
+
+
+def test_limits_case_is_written_by_its_generator():
+    sys.path.insert(0, str(Path(__file__).resolve().parent / "cases"))
+    import argparse
+    import io
+    import limits
+    case = limits.build(argparse.Namespace(seed=1, command="python3 tests/cases/limits.py -o tests/cases/limits.txt"))
+    written = io.StringIO()
+    case.write(written)
+    assert written.getvalue() == (Path(__file__).resolve().parent / "cases" / "limits.txt").read_text()
+    codes = {}
+    for key_set, key, [code] in case.keys:
+        codes.setdefault(key_set, []).append(code)
+    assert codes[2] == codes[5] == [MUST_TIMEOUT] * 8
+    assert codes[6] == [MISS.code()] * 4
