@@ -65,7 +65,8 @@
       "+test=ready",
       "+test=groups",
       "+test=timeouts",
-      "+test=snoops"
+      "+test=snoops",
+      "+test=limits"
     ]
   },
   "spec": "doc/interface.rst",

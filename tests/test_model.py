@@ -210,3 +210,19 @@ def test_snoops_keys_end_at_their_deciding_rule():
     assert snoops.RING_LATE_PRIORITY < snoops.RING_PRIORITY
     assert snoops.HEAD_LOW_PRIORITY < snoops.HEAD_HIGH_PRIORITY
     assert all(priority < snoops.SNOOP_PRIORITY for priority in snoops.SNOOP_LOWER)
+
+
+def test_limits_case_is_written_by_its_generator():
+    sys.path.insert(0, str(Path(__file__).resolve().parent / "cases"))
+    import argparse
+    import io
+    import limits
+    case = limits.build(argparse.Namespace(seed=1, command="python3 tests/cases/limits.py -o tests/cases/limits.txt"))
+    written = io.StringIO()
+    case.write(written)
+    assert written.getvalue() == (Path(__file__).resolve().parent / "cases" / "limits.txt").read_text()
+    codes = {}
+    for key_set, key, [code] in case.keys:
+        codes.setdefault(key_set, []).append(code)
+    assert codes[2] == codes[5] == [MUST_TIMEOUT] * 8
+    assert codes[6] == [MISS.code()] * 4
