@@ -173,7 +173,7 @@ Results
 -------
 
 "Before" is the release run of each draw on the 1.4 bench. "This branch" is
-``--only mutants`` at each draw on commit 6826128, one draw at a time with
+``--only mutants`` at each draw on commit 2994769 (bench, cases and RTL as at the head of this branch), one draw at a time with
 four jobs (913, 1,109 and 1,209 s). All four mutants of this share that have
 a case are caught by ``test=limits``. The sign-off still counts seed 2
 mutant 3 and seed 3 mutants 6 and 90 as survivors, because its own proof
