@@ -173,12 +173,13 @@ Results
 -------
 
 "Before" is the release run of each draw on the 1.4 bench. "This branch" is
-``--only mutants`` at each draw on commit 2994769 (bench, cases and RTL as at the head of this branch), one draw at a time with
-four jobs (913, 1,109 and 1,209 s). All four mutants of this share that have
-a case are caught by ``test=limits``. The sign-off still counts seed 2
-mutant 3 and seed 3 mutants 6 and 90 as survivors, because its own proof
-gives up after about a minute on the whole top. At seed 3 it set aside
-mutants 16 and 21 by its rule and drew others, as at 1.4.
+``--only mutants`` at each draw on commit 2994769 (bench, cases and RTL as at
+the head of this branch), one draw at a time with four jobs (913, 1,109 and
+1,209 s). All four mutants of this share that have a case are caught by
+``test=limits``. The sign-off still counts seed 2 mutant 3 and seed 3 mutants
+6 and 90 as survivors, because its own proof gives up after about a minute on
+the whole top. At seed 3 it set aside mutants 16 and 21 by its rule and drew
+others, as at 1.4.
 
 .. list-table:: Top (bars 26 of 30 and 14 of 20)
    :header-rows: 1
