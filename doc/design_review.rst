@@ -551,3 +551,74 @@ that needed a change of the flow or the documents were fixed before the first
      - low
      - Fixed in the plan, and the r34 record and its row added.
      - ``runs/r34_hold_buffers.rst`` and ``runs/runs.rst``.
+
+Release 1.4.1: cases for the mutant survivors
+---------------------------------------------
+
+Release 1.4.1 changes no RTL. The survivors of the mutant runs of release
+1.4 at three draws (the default, ``--seed 2`` and ``--seed 3``) were each
+worked through against the plan's schedule. Each row below is a case that
+the benches now read, with the survivors that it catches. None of the new
+cases fails on the unmutated design, so none found a fault. The survivors
+that no input sequence reaches are listed with their reasons in the
+README and in ``runs/r38_mutants.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Case
+     - Survivors caught (draw, mutant)
+     - Run
+   * - Slice: a level-3 ring path that its key's hit must prune at slice
+       edge 19, ahead of a second key's three-word read at its reader's
+       stale limit, in every ring entry (``slice_late.txt`` version 0)
+     - slice, default 21
+     - slice ``holders``
+   * - Slice: at budget 20, a leaf ring path at its key's collect edge, and
+       the key of the same timestamp 64 edges later, in every ring entry
+       (``slice_late.txt`` version 1)
+     - slice, seed 2 17
+     - slice ``holders``
+   * - Top: queue order at levels 5 and 7, where a younger key's long path
+       wraps in front of an older key's deciding child in the ring
+     - top, default 0 and 22
+     - top ``snoops``
+   * - Top: at budget 36, each slice's stale key in every slot of its slot
+       table, whose timeout is written into that slot
+     - top, seed 3 4 (caught at release 1.4 by the budget run, whose
+       timestamps moved with the faster bench)
+     - top ``groups``
+   * - Top: a fast hit at slice edge 19 while a level-4 visit holds the
+       reader, with one child in the head register and one in the ring, in
+       every ring place
+     - top, seed 2 102 and seed 3 109
+     - top ``snoops``
+   * - Top: a level-4 queue filled to its last place behind an empty head
+       register, where one more path would overflow
+     - top, seed 2 90
+     - top ``snoops``
+   * - Top: a level-1 path waiting in the head register behind another
+       key's six-word visit, after an earlier hit
+     - top, seed 2 108
+     - top ``snoops``
+   * - Top: a late key waiting in the root ring while a fast hit of another
+       key is broadcast, in every ring place
+     - top, seed 3 108
+     - top ``snoops``
+   * - Top: a leaf key whose queued path is selected exactly at its stale
+       edge, one cycle after the leaf reader frees
+     - top, default 90
+     - top ``limits``
+   * - Top: a key pushing a level-4 path into a full queue, in every slot of
+       every slice
+     - top, seed 2 7
+     - top ``limits``
+   * - Top: a table write holding bank 3 at the edge where a reader reads
+       its deciding word
+     - top, seed 2 103
+     - top ``limits``
+   * - Top: at budget 24, a level-6 ring entry still waiting at the collect
+       of a key four edges older
+     - top, seed 3 23
+     - top ``limits``

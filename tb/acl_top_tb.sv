@@ -1182,6 +1182,13 @@ module acl_top_tb;
     wait_not_busy();
     settle(50);
     for (int pass = 0; pass < 8; pass++) stale_pass(pass % STALE_LEVELS);
+
+    // The timeout of a lost key is written into its slot, so each slice's
+    // stale key also takes every slot at this budget, five slots on a pass.
+    for (int pass = 0; pass < 32; pass++) begin
+      stale_pass(STALE_LEVELS - 1);
+      idle(2);
+    end
     drain();
     budget_write(8, 32'd38);
     wait_not_busy();
