@@ -10,7 +10,8 @@ estimate after placement, and for the top from r08 on the tracks over the
 adjusted capacity at the end of global routing (no edge was short of real
 tracks). ``runs/signoff.csv`` holds the main figures of the last record
 runs as the sign-off command wrote them with ``--record`` (r35 for both
-levels of release 1.4), and the release run r36 found them unchanged.
+levels of release 1.4), and the release runs r36 and r39 found them
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -425,3 +426,33 @@ levels of release 1.4), and the release run r36 found them unchanged.
      - 0
      - 0
      - the layouts of r35, byte for byte
+   * - r37
+     - 57baa1d
+     - top bench
+     - bench time measured on 1.4 (54.0 s alone, 65% table loads), then every change on a clk edge and quiet table loads at the pclk rate
+     -
+     -
+     -
+     -
+     -
+     - 145,939 clk cycles at 1.4, 84,252 after
+   * - r38
+     - 53149ec
+     - slice, top
+     - mutants at the default draw, seed 2 and seed 3 before and after the new cases (slice late-path cases, top snoops and limits runs)
+     -
+     -
+     -
+     -
+     -
+     - 13 survivors after, each with an argument or a proof
+   * - r39
+     - 53149ec
+     - slice, top
+     - make signoff with the release bars from a clean checkout: SIGNOFF PASS at both levels, nothing pending, every project check passed (release 1.4.1, tag v1.4.1)
+     - +51.9 / +92.9
+     - 0
+     - +10.1 / +10.0
+     - 0
+     - 0
+     - the layouts of 1.4 (tag v1.4 built on the same machine), byte for byte

@@ -12,48 +12,52 @@ ASAP7 with 72 SRAMs.
 
 ## Status
 
-Release 1.4 is built from commit 3634eda, from a clean checkout and an empty
-build folder, by `make signoff SIGNOFF_FLAGS=--release` (run r36). It carries
-the function of release 1.3.1 in the tree's RTL (a timed-out result carries
-the action 0xFFFF, and `ID` reads 0x41434C02), and both levels are laid out
-again from it with the scan chains stitched in the order of each level's
-clock tree. Both levels end SIGNOFF PASS under the release bars, with
-nothing pending, and every project check passes on the same build. The
-scan-only hold buffers fell from 1,722 to 30 in a slice and from 926 to 49 at
-the top, against the goal of at most 344 and 185 (20% of run r34, the 1.3.1
-function built by the 1.3 flow). Figures that involve an SRAM pin rest on the
-SRAMs' typical-only views (derated by 10% at SS and FF), so they are
-estimates, and so is every power figure of the banks.
+Release 1.4.1 is built from commit 53149ec, from a clean checkout and an
+empty build folder, by `make signoff SIGNOFF_FLAGS=--release` (run r39).
+Its RTL, constraints and flow are those of release 1.4, and its layouts are
+the layouts of 1.4: the DEFs and netlists of both levels equal, byte for
+byte, those of tag `v1.4` built on the same machine, and the GDS files equal
+them record for record apart from the dates. What changed is the
+verification. The top bench's runs take 33.1 s inside the release run, where
+they took 64 s in r36, so the sign-off's bench check prints no time note at
+either level. Every mutant survivor of release 1.4 at three draws of both
+levels is now either caught by a new case or explained by a written reason,
+one of them by a proof. Both levels end SIGNOFF PASS under the release bars,
+with nothing pending, and every project check passes on the same build.
+Figures that involve an SRAM pin rest on the SRAMs' typical-only views
+(derated by 10% at SS and FF), so they are estimates, and so is every power
+figure of the banks.
 
-| Target | Release 1.3.1 (r33, commit 4e22bf2) | Release 1.4 (r36, commit 3634eda) |
+| Target | Release 1.4 (r36, commit 3634eda) | Release 1.4.1 (r39, commit 53149ec) |
 | --- | --- | --- |
-| Power on the workload at TT, at most 41.83 mW a slice and 338.31 mW for the strip | slice 41.83 mW, strip 338.31 mW | slice 41.82 mW, strip 338.13 mW |
-| 1.0 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | slice +65.7 ps, top +94.7 ps, flat +53.9 ps; patched paths +156.9 ps | slice +51.9 ps, top +92.9 ps, flat +42.5 ps; bank gate enables +66.6 ps |
-| Hold at FF, 10 ps uncertainty, in both modes | slice +6.7 ps, top +8.2 ps, flat +6.9 ps | slice +10.1 ps, top +10.0 ps, flat +10.1 ps |
-| Shift-mode hold at FF | slice +6.7 ps, top +8.2 ps, flat +6.9 ps | slice +10.1 ps, top +10.0 ps, flat +10.1 ps |
-| Scan shift at 100 MHz | slice +5.72 ns, top +5.29 ns, flat +5.26 ns; every chain shifts in simulation | slice +5.65 ns, top +5.31 ns, flat +5.28 ns; every chain shifts in simulation |
-| Hold buffers: scan inputs only / functional only / both (`make hold-buffers`) | slice 1,722 / 681 / 0, top 789 / 880 / 0 | slice 30 / 785 / 0, top 49 / 977 / 0 |
-| Scan-only hold buffers at most 20% of r34 (slice 1,722, top 926) | | slice 30 (1.7%), top 49 (5.3%) |
-| Slice port budgets met by the slice alone and by the top | keys 341.5 of 450 ps, results 531.2 of 650 ps | keys 306.9 of 450 ps, results 538.1 of 650 ps, every group within budget |
+| Power on the workload at TT, at most 41.83 mW a slice and 338.31 mW for the strip | slice 41.82 mW, strip 338.13 mW | the same |
+| 1.0 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | slice +51.9 ps, top +92.9 ps, flat +42.5 ps; bank gate enables +66.6 ps | the same |
+| Hold at FF, 10 ps uncertainty, in both modes | slice +10.1 ps, top +10.0 ps, flat +10.1 ps | the same |
+| Shift-mode hold at FF | slice +10.1 ps, top +10.0 ps, flat +10.1 ps | the same |
+| Scan shift at 100 MHz | slice +5.65 ns, top +5.31 ns, flat +5.28 ns; every chain shifts in simulation | the same |
+| Hold buffers: scan inputs only / functional only / both (`make hold-buffers`) | slice 30 / 785 / 0, top 49 / 977 / 0 | the same |
+| Scan-only hold buffers at most 20% of r34 (slice 1,722, top 926) | slice 30 (1.7%), top 49 (5.3%) | the same |
+| Slice port budgets met by the slice alone and by the top | keys 306.9 of 450 ps, results 538.1 of 650 ps, every group within budget | the same |
 | Each result exactly 48 cycles after its key | 48 in every bench run, RTL and both netlists | the same |
 | One key every two cycles (500 M lookups/s) | 500.0 lookups per us in the workload run | the same |
 | Without contention, a result ready within 40 cycles | 39 cycles, lowest search budget 29 | the same |
 | Key input 450 ps, result output 500 ps, APB 2.0 ns | met in the top's sign-off timing | the same |
-| Clock arrival of port registers within 50 ps of the mean | slice 21.1 ps, top 5.9 ps | slice 21.2 ps, top 14.4 ps |
-| Static IR drop 3% per rail (1% slice, 2% top) | slice 0.35%, top 0.94% | slice 0.21%, top 0.94% |
-| SLVT at most 25% of cells | 0% | 0% |
-| Slice utilization 52%, outline 251.0 x 97.2 um | 52.22% (spares 0.18%), the same outline | 51.80% (spares 0.18%), the same outline |
+| Clock arrival of port registers within 50 ps of the mean | slice 21.2 ps, top 14.4 ps | the same |
+| Static IR drop 3% per rail (1% slice, 2% top) | slice 0.21%, top 0.94% | the same |
+| SLVT at most 25% of cells | 0% | the same |
+| Slice utilization 52%, outline 251.0 x 97.2 um | 51.80% (spares 0.18%), the same outline | the same |
 | 5:1 strip, channels of at most 10 um | 1,078.7 x 214.65 um (5.025:1), channels 8.21 um | the same |
-| Slices route to M5, the top to M7, power on M8 and M9 | as built | the same, checked by sign-off and `make check-targets` |
-| No global-route overflow before detailed routing | 0 at both levels (the ECO rerouted 39 nets) | 0 tracks at both levels |
-| Spine buses on M4 and M6 (DR-11), positive slack on every segment | 92% to 100% on M4 and M6; worst segment +140.7 ps | 93% to 100% on M4 and M6 for keys, writes, tags and results, 63% for the four scan wires from the west edge to slice 0; worst segment +138.0 ps |
-| About 210,000 cells: 25,000 a slice and 10,000 at the top | 209,353 after synthesis; routed 30,549 a slice and 11,349 at the top without taps and spares | 209,372 after synthesis; routed 29,134 a slice and 10,619 at the top without taps and spares (32,937 and 19,516 with taps) |
-| Cell area | slice 5,883.7 um2, top 1,744.7 um2 | slice 5,787.5 um2, top 1,681.7 um2 |
-| Spare cells for changes in metal | 3,220 free, the 16 OR2 spares of the east output carry the change | 3,236 free and unchanged in both final layouts (`make check-spares`) |
-| Chain report among the hand-off views | none | both levels: ports, length, flops in shift order, parity of inversions |
+| Slices route to M5, the top to M7, power on M8 and M9 | as built, checked by sign-off and `make check-targets` | the same |
+| No global-route overflow before detailed routing | 0 tracks at both levels | the same |
+| Spine buses on M4 and M6 (DR-11), positive slack on every segment | 93% to 100% on M4 and M6 for keys, writes, tags and results, 63% for the four scan wires from the west edge to slice 0; worst segment +138.0 ps | the same |
+| About 210,000 cells: 25,000 a slice and 10,000 at the top | 209,372 after synthesis; routed 29,134 a slice and 10,619 at the top without taps and spares (32,937 and 19,516 with taps) | the same |
+| Cell area | slice 5,787.5 um2, top 1,681.7 um2 | the same |
+| Spare cells for changes in metal | 3,236 free and unchanged in both final layouts (`make check-spares`) | the same |
+| Chain report among the hand-off views | both levels: ports, length, flops in shift order, parity of inversions | the same |
 | 72 SRAMs | 72, each behind its own clock gate | the same |
-| Mutants: 26 of 30, and 14 of 20 in control logic | default draw: slice 28 and 18, top 28 and 18 | default draw: slice 28 and 18, top 28 and 18 |
+| Mutants: 26 of 30, and 14 of 20 in control logic | default draw: slice 28 and 18, top 28 and 18; seed 2: slice 27 and 17, top 28 and 15; seed 3: slice 30 and 20, top 28 and 17 (r38) | default draw: slice 29 and 18, top 30 and 19; seed 2: slice 28 and 17, top 29 and 19; seed 3: slice 30 and 20, top 29 and 19 |
 | Line and branch coverage 90% | 100% and 100% at both levels | the same |
+| Bench runs together under 40 s (the design description), goal 25 s alone | top 54.0 s alone, 64 s in the release run with a time note; slice 3.3 s | top 28.3 s for twelve runs side by side on a quiet machine, 33.1 s in the release run with no note; slice 5.3 s in the release run |
 
 Closed: synthesis, scan with chains in clock tree order, floorplan with
 spare cells, power grid, placement, clock trees with the bank clock gates,
@@ -62,45 +66,55 @@ sampled windows, timing and electrical checks at all corners in both modes,
 IR drop, power, equivalence, crossings, gate simulation, coverage, mutants,
 flat timing, the bus plan, the slice budgets held by both flows with the
 slice's insertion taken from its own layout, the written constraints of each
-corner, the floorplan targets, the spare check, the chain reports and the
-requirement monitors.
+corner, the floorplan targets, the spare check, the chain reports, the
+requirement monitors, and the bench time of both levels.
+
+Mutant survivors that stay, each with its reason
+([runs/r38_mutants.rst](runs/r38_mutants.rst)). The reasons other than the
+one proof are arguments from the RTL, not proofs.
+
+| Level | Draw, mutant | Reason |
+| --- | --- | --- |
+| slice | default 19; seed 2 100, 101 | level 0 never holds a path while its own key's hit is broadcast (argument) |
+| slice | default 96; seed 2 26 | level 1 never prunes, since its paths carry a best of 0 and a bound of at least 1 (argument) |
+| slice | default 95; seed 2 99 | a held timestamp meets the retire timestamp only when the retire is valid (argument) |
+| slice | seed 2 29 | the oldest-entry pointer is one-hot (argument), and for every one-hot start the mutated pick is proved equal (`tools/equiv_pick.sh`) |
+| top | default 94; seed 2 91 | no valid level-0 or level-1 path meets a broadcast of its own timestamp (argument) |
+| top | seed 2 3 | proved equal by a miter of the key ingress and tag store (`make -f flow/mutants.mk mutant-proofs`), with the open model checker after the equivalence checker gave no answer |
+| top | seed 3 6 | the unreset copy differs only in the cycle after a reset edge, and no field it changes is read before it is loaded again (argument) |
+| top | seed 3 90 | a key that is not searched reaches no slice, so its merge is already a timeout (argument) |
 
 Open:
 
-- Mutant survivors kept for a later job with the bench open: the top at
-  `--seed 3` (23 and 108, judged reachable, no test found) and the slice's
-  default draw (19, 21, 95 and 96, not analysed again; 21 carries an older
-  "timing only" reason of a kind that proved wrong once).
 - DRC is sampled (52 of the slice's 260 windows and 476 of the top's 2,376
-  at each draw), so windows that no draw met were never judged. Release 1.4
-  was judged at the default draw only.
+  at each draw), so windows that no draw met were never judged. Release
+  1.4.1 was judged at the default draw only.
+- The top's bench runs take 28.3 s side by side on a quiet machine and an
+  estimated 25 s one after another, at the goal of 25 s alone; they were
+  not measured one after another on a quiet machine at the release commit.
+- Several new cases stand one or a few edges from a stale age or rely on
+  one measured delay (the stall key of the limits run), so a change of the
+  stage pipeline or of the bench's clocking can move them off their
+  mutants while they still pass. Seed 3 mutant 4 showed this once: the
+  faster bench moved the budget run's timestamps, and it is now caught by
+  the limits and groups runs.
+- The interface does not say that below budget 29 every key that needs a
+  leaf times out.
 - The top's chains 4 and 5 end on data registers, so `scan_out[4]` and
   `scan_out[5]` are unknown after reset until the first shift, as in 1.3.
-- Flat setup at SS fell from +53.9 to +42.5 ps with the new layouts (a queue
-  path in the slice), and the top's port register spread rose from 5.9 to
-  14.4 ps; both stay inside their limits.
-- The top's bench runs took 64 s in the release run r36 and 55 s when run
-  again alone on that build (37 s in r35 on an earlier machine). The design
-  description gives them 40 s, beyond which the sign-off notes that gate
-  simulation and mutants slow down; it is a note, not a failed check, and
-  the bench was locked in this release.
+- Flat setup at SS is +42.5 ps and the top's port register spread
+  14.4 ps, as in 1.4; both stay inside their limits.
 - The queue and prune registers are still clocked freely (0.94 and 0.45 mW
-  a slice). Gating the queues doubled the top's bench time on a scratch
-  build.
+  a slice). A scratch build with their clock gates made the top bench 1.8
+  times slower, because each gate is a clock domain of its own in the
+  simulator. Enables in the RTL with clock gates inserted by synthesis
+  would avoid that ([runs/r37_bench_time.rst](runs/r37_bench_time.rst)).
 - Of the 1,110 cells that the slice lost between 1.2 and 1.3, the hold
   buffer classification accounts for 902 (741 scan-only, 161 functional) and
   the tree for 130; the other 78 were not classified
   ([runs/r34_hold_buffers.rst](runs/r34_hold_buffers.rst)).
 
-CI: `.ci/run` (which installs what it uses and calls the test command
-`make ci`) passed all 13 of its steps in 1,209 s (20 minutes) on 15 cores,
-from an empty build folder and an empty HOME, at commit df3ef2e (the
-release record; the commit after it changes only this paragraph). The
-steps run side by side; the longest is the top's bench, mutants and
-coverage, 1,199 s. The ECO lane of 1.3.1 is gone with the ECO stage, which
-tag `v1.3.1` keeps. At the tags `v1.3` and `v1.3.1` the equivalence fault
-case of CI is the older one, which stops before it changes a gate; the
-release runs do not include that step.
+CI: CI_PARAGRAPH
 
 The RTL was frozen at commit 20b9169. It changed at 513b057 for the bank
 clock gates, at 49ddfc7 for the revision field, and at 2adcb62 for the
@@ -110,6 +124,14 @@ Run records are in [runs/](runs/runs.rst), with the last verdicts in
 `runs/signoff/`.
 
 ## Releases
+
+- 1.4.1, tag `v1.4.1` on commit 53149ec (run r39). The layouts of 1.4,
+  with a faster top bench (runs under 40 s inside the sign-off, no time
+  note) and new cases for the mutant survivors of 1.4: late-path cases in
+  the slice's holders run, and the top's snoops and limits runs. Every
+  survivor of the three draws at both levels is caught or has a written
+  reason. The sign-off command's release runs end SIGNOFF PASS at both
+  levels. See [runs/r39_release.rst](runs/r39_release.rst).
 
 - 1.4, tag `v1.4` on commit 3634eda (run r36). The 1.3.1 function in the
   tree's RTL, both levels laid out again, the scan chains stitched in clock
@@ -186,4 +208,5 @@ installed sign-off command `signoff`, which is the project's sign-off.
 | `make pictures` | the small layout pictures in runs/ |
 | `make netsim-all` | scan shift and four-state reset simulations |
 | `make netsim-bank-gates` | four-state checks of the bank clock gates and stale reads on the RTL |
+| `make -f flow/mutants.mk mutant-proofs mutant-proof-faults` | the proof of the top's seed-2 mutant 3, and the same miter finding a change that shows at the ports (about 20 and 11 minutes) |
 | `make gate-enables` | the enable timing of every bank clock gate at SS and FF |
