@@ -258,16 +258,19 @@ survivors of r38.
    * - 53149ec
      - 12
      - 101,220
-     - 28.3 s with six side by side, under a load of 1 to 3
+     - 28.3 s with six side by side, under a load of 1 to 3; 31.6 s one at
+       a time under a load of 1 to 2, three hours later
      - 33.1 s in r39, no note
 
 The cycle counts add the clk cycles of every phase, so those of slow loads
 count as one each. The slice's twelve runs took 5.3 s in r39, against 3.3 s
 for the 1.4 bench under a load of 13, and its bench check printed no note
-either. We did not measure the final top bench one run at a time on a quiet
-machine, so whether it meets the goal of 25 s alone is not known. The 19.6 s
-of 57baa1d and the 5.0 s that the three additions take in the runs above
-put it near 25 s.
+either. One run at a time, the final top bench took 31.6 s, so the goal of
+25 s alone is missed as measured. The machine was slower by then: the merge
+run of the 57baa1d build took 1.26 s where it had taken 0.89 s, and every
+run of the final bench was 30 to 50% slower than the same run at 57baa1d.
+Scaled by that, the final bench would take about 23 s, but that is an
+estimate, not a measurement.
 
 .. list-table:: Top runs at 53149ec, six side by side (sign-off bench check, ``-j 6``)
    :header-rows: 1
@@ -382,4 +385,15 @@ count by six.
 Gate simulation and mutants
 ---------------------------
 
-TBD: times of gatesim and mutants in r36 and in the release run.
+The sign-off prints when each check ended, not how long it ran, so the
+release runs do not give these times. Gate simulation of the top was run
+alone on the same netlists (tag ``v1.4`` built on this machine) with six
+jobs: with the 1.4 bench (10 runs, 20 items) it took 245 s, partly beside the
+last checks of r39, and with the bench of 53149ec (12 runs, 24 items) 211 s,
+on a quieter machine. The mutant runs of r38, each ``--only mutants`` on
+its own with three or four jobs while other work ran, took 1,244, 1,278 and
+1,381 s at the default draw and seeds 2 and 3 with the 1.4 bench, and 1,159,
+1,053 and 1,257 s with the final bench (the default draw at 55cd906). The
+fixed parts of a mutant run (reading the RTL, building the mutated bench
+and the proofs of the sign-off) take about a third of it, and the two new
+runs add work to every mutant that survives them.

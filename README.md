@@ -57,7 +57,7 @@ figure of the banks.
 | 72 SRAMs | 72, each behind its own clock gate | the same |
 | Mutants: 26 of 30, and 14 of 20 in control logic | default draw: slice 28 and 18, top 28 and 18; seed 2: slice 27 and 17, top 28 and 15; seed 3: slice 30 and 20, top 28 and 17 (r38) | default draw: slice 29 and 18, top 30 and 19; seed 2: slice 28 and 17, top 29 and 19; seed 3: slice 30 and 20, top 29 and 19 |
 | Line and branch coverage 90% | 100% and 100% at both levels | the same |
-| Bench runs together under 40 s (the design description), goal 25 s alone | top 54.0 s alone, 64 s in the release run with a time note; slice 3.3 s | top 28.3 s for twelve runs side by side on a quiet machine, 33.1 s in the release run with no note; slice 5.3 s in the release run |
+| Bench runs together under 40 s (the design description), goal 25 s alone | top 54.0 s alone, 64 s in the release run with a time note; slice 3.3 s | top 33.1 s for twelve runs in the release run with no note, 31.6 s one at a time afterwards (goal 25 s missed as measured); slice 5.3 s in the release run |
 
 Closed: synthesis, scan with chains in clock tree order, floorplan with
 spare cells, power grid, placement, clock trees with the bank clock gates,
@@ -89,9 +89,11 @@ Open:
 - DRC is sampled (52 of the slice's 260 windows and 476 of the top's 2,376
   at each draw), so windows that no draw met were never judged. Release
   1.4.1 was judged at the default draw only.
-- The top's bench runs take 28.3 s side by side on a quiet machine and an
-  estimated 25 s one after another, at the goal of 25 s alone; they were
-  not measured one after another on a quiet machine at the release commit.
+- The top's bench runs took 31.6 s one at a time after the release run,
+  above the goal of 25 s alone, on a machine that then ran the same
+  binaries 30 to 50% slower than earlier in the day (about 23 s scaled, an
+  estimate). Inside the release run they took 33.1 s, under the 40 s of
+  the design description, with no time note.
 - Several new cases stand one or a few edges from a stale age or rely on
   one measured delay (the stall key of the limits run), so a change of the
   stage pipeline or of the bench's clocking can move them off their
@@ -114,7 +116,14 @@ Open:
   the tree for 130; the other 78 were not classified
   ([runs/r34_hold_buffers.rst](runs/r34_hold_buffers.rst)).
 
-CI: CI_PARAGRAPH
+CI: `.ci/run` (which installs what it uses and calls the test command
+`make ci`) passed all 13 of its steps in 879 s (15 minutes) on 15 cores,
+from an empty build folder and an empty HOME, at commit 9885228, beside the
+release run's DRC. Later commits change only the run records and this
+README. The steps run side by side; the longest is the top's bench, mutants
+and coverage, 869 s (1,199 s at 1.4). At the tags `v1.3` and `v1.3.1` the
+equivalence fault case of CI is the older one, which stops before it
+changes a gate; the release runs do not include that step.
 
 The RTL was frozen at commit 20b9169. It changed at 513b057 for the bank
 clock gates, at 49ddfc7 for the revision field, and at 2adcb62 for the
