@@ -561,7 +561,7 @@ worked through against the plan's schedule. Each row below is a case that
 the benches now read, with the survivors that it catches. None of the new
 cases fails on the unmutated design, so none found a fault. The survivors
 that no input sequence reaches are listed with their reasons in the
-README and in ``runs/r38_mutants.rst``.
+release history (doc/releases.rst) and in ``runs/r38_mutants.rst``.
 
 .. list-table::
    :header-rows: 1

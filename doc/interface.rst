@@ -296,6 +296,16 @@ collect edge of a key is slice edge ``b``, where slice edge 0 is the edge at
 which the slice's input register takes the key. The result is final at the
 collect edge and leaves the slice at slice edge 40 whatever ``b`` is.
 
+Below a budget of 29 every key that needs a leaf times out. A path at level
+``L`` (the leaf stage counts as level 8) is dropped as stale at slice edge
+``b - 3(9 - L)``, and the root path is first held at slice edge 1, so it
+starts ``b - 27 - 1 = b - 28`` edges ahead of its limit. A level takes a path
+at least two edges while the limit moves on by three, so this margin grows by
+at most one edge a level, and a path whose margin starts at zero or below is
+dropped where the margin reaches zero or gets to the leaf too late to hit. A
+hit therefore needs a budget of at least 29, the floor that run r15 also
+measured (every key of its ready sweep was answered at 29 and none at 28).
+
 A written budget (bits 5:0 of the word) is clamped to the range 2 to 38 and
 held as pending. The pending value is copied into the budget at every slice
 edge ``n`` such that no key was taken at slice edges ``n-42`` to ``n-2``, so a
