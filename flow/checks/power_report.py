@@ -329,6 +329,10 @@ def is_standard(cell):
     return "_ASAP7_" in cell
 
 
+def is_spare_name(name):
+    return name.startswith("spare_")
+
+
 def reach(roots, neighbours, unit_of):
     """First named cell in name order, and every unit met, past unnamed cells."""
     found = {}
@@ -695,6 +699,75 @@ def report(arguments, checks, lines):
             lines.append(register_row.format(name, *entry))
     totals = [sum(entry[index] for entry in table.values()) for index in range(6)]
     lines.append(register_row.format("total", *totals))
+    lines.append("")
+
+    # Registers by field, with their share of the clock network
+    # Each tree buffer's and clock gate's power is split evenly over the clock
+    # pins below it, so a field carries the part of the tree that clocks it.
+    children = defaultdict(list)
+    clock_cells = [name for name in rows if group[name] in ("clock network", "clock gates")]
+    for name in clock_cells:
+        for net in design.outputs(name):
+            for other, pin in design.members[net]:
+                if other != name and (pin in CLOCK_PINS or other in design.clock):
+                    children[name].append(other)
+    sinks = {}
+
+    def sink_count(name):
+        if name not in sinks:
+            sinks[name] = 1 if name not in children else sum(sink_count(other) for other in children[name])
+        return sinks[name]
+
+    tree_share = defaultdict(float)
+    gate_share = defaultdict(float)
+    parent = {other: name for name in children for other in children[name]}
+    for name in clock_cells:
+        if name in parent or not sink_count(name):
+            continue
+        stack = [(name, 0.0, 0.0)]
+        while stack:
+            node, tree, gated = stack.pop()
+            if node in children:
+                if group.get(node) == "clock gates":
+                    gated += mw(rows[node][1][3]) / sink_count(node)
+                else:
+                    tree += mw(rows[node][1][3]) / sink_count(node)
+                stack.extend((other, tree, gated) for other in children[node])
+            else:
+                tree_share[node] += tree
+                gate_share[node] += gated
+    shared_mw = sum(tree_share.values()) + sum(gate_share.values())
+    clock_mw = sum(mw(rows[name][1][3]) for name in clock_cells if sink_count(name))
+
+    def field_of(name):
+        base = re.sub(r"\$_.*$", "", name.replace("\\", ""))
+        base = re.sub(r"\[\d+\]", "", base)
+        base = re.sub(r"^(g_level\.u_stage|u_leaf)\.", "", base)
+        return re.sub(r"^pair\.", "", base)
+
+    fields = defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0])
+    for name in rows:
+        if group[name] != "registers" or is_spare_name(name):
+            continue
+        clock = "gated" if gate.get(name) else "free"
+        enable = "enable" if ENABLE.search(name) else "-"
+        entry = fields[(unit[name].split("/")[-1] if "/" in unit[name] else unit[name],
+                        field_of(name), clock, enable)]
+        entry[0] += 1
+        entry[2] += mw(rows[name][1][3])
+        entry[3] += tree_share.get(name, 0.0)
+        entry[4] += gate_share.get(name, 0.0)
+    lines.append("Registers by unit and field, summed over the slice's stages: clock free or behind a gate,")
+    lines.append("enable multiplexer in the cell name, count, own mW, and the share of the clock tree and of")
+    lines.append("the clock gates above them (each cell's power split evenly over the clock pins below it).")
+    field_row = "{:<16}{:<36}{:>6}{:>7}{:>7}{:>9.3f}{:>9.3f}{:>9.3f}"
+    lines.append(f"{'unit':<16}{'field':<36}{'clock':>6}{'enable':>7}{'bits':>7}{'own':>9}{'tree':>9}{'gate':>9}")
+    for key in sorted(fields, key=lambda key: (key[0], -fields[key][2])):
+        entry = fields[key]
+        lines.append(field_row.format(key[0][:15], key[1][:35], key[2], key[3], entry[0], entry[2], entry[3],
+                                      entry[4]))
+    lines.append(f"clock network and gates {clock_mw:.3f} mW, of which {shared_mw:.3f} mW is shared out "
+                 f"over {sum(1 for name in rows if name not in children and (name in tree_share))} clock pins")
     lines.append("")
 
     # Hold buffers that only scan shift needs
