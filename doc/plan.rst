@@ -1022,6 +1022,116 @@ gate, and the SRAMs are not in the chains. In shift mode ``scan_en`` opens
 every bank gate, and the chip and write enables follow the shifted state, so
 a scan test leaves the tables undefined and they must be written again.
 
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.4.1 about 1,450 registers of each slice were clocked on every
+edge although they hold on most cycles: the head token and the ring entries'
+best priorities in the stage queues, and the reader, evaluate and lost-path
+registers of the prune side. Run r40 measured them on the 1.4.1 layouts. The
+queue and prune registers with an enable drew 1.74 mW of their own power and
+0.83 mW of clock tree above them, and the plain evaluate registers, the key
+chunk under evaluation, the reader's best and the lost-path flags another
+0.89 mW and 0.42 mW.
+
+From release 1.5 these registers are gated. The RTL writes each one as a
+register with an enable, and synthesis inserts the gate (the cell of the bank
+gates, ``ICGx1``), one for each distinct enable of a stage. Registers that
+share an enable share a gate, up to 64 bits, and the tree builder buffers
+behind it. We did not instantiate the clock gate wrapper for these groups,
+because every instantiated gate is a clock domain of its own in the
+simulator (run r37), so the RTL bench would slow down again. Inserted gates
+exist only in the netlists.
+
+.. list-table:: Gated groups of one stage, with the workload's enable duty
+   :header-rows: 1
+
+   * - Group
+     - Bits
+     - Enable
+     - Duty, 1.4.1 enable
+     - Duty, new enable
+   * - head token (time stamp, address, count, bound)
+     - 34
+     - ``head_free && (ring_live || push_request)``
+     - 95.4%
+     - 53.0%
+   * - head token best
+     - 12
+     - the same, or ``head_valid && head_snoop``
+     - 95.4%
+     - 53.0%
+   * - best of each ring entry
+     - 12
+     - ``(push_request && free_tail[i]) || (valid[i] && snoop_hit[i])``
+     - 17.7%
+     - 9.3%
+   * - reader (time stamp, address, count, bound)
+     - 34
+     - ``selected_ready``
+     - 55.1%
+     - 55.1%
+   * - reader best
+     - 12
+     - ``selected_ready || reader_valid``
+     - 100%
+     - 55.1%
+   * - evaluate registers and key chunk
+     - 35
+     - ``selected_ready``
+     - 100%
+     - 55 to 58%
+   * - lost-path flags
+     - 32
+     - ``stale || reader_stale || overflow_request || (clear && flags[clear_slot])``
+     - 100%
+     - measured in r41
+
+Each enable is the load condition of the register, narrowed where the old
+one loaded a value that nothing reads. The head token and the ring entries'
+best load only when a token can arrive or a valid entry takes a snoop, since
+an invalid head or entry is never read. The reader and the evaluate registers
+load on every path that passes the early checks, read or pruned, so a pruned
+path leaves them changed but invalid. The lost-path flags change only on a set
+or on the clear of a flag that is set, because a clear of a clear flag does
+nothing. Every enable takes only early terms: ``push_request`` and
+``overflow_request`` in place of the late push decision, which depends on the
+word read from the bank, and ``reader_stale`` in place of ``reader_lost``,
+which waits for the evaluate cycle. The data inputs keep their exact terms.
+
+The prune feedback (a leaf hit's priority reaching every prune check on the
+next cycle) takes no enable onto its path. ``selected_ready`` holds no term of
+the broadcast priority. The snoop terms of the head and entry best fields do
+compare the broadcast's time stamp, so they were read from the placed 1.4.1
+slice first: the worst path from a broadcast register to an entry best
+register had 142.2 ps of slack at SS, enough for a gate's enable, whose
+required time comes about 80 ps earlier.
+
+A gate costs its own power on every edge, 0.4 to 1.3 uW at TT by the 1.4.1
+report, and it adds a branch to the tree. A free register costs 1.1 uW and
+0.6 uW of tree above it, so a group of width ``w`` with duty ``d`` saves about
+1.7 ``w`` (1 - ``d``) uW against about 1 + ``d`` uW for the gate. Below four
+bits, or where the duty is above about 75%, a gate does not pay. The tail
+pointers (0.7% duty but six bits), the head valid bits and the ring's valid and
+oldest vectors, which change on nearly every cycle, stay free.
+
+Registers with a synchronous reset keep it: the flags' gate is open while the
+reset is asserted, since synthesis folds the reset into the enable. After
+reset every enable comes from registers with a reset or from terms that the
+reset holds low, so no enable is unknown in four states.
+
+The gates sit where the placer puts them, beside their registers, and the
+tree builder hangs each one on the register tree and builds a small tree
+behind it. In shift mode ``scan_en`` opens every gate through its test input,
+so the chains shift through gated and free branches alike.
+
+The saving predicted from r40 is the registers' own power and tree share
+times the share of cycles in which they hold, less the gates: about 1.9 mW
+for the queue and prune registers and 0.45 mW for the flags, about 2.3 mW a
+slice before the cost of the trees behind the gates. Release 1.5 must bring
+the slice to at most 40.8 mW and the strip to 330.0 mW on the workload at TT
+(41.82 and 338.13 mW at 1.4.1).
+
 Power
 -----
 

@@ -7,8 +7,10 @@ CHECK_THREADS ?= 4
 # the root, where they would leak into the slice's flow.
 ifeq ($(CHECK_SETTINGS),)
 
-.PHONY: check-flat check-bus-plan check-targets check-views check-faults check-cell-counts check-spares spares-faults budget-table power-report gate-enables hold-buffers
-check-flat check-bus-plan check-targets check-views check-faults check-cell-counts check-spares spares-faults budget-table power-report gate-enables hold-buffers:
+.PHONY: check-flat check-bus-plan check-targets check-views check-faults check-cell-counts check-spares spares-faults budget-table power-report gate-enables hold-buffers \
+  gate-placement gate-placement-faults enable-duty
+check-flat check-bus-plan check-targets check-views check-faults check-cell-counts check-spares spares-faults budget-table power-report gate-enables hold-buffers \
+  gate-placement gate-placement-faults enable-duty:
 	$(MAKE) --no-print-directory -f flow/checks.mk CHECK_SETTINGS=1 \
 	  LAYOUT_THREADS=$(CHECK_THREADS) $(patsubst check-%,%,$@)
 
@@ -190,6 +192,39 @@ gate-enables-faults:
 	fi
 	grep '^FAIL no bank clock gate found' $(FAULTS)/gate_enables/gate_enables_SS.txt
 
+# Clock gates of the slice beside the registers they clock. Only the gates
+# that synthesis inserted are judged, on the distance from each to the
+# centroid of its registers. The largest distance on the first layout with
+# these gates was 14.1 um, for registers spread up to 45 um from their gate.
+GATE_PLACEMENT_DB ?= $(SLICE_DIR)/6_final.odb
+GATE_PLACEMENT_LIMIT_UM ?= 20
+.PHONY: gate-placement gate-placement-faults
+
+gate-placement:
+	mkdir -p $(REPORTS) $(LOGS)
+	rm -f $(REPORTS)/gate_placement.txt
+	PLACEMENT_DB=$(GATE_PLACEMENT_DB) PLACEMENT_LEFS="$(view_lefs_slice)" PLACEMENT_REPORT=$(REPORTS)/gate_placement.txt \
+	  GATE_PLACEMENT_LIMIT_UM=$(GATE_PLACEMENT_LIMIT_UM) \
+	  $(LAYOUT) -log $(LOGS)/gate_placement.log flow/checks/gate_placement.tcl > /dev/null || true
+	test -s $(REPORTS)/gate_placement.txt || { tail $(LOGS)/gate_placement.log; exit 1; }
+	grep '^inserted gates\|^instantiated gates\|^FAIL' $(REPORTS)/gate_placement.txt
+	! grep -q '^FAIL' $(REPORTS)/gate_placement.txt
+
+# A copy of the slice with one inserted gate moved to a far corner and one
+# taken off its tree
+gate-placement-faults:
+	rm -rf $(FAULTS)/gate_placement
+	mkdir -p $(FAULTS)/gate_placement
+	PLACEMENT_DB=$(GATE_PLACEMENT_DB) FAULT_DB=$(FAULTS)/gate_placement/6_final.odb \
+	  $(LAYOUT) -log $(FAULTS)/gate_placement/faults.log flow/checks/gate_placement_faults.tcl > /dev/null
+	if $(MAKE) --no-print-directory -f flow/checks.mk GATE_PLACEMENT_DB=$(FAULTS)/gate_placement/6_final.odb \
+	  REPORTS=$(FAULTS)/gate_placement gate-placement > $(FAULTS)/gate_placement/make.log 2>&1; then \
+	  echo "gate_placement passed a slice with misplaced gates"; exit 1; \
+	fi
+	grep '^FAIL' $(FAULTS)/gate_placement/gate_placement.txt
+	grep -q '^FAIL gate clockgate\$$_1 is [0-9.]* um from the centroid' $(FAULTS)/gate_placement/gate_placement.txt
+	grep -q '^FAIL gate clockgate\$$_2 clocks no register' $(FAULTS)/gate_placement/gate_placement.txt
+
 # Power of each level by group and unit, from the sign-off runs' own figures
 POWER := build/power
 SIGNOFF_RUNS := build/signoff
@@ -204,6 +239,65 @@ power-report:
 	  python3 flow/checks/power_report.py $(call power_inputs,$$level) --output $(POWER)/$$level.txt || status=1; \
 	done; \
 	exit $$status
+
+# Load-enable duty of the registers that take every clock edge, counted on
+# each level's workload run of the RTL by the modules that
+# flow/checks/enable_duty.sv binds into it. The run follows the sign-off's
+# activity run (seed 1, 1 ns clk). DUTY_RELEASE names a tag whose tree is
+# unpacked into DUTY_OUT and run in place of DUTY_SRC.
+DUTY_OUT ?= build/duty
+DUTY_RELEASE ?=
+DUTY_RELEASE_DIR = $(abspath $(DUTY_OUT))/$(DUTY_RELEASE)
+DUTY_SRC ?= $(if $(DUTY_RELEASE),$(DUTY_RELEASE_DIR),$(CURDIR))
+DUTY_TREE ?= $(or $(DUTY_RELEASE),work)
+DUTY_BIND ?= $(CURDIR)/flow/checks/enable_duty.sv
+DUTY_TIME_LIMIT ?= 300
+DUTY_LEVELS := acl_slice acl_top
+duty_run = $(abspath $(DUTY_OUT))/build/$(DUTY_TREE)_$(1)
+
+# The clock gate runs on the proofs' latch model, because the kit's model
+# needs the delayed nets of its timing checks. The ties take the kit's own.
+VERILATOR ?= verilator
+DUTY_MODELS := tests/models/fakeram_256x64.sv tests/models/fakeram7_256x32.sv tests/mutants/clock_gate_model.sv \
+  -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+DUTY_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN --x-initial unique --x-assign unique \
+  --cc --main --exe --build -j $(CHECK_THREADS) -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 --prefix Vbench -o bench
+duty_files = python3 -c "import json; design = json.load(open('designs/$(1).json')); \
+  print(' '.join(design['files'] + design['bench']['files']))"
+
+.PHONY: enable-duty enable-duty-tree $(addprefix enable-duty-,$(DUTY_LEVELS))
+enable-duty: $(addprefix enable-duty-,$(DUTY_LEVELS))
+
+# A tag is unpacked with git archive rather than checked out as a worktree,
+# which would add to the checkout's own list of worktrees.
+enable-duty-tree:
+ifneq ($(DUTY_RELEASE),)
+	rm -rf $(DUTY_RELEASE_DIR)
+	mkdir -p $(DUTY_RELEASE_DIR)
+	git archive $(DUTY_RELEASE) | tar -x -C $(DUTY_RELEASE_DIR)
+endif
+
+$(addprefix enable-duty-,$(DUTY_LEVELS)): enable-duty-%: enable-duty-tree
+	rm -rf $(call duty_run,$*) $(DUTY_OUT)/$(DUTY_TREE)_$*.txt
+	mkdir -p $(call duty_run,$*)
+	{ echo "source: $(DUTY_SRC)"; \
+	  if [ -n "$(DUTY_RELEASE)" ]; then \
+	    echo "tag $(DUTY_RELEASE) at $$(git rev-parse --short $(DUTY_RELEASE)^{commit}), unpacked by git archive"; \
+	  else \
+	    echo "commit $$(git -C $(DUTY_SRC) rev-parse --short HEAD), RTL changes in the work tree:"; \
+	    git -C $(DUTY_SRC) diff --stat -- rtl | grep . || echo " none"; \
+	  fi; } > $(call duty_run,$*)/source.txt
+	cd $(DUTY_SRC) && $(VERILATOR) $(DUTY_FLAGS) --Mdir $(call duty_run,$*)/obj --top-module $*_tb \
+	  $(DUTY_MODELS) $$($(call duty_files,$*)) $(DUTY_BIND) > $(call duty_run,$*)/build.log 2>&1 \
+	  || { grep -m 10 '%Error' $(call duty_run,$*)/build.log; exit 1; }
+	cd $(DUTY_SRC) && timeout $(DUTY_TIME_LIMIT) $(call duty_run,$*)/obj/bench +verilator+seed+1 +test=workload \
+	  +period_ns=1 > $(call duty_run,$*)/run.log 2>&1; \
+	  status=$$?; \
+	  python3 $(CURDIR)/flow/checks/enable_duty.py --level $* --tree $(DUTY_TREE) --rtl $(DUTY_SRC)/rtl \
+	    --log $(call duty_run,$*)/run.log --source $(call duty_run,$*)/source.txt \
+	    --output $(abspath $(DUTY_OUT))/$(DUTY_TREE)_$*.txt || status=1; \
+	  exit $$status
 
 # Hold buffers of each level by what they serve, with the power of each from
 # a sign-off run of the level (HOLD_POWER names the folder that holds them)
@@ -321,7 +415,7 @@ define fault_run
 endef
 
 faults: flat-faults bus-plan-faults targets-faults views-faults power-report-faults budget-faults gate-enables-faults spares-faults \
-  hold-buffers-faults insertion-faults
+  hold-buffers-faults insertion-faults gate-placement-faults
 
 flat-faults: $(TOP_NETLIST) $(call top_spef,SS)
 	$(call fault_run,flat_timing,flat-func_SS,flat_func_SS.txt)

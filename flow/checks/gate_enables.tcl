@@ -1,4 +1,5 @@
-# Enable timing of the slice's bank clock gates, in the slice alone, one corner
+# Enable timing of the slice's bank clock gates and of the gates that synthesis
+# inserted, in the slice alone, one corner
 
 source flow/scripts/common.tcl
 
@@ -15,12 +16,19 @@ strict_queries
 read_sdc constraints/acl_slice.sdc
 set_propagated_clock [all_clocks]
 
-# Bank gates and their enable slack
+# Bank gates, inserted gates and their enable slack
 set lines {}
 set worst ""
+set worst_inserted ""
 foreach cell [get_cells * -filter "is_clock_gate==1"] {
     set name [get_full_name $cell]
-    if {![string match *u_bank.u_gate* $name]} continue
+    if {[string match *u_bank.u_gate* $name]} {
+        set kind bank
+    } elseif {[string match {clockgate$_*} $name]} {
+        set kind inserted
+    } else {
+        continue
+    }
     set enable [get_pins -of_objects $cell -filter "direction==input && is_clock==0"]
     set setup ""
     set hold ""
@@ -39,12 +47,19 @@ foreach cell [get_cells * -filter "is_clock_gate==1"] {
         continue
     }
     lappend lines [format "gate %s setup %.1f hold %.1f" $name $setup $hold]
-    if {$worst eq "" || $setup < [lindex $worst 1]} {
+    if {$kind eq "inserted"} {
+        if {$worst_inserted eq "" || $setup < [lindex $worst_inserted 1]} {
+            set worst_inserted [list $name $setup]
+        }
+    } elseif {$worst eq "" || $setup < [lindex $worst 1]} {
         set worst [list $name $setup]
     }
 }
 if {$worst eq ""} {
     lappend lines "FAIL no bank clock gate found"
+}
+if {$worst_inserted eq ""} {
+    lappend lines "FAIL no inserted clock gate found"
 }
 
 set file [open $::env(GATE_REPORT) w]
@@ -52,8 +67,20 @@ puts $file "gate enables func $corner"
 puts $file [join $lines \n]
 if {$worst ne ""} {
     puts $file [format "worst setup %.1f at %s" [lindex $worst 1] [lindex $worst 0]]
+}
+if {$worst_inserted ne ""} {
+    puts $file [format "worst inserted gate setup %.1f at %s" [lindex $worst_inserted 1] [lindex $worst_inserted 0]]
+}
+if {$worst ne ""} {
     with_output_to_variable path {
         report_checks -path_delay max -through [get_pins [lindex $worst 0]/ENA] -digits 1 -format full_clock_expanded
+    }
+    puts $file $path
+}
+if {$worst_inserted ne ""} {
+    with_output_to_variable path {
+        report_checks -path_delay max -through [get_pins [lindex $worst_inserted 0]/ENA] -digits 1 \
+            -format full_clock_expanded
     }
     puts $file $path
 }
