@@ -40,6 +40,7 @@ module acl_fanout_queue
   logic                            ring_live;
   logic                            take;
   logic                            bypass;
+  logic                            head_load;
 
   logic [DEPTH-1:0]                valid;
   logic [DEPTH-1:0]                oldest;
@@ -123,10 +124,15 @@ module acl_fanout_queue
 
   assign refill_token = ring_live ? ring_token : push_token;
 
+  // The head register loads only when a token can arrive, from the ring or
+  // from a request of the stage before, so an idle stage holds it still. The
+  // request is early, and the late push decision only sets head_valid.
+  assign head_load = head_free && (ring_live || push_request);
+
   always_ff @(posedge clk) begin
-    if (head_free) begin
+    if (head_load) begin
       head_token <= refill_token;
-    end else if (head_snoop) begin
+    end else if (head_valid && head_snoop) begin
       head_token.best <= broadcast.prio;
     end
   end
@@ -184,9 +190,9 @@ module acl_fanout_queue
     assign entry_bound[i] = stored_bound;
 
     always_ff @(posedge clk) begin
-      if (free_tail[i]) begin
+      if (push_request && free_tail[i]) begin
         entry_best[i] <= push_token.best;
-      end else if (snoop_hit[i]) begin
+      end else if (valid[i] && snoop_hit[i]) begin
         entry_best[i] <= broadcast.prio;
       end
     end

@@ -48,6 +48,7 @@ module acl_leaf_stage
   logic [TS_BITS-1:0]     eval_ts;
   logic [PRIO_BITS-1:0]   eval_best;
   logic                   reader_lost;
+  logic                   reader_stale;
   logic [SLOT_BITS-1:0]   reader_slot;
   logic                   visit_alive;
   logic                   lost;
@@ -101,7 +102,9 @@ module acl_leaf_stage
     .eval_live    (eval_live),
     .eval_ts      (eval_ts),
     .eval_best    (eval_best),
+    .eval_load    (),
     .reader_lost  (reader_lost),
+    .reader_stale (reader_stale),
     .reader_slot  (reader_slot),
     .retire_alive (visit_alive)
   );
@@ -169,8 +172,10 @@ module acl_leaf_stage
     .stale         (stale_drop),
     .stale_slot    (stale_ts[TS_BITS-1:1]),
     .reader        (reader_lost),
+    .reader_stale  (reader_stale),
     .reader_slot   (reader_slot),
     .overflow      (push_valid && full),
+    .overflow_request (push_request && full),
     .overflow_slot (push_token.ts[TS_BITS-1:1]),
     .read_slot     (retire_ts[TS_BITS-1:1]),
     .lost          (lost)

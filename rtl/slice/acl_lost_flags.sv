@@ -11,8 +11,10 @@ module acl_lost_flags
   input  logic                 stale,
   input  logic [SLOT_BITS-1:0] stale_slot,
   input  logic                 reader,
+  input  logic                 reader_stale,
   input  logic [SLOT_BITS-1:0] reader_slot,
   input  logic                 overflow,
+  input  logic                 overflow_request,
   input  logic [SLOT_BITS-1:0] overflow_slot,
 
   input  logic [SLOT_BITS-1:0] read_slot,
@@ -22,16 +24,22 @@ module acl_lost_flags
   logic [SLOTS-1:0] flags;
   logic [SLOTS-1:0] set;
   logic [SLOTS-1:0] cleared;
+  logic             update;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     assign set[slot] = (stale && stale_slot == slot) || (reader && reader_slot == slot) || (overflow && overflow_slot == slot);
     assign cleared[slot] = clear && clear_slot == slot;
   end
 
+  // The flags change only on a set or on the clear of a flag that is set, so
+  // they hold still on most cycles. The enable takes the early request and
+  // stale terms, of which the late set terms are a part.
+  assign update = stale || reader_stale || overflow_request || (clear && flags[clear_slot]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flags <= '0;
-    end else begin
+    end else if (update) begin
       flags <= (flags | set) & ~cleared;
     end
   end

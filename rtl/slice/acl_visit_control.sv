@@ -29,8 +29,10 @@ module acl_visit_control
   output logic                 eval_live,
   output logic [TS_BITS-1:0]   eval_ts,
   output logic [PRIO_BITS-1:0] eval_best,
+  output logic                 eval_load,
 
   output logic                 reader_lost,
+  output logic                 reader_stale,
   output logic [SLOT_BITS-1:0] reader_slot,
   output logic                 retire_alive
 );
@@ -95,10 +97,13 @@ module acl_visit_control
     end
   end
 
+  // The reader loads on every path that passes the early checks, read or
+  // pruned, so its enable stays off the prune compare. A pruned path leaves
+  // the reader invalid.
   always_ff @(posedge clk) begin
-    if (read) begin
+    if (selected_ready) begin
       reader <= advanced;
-    end else begin
+    end else if (reader_valid) begin
       reader.best <= selected_best;
     end
   end
@@ -106,6 +111,7 @@ module acl_visit_control
   // A stale reader loses its path unless the word under evaluation ends the
   // visit anyway, because then the words it would still read cannot matter.
   assign reader_lost = reader_valid && selected_stale && !selected_retire && !stop_visit;
+  assign reader_stale = reader_valid && selected_stale;
   assign reader_slot = reader.ts[TS_BITS-1:1];
 
   // evaluate register
@@ -118,10 +124,14 @@ module acl_visit_control
   end
 
   always_ff @(posedge clk) begin
-    eval_ts <= selected.ts;
-    eval_best_held <= selected_best;
-    eval_more <= selected.count != '0;
+    if (selected_ready) begin
+      eval_ts <= selected.ts;
+      eval_best_held <= selected_best;
+      eval_more <= selected.count != '0;
+    end
   end
+
+  assign eval_load = selected_ready;
 
   assign eval_snoop = broadcast.valid && eval_ts == broadcast.ts;
   assign eval_best = eval_snoop ? broadcast.prio : eval_best_held;
