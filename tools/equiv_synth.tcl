@@ -4,6 +4,7 @@
 rename synthesize synthesize_without_stages
 proc synthesize {args} {
     synthesize_without_stages {*}$args -stages $::env(EQUIV_STAGES)
+    write_hints $::env(EQUIV_STAGES)
 }
 
 source tools/synth.tcl

@@ -38,6 +38,15 @@ if {[info exists ::env(KEEP_CELLS)]} {
     }
 }
 
+# Clock gates on the RTL enables of the registers that hold most cycles. The
+# gate cell is barred from the layout's repair, so it is freed here alone, and
+# the gates take scan_en on their test input in the layout's scan swap.
+if {[info exists ::env(GATED_REGISTERS)]} {
+    unset_dont_use $::env(CLOCK_GATE_CELL)
+    set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS) \
+        -max_bits $::env(CLOCK_GATE_MAX_BITS) $::env(GATED_REGISTERS)
+}
+
 synthesize -effort high
 
 set reports $::env(REPORTS_DIR)
