@@ -23,7 +23,8 @@ top-%:
 # Netlist simulation: netsim-all, netsim-scan-slice, netsim-scan-top,
 # netsim-reset-slice(-rtl), netsim-reset-top(-rtl), netsim-faults,
 # netsim-probes (bank reads, prune timing, the top's cycles), netsim-probe-faults,
-# netsim-bank-gates (the bank clock gates and stale reads on the RTL), netsim-bank-gate-faults
+# netsim-bank-gates (the bank clock gates and stale reads on the RTL), netsim-bank-gate-faults,
+# netsim-gate-enable-faults
 netsim-%:
 	$(MAKE) -f flow/netsim.mk $*
 
@@ -31,7 +32,7 @@ netsim-%:
 include flow/ci.mk
 
 # Checks across both levels: check-flat, check-bus-plan, check-targets, check-views, check-cell-counts,
-# gate-enables, check-faults, and power-report after a sign-off run
+# gate-enables, gate-placement, check-faults, and power-report after a sign-off run
 include flow/checks.mk
 
 # Whole sign-off of both levels and the checks across them: make signoff

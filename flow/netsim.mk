@@ -26,7 +26,7 @@ TOP_RUN ?= $(OUT)/top
 NETLIST_EDIT ?=
 
 .PHONY: all scan-slice scan-top reset-slice-rtl reset-slice reset-top-rtl reset-top faults clean \
-  probes probe-slice-rtl probe-slice probe-top-rtl probe-top probe-faults
+  probes probe-slice-rtl probe-slice probe-top-rtl probe-top probe-faults gate-enable-faults
 all: scan-slice reset-slice-rtl reset-slice scan-top reset-top-rtl reset-top
 
 scan-slice: $(SLICE_RUN)/scan.pass
@@ -84,14 +84,14 @@ $(TOP_RUN)/scan.pass: $(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v $(SCAN_FILES)
 	  --result $(@D)/scan.txt
 	touch $@
 
-# Four-state reset: level, run folder, design files, their dependencies
+# Four-state reset: level, run folder, design files, their dependencies, check options
 define reset_run
 $(2)/reset.pass: tests/netsim/$(1)_reset_tb.sv tests/netsim/check_result.py $(4)
 	mkdir -p $$(@D)
 	rm -f $$@
 	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(CELL_MODEL_DIR)"; exit 1; }
 	$$(call simulate,tests/netsim/$(1)_reset_tb.sv $(3) $$(call netsim_top,$(1)_reset_tb),$(2)/reset)
-	$$(CHECK) reset --level $(1) --name $(notdir $(2)) --status $(2)/reset.status --log $(2)/reset.log \
+	$$(CHECK) reset --level $(1) --name $(notdir $(2)) $(5) --status $(2)/reset.status --log $(2)/reset.log \
 	  --result $(2)/reset.txt
 	touch $$@
 endef
@@ -102,8 +102,16 @@ TOP_BENCH ?= tb/acl_top_tb.sv
 TOP_RTL := $(TOP_RTL_LIST) $(shell cat $(TOP_RTL_LIST))
 $(eval $(call reset_run,slice,$(OUT)/slice_rtl,$(call netsim_files,tests/netsim/slice_rtl.f) $(RTL_MODELS),$(SLICE_RTL)))
 $(eval $(call reset_run,top,$(OUT)/top_rtl,$(call netsim_files,$(TOP_RTL_LIST)) $(RTL_MODELS),$(TOP_RTL)))
-$(eval $(call reset_run,slice,$(SLICE_RUN),$(SLICE_RUN)/acl_slice.v $(GATE_FILES),$(SLICE_RUN)/acl_slice.v))
-$(eval $(call reset_run,top,$(TOP_RUN),$(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v $(GATE_FILES),$(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v))
+
+# The netlist runs also watch the enable of every clock gate cell from the
+# bench's first checked cycle on. The top's gates all run on clk, so they
+# follow that domain's flag.
+GATE_MONITOR := tests/netsim/gate_enable_monitor.sv
+gate_monitor = +define+GATE_ENABLE_CHECKING=$(1) $(GATE_MONITOR)
+$(eval $(call reset_run,slice,$(SLICE_RUN),$(call gate_monitor,slice_reset_tb.checking) $(SLICE_RUN)/acl_slice.v \
+  $(GATE_FILES),$(SLICE_RUN)/acl_slice.v $(GATE_MONITOR),--gate-enables))
+$(eval $(call reset_run,top,$(TOP_RUN),$(call gate_monitor,top_reset_tb.clk_checking) $(TOP_RUN)/acl_top.v \
+  $(TOP_RUN)/acl_slice.v $(GATE_FILES),$(TOP_RUN)/acl_top.v $(TOP_RUN)/acl_slice.v $(GATE_MONITOR),--gate-enables))
 
 # Pin monitors in the benches: bank reads and prune timing of the slice, and
 # the top's cycles around each slice. The monitors are bound into the SRAM
@@ -229,6 +237,22 @@ $(OUT)/faults/reset.seen: tests/cases/netsim_valid_open.sed $(SLICE_SOURCE) test
 	! $(MAKE) -f flow/netsim.mk reset-slice SLICE_RUN=$(@D)/reset NETLIST_EDIT=$< > $(@D)/reset.log 2>&1
 	grep -q '^problem: res_valid failed' $(@D)/reset/reset.txt
 	grep '^problem:' $(@D)/reset/reset.txt | head -8 > $@
+
+# One inserted clock gate with its enable on an undriven net, which the enable
+# monitor must name from the first checked cycle on
+GATE_ENABLE_FAULT := clockgate\$$_1
+gate-enable-faults: $(OUT)/faults/gate_enables.seen
+
+$(OUT)/faults/gate_enables.seen: $(SLICE_SOURCE) tests/netsim/slice_reset_tb.sv $(GATE_MONITOR) tests/netsim/check_result.py
+	mkdir -p $(@D)
+	rm -rf $@ $(@D)/gate_enables
+	echo '/\\$(GATE_ENABLE_FAULT) /,/;$$/s/\.ENA([^)]*)/.ENA(gate_enable_open)/' > $(@D)/gate_enables.sed
+	! $(MAKE) -f flow/netsim.mk reset-slice SLICE_RUN=$(@D)/gate_enables NETLIST_EDIT=$(@D)/gate_enables.sed \
+	  > $(@D)/gate_enables.log 2>&1
+	grep -q '\.ENA(gate_enable_open)' $(@D)/gate_enables/acl_slice.v
+	grep -q '^problem: gate enables: [1-9][0-9]* unknown in [1-9][0-9]* gates' $(@D)/gate_enables/reset.txt
+	grep -q '^problem: gate enables: .*$(GATE_ENABLE_FAULT)[ .].*ENA [xz]' $(@D)/gate_enables/reset.txt
+	grep '^gate enables:\|^problem: gate enables:' $(@D)/gate_enables/reset.txt | head -10 > $@
 
 # The monitor checks take the RTL runs' logs with wrong limits, and the benches
 # run on the RTL with a lowered promise.

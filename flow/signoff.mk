@@ -18,5 +18,5 @@ signoff-top: signoff-slice top
 	signoff run signoff/acl_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-checks: signoff-top
-	$(MAKE) slice-chains-faults netsim-all netsim-probes netsim-probe-faults netsim-bank-gates netsim-bank-gate-faults check-flat check-bus-plan check-targets \
-	  check-views check-pin-order pin-order-faults check-cell-counts check-spares budget-table gate-enables check-faults
+	$(MAKE) slice-chains-faults netsim-all netsim-probes netsim-probe-faults netsim-bank-gates netsim-bank-gate-faults netsim-gate-enable-faults check-flat check-bus-plan check-targets \
+	  check-views check-pin-order pin-order-faults check-cell-counts check-spares budget-table gate-enables gate-placement check-faults

@@ -8,6 +8,16 @@ MACROS := fakeram_256x64 fakeram7_256x32
 export GDS_ALLOW_EMPTY := fakeram.*
 VT_LIST := RVT LVT
 
+# Synthesis
+# Clock gates on the enables of the queue and prune registers, one for each
+# enable of a stage (doc/plan.rst, "Register clock gates"). Sets of up to 64
+# bits share a gate, and the tree builder buffers behind it.
+export GATED_REGISTERS := *u_queue.head_token* *u_queue.entry_best* *u_visit.reader *u_visit.reader\[* *u_lost.flags* \
+  *u_visit.eval_ts* *u_visit.eval_best_held* *u_visit.eval_more* *u_stage.eval_chunk*
+export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_BITS := 4
+export CLOCK_GATE_MAX_BITS := 64
+
 # Floorplan
 # Two slices and the spine must stand 1/5 as high as four slices, three
 # channels and the two ends are wide (doc/plan.rst), and the core must hold

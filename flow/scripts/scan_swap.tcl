@@ -48,6 +48,19 @@ foreach inst [[block] getInsts] {
     [$flop findITerm SI] connect [$output getNet]
 }
 
+# Synthesis ties the test input of the clock gates it inserts. Shift needs
+# every gate open, so each takes scan_en as the RTL's own gates do.
+set opened 0
+foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test [$inst findITerm SE]
+    if {[$test getNet] eq $enable} continue
+    $test disconnect
+    $test connect $enable
+    incr opened
+}
+puts "scan swap: $opened inserted clock gates take scan_en"
+
 # No plain flop may be left out of the chains
 foreach inst [[block] getInsts] {
     if {[string match DFF* [[$inst getMaster] getName]] && ![is_spare $inst]} {

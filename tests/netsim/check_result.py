@@ -13,6 +13,8 @@ SIM_SHIFT = re.compile(r"^scan shift: .*: (pass|fail)$")
 RESET_OUTPUT = re.compile(r"^reset (\w+): unknown in (\d+) of (\d+) cycles: (pass|fail)$")
 RESET_RESULTS = re.compile(r"^reset results: (.*): (pass|fail)$")
 RESET_VERDICT = re.compile(r"^reset (slice|top): (pass|fail)$")
+GATE_ENABLES = re.compile(r"^GATE ENABLES (\d+) gates, (\d+) cycles checked, (\d+) unknown$")
+GATE_COVERAGE = re.compile(r"^gate enables: (\d+) of (\d+) gates checked, (\d+) gate cycles, (\d+) gates with an unknown enable$")
 
 CONTROLS = {
     "slice": ["res_valid", "res_timeout", "res_hit", "scan_out"],
@@ -134,6 +136,36 @@ def check_reset(arguments, problems, lines_out):
         problems.append(f"no reset verdict for {arguments.level} in the log")
     elif verdict.group(2) != "pass":
         problems.append(f"reset failed: {verdict.group(0)}")
+    if arguments.gate_enables:
+        check_gate_enables(arguments, problems, lines_out)
+
+
+def check_gate_enables(arguments, problems, lines_out):
+    summary = coverage = None
+    unknown = []
+    for line in read_lines(arguments.log, problems):
+        if match := GATE_ENABLES.match(line):
+            summary = match
+        elif match := GATE_COVERAGE.match(line):
+            coverage = match
+        elif line.startswith("gate enable unknown: "):
+            unknown.append(line)
+    if summary is None:
+        problems.append("gate enables: no summary in the log")
+        return
+    gates, cycles, count = (int(value) for value in summary.groups())
+    lines_out.append(f"gate enables: {gates} gates, {cycles} cycles checked, {count} unknown")
+    if gates == 0:
+        problems.append("gate enables: no clock gate was monitored")
+    if cycles == 0:
+        problems.append("gate enables: no cycle was checked")
+    if count:
+        problems.append(f"gate enables: {count} unknown in {coverage.group(4) if coverage else 'some'} gates")
+        problems += [f"gate enables: {line[len('gate enable unknown: '):]}" for line in unknown]
+    if coverage is None:
+        problems.append("gate enables: no gate count in the log")
+    elif coverage.group(1) != coverage.group(2):
+        problems.append(f"gate enables: {int(coverage.group(2)) - int(coverage.group(1))} gates saw no edge while checking")
 
 
 def main():
@@ -144,6 +176,7 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--trace", help="chain trace of a scan run")
     parser.add_argument("--level", choices=sorted(CONTROLS), help="level of a reset run")
+    parser.add_argument("--gate-enables", action="store_true", help="a reset run must carry the gate enable monitor")
     parser.add_argument("--result", required=True)
     arguments = parser.parse_args()
 
