@@ -191,6 +191,11 @@ gate-enables-faults:
 	  echo "gate_enables passed a slice without bank gates"; exit 1; \
 	fi
 	grep '^FAIL no bank clock gate found' $(FAULTS)/gate_enables/gate_enables_SS.txt
+	if GATE_SETUP_REQUIRED=1000 $(MAKE) --no-print-directory -f flow/checks.mk \
+	  REPORTS=$(FAULTS)/gate_enables/required gate-enables-SS > $(FAULTS)/gate_enables/required.log 2>&1; then \
+	  echo "gate_enables passed enables 1000 ps short of their required slack"; exit 1; \
+	fi
+	grep -m2 '^FAIL gate clockgate.* enable slack setup' $(FAULTS)/gate_enables/required/gate_enables_SS.txt
 
 # Clock gates of the slice beside the registers they clock. Only the gates
 # that synthesis inserted are judged, on the distance from each to the
@@ -415,7 +420,18 @@ define fault_run
 endef
 
 faults: flat-faults bus-plan-faults targets-faults views-faults power-report-faults budget-faults gate-enables-faults spares-faults \
-  hold-buffers-faults insertion-faults gate-placement-faults
+  hold-buffers-faults insertion-faults gate-placement-faults mutant-match-faults
+
+# Survivors of a mutant draw matched by change and place with an earlier draw
+# must fail where a mutant caught before now survives.
+.PHONY: mutant-match-faults
+mutant-match-faults:
+	mkdir -p $(FAULTS)/mutant_match
+	if python3 flow/checks/mutant_match.py --now $(CASES)/mutant_match_now.csv \
+	  --before $(CASES)/mutant_match_before.csv > $(FAULTS)/mutant_match/report.txt; then \
+	  echo "mutant_match passed a survivor that was caught before"; exit 1; \
+	fi
+	grep 'CAUGHT BEFORE' $(FAULTS)/mutant_match/report.txt
 
 flat-faults: $(TOP_NETLIST) $(call top_spef,SS)
 	$(call fault_run,flat_timing,flat-func_SS,flat_func_SS.txt)

@@ -17,6 +17,7 @@ read_sdc constraints/acl_slice.sdc
 set_propagated_clock [all_clocks]
 
 # Bank gates, inserted gates and their enable slack
+set required [expr {[info exists ::env(GATE_SETUP_REQUIRED)] ? $::env(GATE_SETUP_REQUIRED) : 0.0}]
 set lines {}
 set worst ""
 set worst_inserted ""
@@ -47,6 +48,9 @@ foreach cell [get_cells * -filter "is_clock_gate==1"] {
         continue
     }
     lappend lines [format "gate %s setup %.1f hold %.1f" $name $setup $hold]
+    if {$setup < $required || $hold < 0} {
+        lappend lines [format "FAIL gate %s enable slack setup %.1f, hold %.1f" $name $setup $hold]
+    }
     if {$kind eq "inserted"} {
         if {$worst_inserted eq "" || $setup < [lindex $worst_inserted 1]} {
             set worst_inserted [list $name $setup]

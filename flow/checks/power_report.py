@@ -278,6 +278,20 @@ def read_enable_duty(path, checks):
     return duty, clocked
 
 
+def read_gate_enables(path, checks):
+    """Share of the time that each clock gate's enable is high, keyed by instance."""
+    if not path.is_file():
+        checks.stop(f"input missing: {path}")
+    duty = {}
+    pattern = re.compile(r'activity\((.*)\.ENA\)" \{(\S+) (\S+)\}')
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.search(line)
+            if match:
+                duty[match[1].replace("\\", "")] = float(match[3])
+    return duty
+
+
 class Design:
     """Connectivity of the netlist, and the clock network found from it."""
 
@@ -768,6 +782,50 @@ def report(arguments, checks, lines):
                                       entry[4]))
     lines.append(f"clock network and gates {clock_mw:.3f} mW, of which {shared_mw:.3f} mW is shared out "
                  f"over {sum(1 for name in rows if name not in children and (name in tree_share))} clock pins")
+
+    # Gates that synthesis inserted, by the fields behind them
+    inserted = sorted(name for name in rows if group[name] == "clock gates" and name.startswith("clockgate$_"))
+    if inserted:
+        if arguments.activity is None:
+            checks.stop("no activity file for the clock gate enables")
+        enables = read_gate_enables(arguments.activity, checks)
+        behind = defaultdict(set)
+        for name, source in gate.items():
+            if source in inserted and group.get(name) == "registers":
+                behind[source].add(name)
+        below = defaultdict(float)
+        for name in rows:
+            if group[name] != "clock network":
+                continue
+            source = design.clock_source(design.inputs(name)[0]) if design.inputs(name) else None
+            if source in inserted:
+                below[source] += mw(rows[name][1][3])
+        sets = defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0, 0.0, 1.0, 0.0])
+        for name in inserted:
+            if name not in enables:
+                checks.fail(f"no enable activity for {name}")
+                continue
+            registers = behind[name]
+            key = " + ".join(sorted({field_of(register) for register in registers})) or "no registers"
+            entry = sets[key]
+            entry[0] += 1
+            entry[1] += len(registers)
+            entry[2] += enables[name] * len(registers)
+            entry[3] += mw(rows[name][1][3])
+            entry[4] += below[name]
+            entry[5] += sum(mw(rows[register][1][3]) for register in registers)
+            entry[6] = min(entry[6], enables[name])
+            entry[7] = max(entry[7], enables[name])
+        lines.append("")
+        lines.append("Clock gates that synthesis inserted, by the fields behind them: gates, registers, enable")
+        lines.append("duty (share of the workload's time high, weighted by registers, with its range), and mW of")
+        lines.append("the gates, the tree buffers behind them and the registers.")
+        lines.append(f"{'fields':<52}{'gates':>6}{'bits':>6}{'duty':>7}{'range':>13}{'gates':>8}{'tree':>8}{'regs':>8}")
+        for key in sorted(sets):
+            gates, bits, weighted, own, tree, registers, low, high = sets[key]
+            duty = weighted / bits if bits else 0.0
+            lines.append(f"{key[:51]:<52}{gates:>6}{bits:>6}{100 * duty:>6.1f}%"
+                         f"{f'{100 * low:.1f}-{100 * high:.1f}%':>13}{own:>8.3f}{tree:>8.3f}{registers:>8.3f}")
     lines.append("")
 
     # Hold buffers that only scan shift needs
