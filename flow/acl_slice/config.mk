@@ -87,6 +87,8 @@ export PLACE_DENSITY := 0.50
 # tree is routed high, so it is estimated on M5 (19 ohm/um).
 export CLOCK_WIRE_LAYER := M5
 export CTS_MAX_SKEW := 40
+export CLOCK_PORT := clk
+export CLOCK_INPUT_BUFFER := BUFx4_ASAP7_75t_R
 export BANK_CLOCK_BUFFER := BUFx6f_ASAP7_75t_R
 # A bank's clock gate and buffer add about 80 ps, so the gate hangs on a
 # branch one or two levels above the leaves, which can lie 80 um away. Within

@@ -31,6 +31,42 @@ foreach pin [get_pins -of_objects [get_cells * -filter "is_memory==1"] -filter "
 # any branch can feed a bank.
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -no_inverters
 
+# Clock input buffer at the pin
+# The tree builder can put its root buffer far into the core. Flat timing
+# reads the slice's own parasitics but leaves the net from the clock pin
+# unannotated, so the slice's insertion view and flat timing would part by
+# that wire's delay. A small buffer at the pin takes the wire inside, and it
+# loads the pin as lightly as the root buffer of 1.4.1 did, so the insertion
+# hardly depends on how strongly the top drives the pin.
+set clock_pin [[block] findBTerm $::env(CLOCK_PORT)]
+set pin_net [$clock_pin getNet]
+set root_loads [$pin_net getITerms]
+set master [[ord::get_db] findMaster $::env(CLOCK_INPUT_BUFFER)]
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+        dict set input_ends [$mterm getIoType] [$mterm getName]
+    }
+}
+set input_buffer [odb::dbInst_create [block] $master clkbuf_pin_$::env(CLOCK_PORT)]
+lassign [$clock_pin getFirstPinLocation] found pin_x pin_y
+set core [[block] getCoreArea]
+set width [[$input_buffer getBBox] getDX]
+set height [[$input_buffer getBBox] getDY]
+$input_buffer setLocation [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}] \
+    [expr {min(max($pin_y, [$core yMin]), [$core yMax] - $height)}]
+$input_buffer setPlacementStatus PLACED
+set tree_net [odb::dbNet_create [block] clknet_pin_$::env(CLOCK_PORT)]
+$tree_net setSigType CLOCK
+foreach term $root_loads {
+    $term disconnect
+    $term connect $tree_net
+}
+[$input_buffer findITerm [dict get $input_ends INPUT]] connect $pin_net
+[$input_buffer findITerm [dict get $input_ends OUTPUT]] connect $tree_net
+global_connect
+puts "clock input buffer at [microns [lindex [$input_buffer getLocation] 0]] [microns [lindex [$input_buffer getLocation] 1]] um\
+    ahead of [llength $root_loads] tree pins"
+
 # Bank clock buffers
 # A bank clock pin loads 25 fF, as much as 60 registers, and the clock gate
 # cannot drive it within the clock slew limit, so each bank gets a buffer of
