@@ -1038,7 +1038,9 @@ From release 1.5 these registers are gated. The RTL writes each one as a
 register with an enable, and synthesis inserts the gate (the cell of the bank
 gates, ``ICGx1``), one for each distinct enable of a stage. Registers that
 share an enable share a gate, up to 64 bits, and the tree builder buffers
-behind it. We did not instantiate the clock gate wrapper for these groups,
+behind it. The reader, the evaluate registers and the key chunk share
+``selected_ready`` (69 bits), so each stage has two gates on it, of 51 and
+18 bits. We did not instantiate the clock gate wrapper for these groups,
 because every instantiated gate is a clock domain of its own in the
 simulator (run r37), so the RTL bench would slow down again. Inserted gates
 exist only in the netlists.
@@ -1085,7 +1087,7 @@ exist only in the netlists.
      - 32
      - ``stale || reader_stale || overflow_request || (clear && flags[clear_slot])``
      - 100%
-     - measured in r41
+     - 0% (r41)
 
 Each enable is the load condition of the register, narrowed where the old
 one loaded a value that nothing reads. The head token and the ring entries'
@@ -1100,20 +1102,30 @@ word read from the bank, and ``reader_stale`` in place of ``reader_lost``,
 which waits for the evaluate cycle. The data inputs keep their exact terms.
 
 The prune feedback (a leaf hit's priority reaching every prune check on the
-next cycle) takes no enable onto its path. ``selected_ready`` holds no term of
-the broadcast priority. The snoop terms of the head and entry best fields do
-compare the broadcast's time stamp, so they were read from the placed 1.4.1
-slice first: the worst path from a broadcast register to an entry best
-register had 142.2 ps of slack at SS, enough for a gate's enable, whose
-required time comes about 80 ps earlier.
+next cycle) takes no enable onto its path: the broadcast priority reaches no
+gate's enable. ``selected_ready`` holds no broadcast term at all. The snoop
+terms of the head and entry best fields do compare the broadcast's valid bit
+and time stamp, and synthesis narrows the reader best's enable to the same
+kind of term, since that field changes only on a snoop. These paths were read
+from the placed 1.4.1 slice first, where the worst path from a broadcast
+register to an entry best register had 142.2 ps of slack at SS. A gate's
+enable is due about 215 ps before the data of the registers behind it, since
+their clock passes the gate and the buffers behind it, so the snoop terms
+were expected to stay positive but thin. On the first layout with the gates
+the worst broadcast path into an enable kept +239.6 ps, because the new
+enables start from the registers' own early compares, and the worst enable of
+any inserted gate +81.5 ps (run r41).
 
 A gate costs its own power on every edge, 0.4 to 1.3 uW at TT by the 1.4.1
 report, and it adds a branch to the tree. A free register costs 1.1 uW and
 0.6 uW of tree above it, so a group of width ``w`` with duty ``d`` saves about
-1.7 ``w`` (1 - ``d``) uW against about 1 + ``d`` uW for the gate. Below four
-bits, or where the duty is above about 75%, a gate does not pay. The tail
-pointers (0.7% duty but six bits), the head valid bits and the ring's valid and
-oldest vectors, which change on nearly every cycle, stay free.
+1.7 ``w`` (1 - ``d``) uW against about 1 + ``d`` uW for the gate. A gate of
+four bits pays up to a duty of about 75%, one of twelve up to 91% and one of
+34 up to 97%, so every group above pays, and synthesis is held to groups of
+four bits or more. The tail pointers (six bits, 0.7% duty) would pay little,
+and the head valid bits and the ring's valid and oldest vectors change on
+nearly every cycle, so they stay free. The model leaves out the tree that the
+layout builds behind each gate, which runs whenever the gate is open.
 
 Registers with a synchronous reset keep it: the flags' gate is open while the
 reset is asserted, since synthesis folds the reset into the enable. After
@@ -1128,9 +1140,14 @@ so the chains shift through gated and free branches alike.
 The saving predicted from r40 is the registers' own power and tree share
 times the share of cycles in which they hold, less the gates: about 1.9 mW
 for the queue and prune registers and 0.45 mW for the flags, about 2.3 mW a
-slice before the cost of the trees behind the gates. Release 1.5 must bring
-the slice to at most 40.8 mW and the strip to 330.0 mW on the workload at TT
-(41.82 and 338.13 mW at 1.4.1).
+slice before the cost of the trees behind the gates, which takes back a part
+of the tree share. Release 1.5 must bring the slice to at most 40.8 mW and the
+strip to 330.0 mW on the workload at TT (41.82 and 338.13 mW at 1.4.1).
+
+The gated branches lengthen the tree. On the first layouts the slice's mean
+clock arrival at SS rose from 255.0 to 325.1 ps, the clock buffers from 738
+to 833 and the hold buffers from 815 to 1,416 (r41). The top's taps move
+earlier by the same amount, since they follow the slice's own insertion.
 
 Power
 -----
