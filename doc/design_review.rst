@@ -622,3 +622,275 @@ release history (doc/releases.rst) and in ``runs/r38_mutants.rst``.
        of a key four edges older
      - top, seed 3 23
      - top ``limits``
+
+Release 1.5: register clock gates
+---------------------------------
+
+The register clock gates of release 1.5 were reviewed apart from their
+design, against the requirements, the plan's sections on bank and register
+clock gates, run r40 and the change itself (the RTL enables of the queue and
+prune registers, the gates that synthesis inserts on them and the scan swap
+that ties their test input to ``scan_en``). The figures come from the first
+slice layout with all 108 inserted gates (2,063 registers), before the clock
+input buffer of DR-50. On that layout the review ran ``make gate-enables``,
+``make gate-placement``, flat timing in both modes at SS and FF, the netlist
+reset and scan simulations and the equivalence job, plus timing probes of its
+own. Both benches were run in full on the 1.4.1 RTL and on the 1.5 RTL, and
+the slice outputs of the two were compared edge by edge. DR-50 needed a
+change of the layout flow. DR-47, DR-48, DR-58 and DR-59 corrected the plan
+and the tools notes. The last column names the test or run that covers each
+row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Entry
+     - Finding
+     - Severity
+     - Fix or answer
+     - Covered by
+   * - DR-47
+     - Broadcast terms in the enables. The plan says that the prune feedback
+       takes no enable onto its path. That holds for the broadcast priority.
+       No timed path runs from any ``hit_prio`` register to an inserted
+       enable, and the priority reaches the level-0 bank gate's enable with
+       +131.5 ps at SS. The broadcast's valid and time stamp do reach three
+       kinds of gate. The head best and entry best enables take them from the
+       RTL (``head_valid && head_snoop``, ``valid[i] && snoop_hit[i]``).
+       The reader best gates take them from synthesis. Their hold branch
+       loads ``selected_best``, which equals the stored best unless the
+       snoop hits, so synthesis narrowed the enable to, in effect,
+       ``selected_ready || (reader_valid && selected_snoop)``. The worst
+       broadcast path into an inserted enable ends at a reader best gate of
+       level 6 with +239.6 ps (head best +327.4 ps, entry best +271.9 ps).
+     - low
+     - The plan now says that these three kinds of enable take the
+       broadcast's valid and time stamp and that none takes its priority,
+       and gives these slacks. The requirement that a leaf
+       hit's priority reaches every prune check on the next cycle (the
+       requirements, item 3) is carried by data paths that did not change.
+     - ``make gate-enables`` at SS and the sign-off setup check at SS. Gating
+       checks are in path group ``clk``.
+   * - DR-48
+     - Basis of the enable slack. The plan takes 142.2 ps from a 1.4.1 data
+       path and assumes that a gate's enable is required about 80 ps before
+       a register's data. On the new layout the gate of the level-3 head
+       token sees the edge at 195.5 ps, while its registers see it at
+       351.0 ps (mean 325.1 ps). Its latch needs 80.9 ps of setup against
+       19 ps for a flop, so its enable is due about 215 ps before the
+       registers' data. A margin of 142.2 ps on a data path does not cover
+       that by itself. The gates still meet at SS. The worst is this head
+       token gate at +81.5 ps, on a path from ``u_collect.stage_retire_ts``
+       through the retire compare,
+       followed by the reader best (+105.1), head best (+134.1), flags
+       (+135.4), reader (+147.2), reader and evaluate (+147.3) and entry best
+       (+271.9 ps). The level-3 bank gate fell from +75.2 ps (r31) to
+       +68.1 ps, because its enable now starts at a head token register on
+       the later gated clock.
+     - low
+     - The plan states the measured offset and the slacks. The gate-enables
+       check printed a negative slack without failing; it now fails below
+       zero, and its fault run shows it failing against a required slack of
+       1,000 ps.
+     - ``make gate-enables`` at SS and FF and the sign-off setup check at SS.
+   * - DR-49
+     - Later gated branches. A gated register sees the edge after the gate
+       and the small tree behind it. The tree builder balanced every other
+       register to those branches, so the slice's mean arrival at SS rose
+       from 255.0 ps (r39) to 325.1 ps and the register spread from
+       233.3 to 286.2 ps to 296.8 to 373.2 ps. Clock tree buffers rose from
+       738 to 833 (with 108 gates on top) and hold buffers from 815 to
+       1,416 (instances named ``hold``). Hold is met. The slice alone has
+       +8.1 ps at FF, and the inserted enables keep at least +77.6 ps of
+       hold at FF. Flat timing has +8.1 ps
+       at FF in both modes, +28.9 ps at SS and +32.9 ps into the slices.
+       Port registers stay within +31.9 ps of the mean (limit 50 ps).
+     - low
+     - No change to the design. The plan and r41 give the added insertion,
+       tree cells and hold buffers, since they cost area and some of the
+       saving.
+     - ``final.txt`` of the slice, ``make check-flat`` in func and shift at
+       FF, and the sign-off hold checks at SS and FF.
+   * - DR-50
+     - Stale slice insertion in flat timing. ``make check-flat`` fails in
+       func at SS with the slice insertion off by -13.4 ps against a 2.0 ps
+       tolerance. Flat timing measures 286.5 and 339.1 ps (early and late)
+       from the slice's clock pin, while the slice's view, which the top's
+       flow took, gives 297.8 and 352.4 ps. The tree moved the slice's root
+       buffer (now a BUFx12) to 32 um from the clock pin. At 1.4.1 it was a
+       BUFx4 2.7 um from the pin. The slice alone sees the root buffer's
+       input 10.2 and 12.0 ps after the port (the SDC's driving cell into
+       that wire and buffer). Flat timing sees it 0.0 ps after the slice pin,
+       so the wire inside the slice is not timed there, and the top's
+       budgets and flat timing now disagree by 11 to 13 ps for every slice
+       register.
+     - medium
+     - Fixed in the tree stage (``flow/scripts/cts.tcl``). Moving the
+       BUFx12 root buffer to the pin left flat timing 3.1 ps off, since its
+       input loads the pin more than a BUFx4 did, and a BUFx4 root buffer
+       slowed the whole tree (mean arrival 372 ps, a port register 71 ps
+       from the mean). The stage now puts a BUFx4 at the pin, ahead of the
+       tree's own root, so the wire runs inside the slice. ``make check-flat``
+       then passed with the insertion within 1.2 ps (329.3 and 387.4 ps
+       against the view's 330.1 and 388.6 ps, r41).
+     - ``make check-flat`` (func, SS). It fails on the current build.
+   * - DR-51
+     - Scan shift through gated branches. In the final netlist the test
+       input of all 108 inserted gates traces through buffers to ``scan_en``.
+       The scan swap reports 108 reconnected gates. The shift simulation on
+       that netlist passes all four chains (2,463 and 2,464 flops) with 462
+       gates and no fault in 10,108 gate checks. Shift hold in flat timing is
+       +8.1 ps at FF and +28.9 ps at SS. As for the bank gates, the test
+       input is timed only in the flow's mode with ``scan_en`` free, because
+       func and shift hold it constant.
+     - none
+     - None needed.
+     - ``make netsim-scan-slice``, flat timing in shift, and the sign-off
+       hold check in shift.
+   * - DR-52
+     - Synchronous reset behind a gate. Only the lost-path flags have one
+       (288 registers). Synthesis folds ``rst_n`` into each of the nine flag
+       gates' enables. The path meets with +209.7 ps at SS and keeps +92.7 ps
+       of hold at FF. In a four-state run of the netlist made for this
+       review, the nine flag gates
+       were open at the last reset edge, no inserted enable was unknown, and
+       all 288 flags were known at the release. In the first cycle after
+       the release the gates open only on ``update``. A key taken in that
+       cycle clears a flag that is already 0, which needs no load. The
+       netlist reset run starts checking at the release, so no project test
+       looks at the gates during reset itself.
+     - none
+     - None needed. The equivalence job proves the folded reset against the
+       RTL, where the reset comes first (``acl_lost_flags.sv`` lines 39 to
+       45).
+     - Equivalence, ``make netsim-reset-slice``, and the reset runs of both
+       benches.
+   * - DR-53
+     - Reset in mid-traffic. The registers without reset (head token, entry
+       best, reader, evaluate registers, key chunk) now keep their values
+       through a reset, because their enables are low while it is asserted.
+       At 1.4.1 several of them loaded on every cycle. Each is read only
+       behind a valid bit that the reset clears (``head_valid``, ``valid``,
+       ``reader_valid``, ``eval_valid``), as DR-57 details. The slice's
+       reset run asserts ``rst_n`` in traffic. The top's reset run asserts
+       it at eight points of a write and in traffic, with accesses in the
+       first cycles after, and ``presetn`` alone at five points. All give
+       the same slice outputs on 1.4.1 and 1.5. ``pclk`` has no inserted
+       gate.
+     - none
+     - None needed. No four-state run of a netlist asserts the reset in
+       mid-traffic. The bench runs on the netlists in sign-off cover it in
+       two states.
+     - Slice and top bench ``reset`` runs on the RTL and, in sign-off, on the
+       netlists.
+   * - DR-54
+     - Unknown enables after reset. Every term of an inserted enable comes
+       from a register with reset, or is masked by one. Examples are
+       ``head_free`` through ``!head_valid``, ``selected_ready`` through
+       ``selected_valid``, and the flags' clear term through ``key_taken``.
+       The four-state reset run of the current netlist watched 462 gates
+       for 164 cycles and found no unknown enable. The runs of this check
+       kept from before were made on a netlist with 99 inserted gates,
+       before the flag gates existed.
+     - none
+     - None needed.
+     - ``make netsim-reset-slice`` with the enable monitor, and
+       ``netsim-gate-enable-faults`` for the monitor itself.
+   * - DR-55
+     - Registers without reset behind gates. The evaluate registers, the key
+       chunk and the reader best loaded on every cycle at 1.4.1. Now they
+       stay unknown until their stage's first ``selected_ready``. Their
+       readers are masked as in DR-54 and DR-57. For example,
+       ``eval_snoop`` is unmasked, but ``eval_best`` only matters under
+       ``eval_valid``. No control output was unknown in the 164 checked
+       cycles.
+     - none
+     - None needed.
+     - ``make netsim-reset-slice``, ``netsim-reset-slice-rtl`` and
+       ``netsim-reset-top``.
+   * - DR-56
+     - Netlist against RTL with the inserted gates. The last equivalence
+       job in the build folder was run on the 99-gate netlist ("99 clock
+       gates for 1775 bits"). The equivalence job was run again on the
+       current placement (108 gates for 2,063 bits). It ended EQUIVALENT
+       (exit 0) in 59 s with ``scan_en`` held at 0. The checker believes
+       nothing in the hints, so the inserted gates are proved, not taken
+       from synthesis.
+     - none
+     - None needed. CI must run the equivalence job on the commit that
+       lands. Shift stays with the scan simulation (DR-51).
+     - ``make ci`` (equivalence job and its mutant).
+   * - DR-57
+     - Function at the ports against 1.4.1. Several registers now load other
+       values while invalid. On a prune the reader loads ``advanced``
+       (``acl_visit_control.sv`` lines 103 to 109). ``reader_valid`` then
+       falls through ``!prune`` (line 83). Every use of ``reader`` is masked
+       by ``reader_valid`` (lines 61, 113 to 114), and ``reader_slot``
+       reaches the flags only through those terms. The evaluate registers
+       and key chunk hold when ``selected_ready`` is low (lines 126 to 132,
+       ``acl_level_stage.sv`` 132 to 136). ``eval_valid`` rises only on
+       ``read``, which lies inside ``selected_ready`` (lines 72, 122), and
+       every use is masked by ``eval_valid`` or ``eval_live`` (lines 82,
+       138 to 139, ``acl_level_stage.sv`` 161 to 164,
+       ``acl_leaf_stage.sv`` 130 to 141). The head token holds unless a
+       token can arrive (``acl_fanout_queue.sv`` 130 to 138). ``head_valid``
+       rises only on ``ring_live`` or ``push_valid``, both inside
+       ``head_load`` (lines 117 to 123), and head uses are masked (lines 82
+       to 83, visit line 62). An entry best loads only with
+       ``push_request`` (lines 192 to 197). Its valid bit is set only on
+       ``accept``, which implies it (lines 149, 157), and ``ring_token`` is
+       used only with ``ring_live`` (lines 108, 125). None of these values
+       reaches the slice ports. The outputs of all twelve slice bench runs
+       and all twelve top bench runs (eight slices each) were the same on
+       1.4.1 and 1.5 at every edge. A shadow copy of each 1.4.1 register
+       matched the 1.5 register whenever it was valid, and differed while it
+       was invalid (the shadow copy updates as 1.4.1 does). The prune branch
+       was exercised (873 prunes in the slice
+       ``stress`` run, 888 in the top's ``paths`` run). The compare failed
+       on a copy of 1.5 whose reader best ignored the snoop. The equivalence
+       job cannot prove 1.4.1 and 1.5 equal. It stops at the leaf bank's
+       ``addr_in``, which shows the held head token while the bank is not
+       enabled.
+     - none
+     - None needed. The ports are unchanged by the argument above and by the
+       trace compare. No project check compares against 1.4.1 directly.
+     - Both benches against the model, on the RTL and the netlists in
+       sign-off.
+   * - DR-58
+     - Tree behind the gates. The plan prices a gate at 1 + ``d`` uW and
+       counts the tree share of each register as saved in the cycles when
+       it holds. The layout put 167 buffers behind the 108 gates. There are
+       up to 13 behind one reader and evaluate gate, whose 51 registers lie
+       up to 54 um apart. The main tree also grew (DR-49). The layout
+       tool's power report was run at TT, with every clock net toggling,
+       for a rough estimate. It gives 7.32 mW for the 1.4.1 tree. The 1.5
+       tree gives 6.41 mW outside the inserted gates and 1.37 mW in the
+       gates and the buffers behind them. With the workload's duty on the
+       gated part, that is about 6.98 mW, 5% below 1.4.1. The plan's figures
+       instead have about half of the registers' 1.26 mW tree share saved,
+       about a fifth of the 2.87 mW tree.
+     - low
+     - The plan now names the tree behind the gates as a cost, and r41
+       measures the saving on sign-off's power: the slice fell from 41.82
+       to 40.06 mW on that layout, 1.76 mW against the 2.3 mW predicted.
+     - r41, sign-off's power on the workload and ``make power-report``.
+   * - DR-59
+     - Each gate against its saving. By the plan's own model every gate pays.
+       The narrowest margin is a 12-bit reader best or head best gate at
+       76% duty, which saves about 5 uW against 1.8 uW. The plan's rule that
+       a gate does not pay above about 75% duty holds only at 4 bits. The
+       break-even duty is 74% at 4 bits, 91% at 12, 97% at 34 and 98% at
+       51. So the reader and evaluate gates of levels 0, 1 and 3 and the
+       head token gates of levels 1 and 4 (74% to 76%) are rightly gated.
+       The flags' duty, which the plan leaves to r41, was counted for this
+       review on the workload run. No stage's flag enable was true in any of
+       the 1,681 cycles, so the nine flag gates save nearly all of the
+       flags' 0.52 mW. Reader, evaluate and key chunk share one enable but
+       are 69 bits, so the 64-bit limit splits them into gates of 51 and 18
+       at every level. The tools notes still give 99 gates a slice.
+     - low
+     - The plan now gives the break-even duty by width, the flags' duty and
+       the two gates on ``selected_ready`` at each level, and the tools
+       notes give 108 gates.
+     - ``make enable-duty`` for the duties, and r41 for each gate's power.
