@@ -4,6 +4,21 @@ Sheridan-ACL releases
 Each release is a git tag, given here newest first with its commit and the
 release run that signed it off.
 
+Release 1.5
+-----------
+
+Tag ``v1.5`` on commit 531aa61 (run r43). The slice's queue and prune
+registers are gated on their RTL enables by 108 clock gates a slice that
+synthesis inserts, with a clock input buffer at the slice's clock pin, and
+both levels are laid out again. A slice draws 40.08 mW and the strip 324.16
+mW on the workload at TT (41.82 and 338.13 mW at 1.4.1). The benches, cases
+and limits are those of 1.4.1. The sign-off command's release runs end
+SIGNOFF PASS at both levels. The top's default mutant draw catches 17 of 20
+in control logic, under the goal of 18, and five survivors on the new
+enables can be seen at the ports by traffic that the locked benches do not
+send. See ``runs/r40_register_power.rst``, ``runs/r41_register_gates.rst``,
+``runs/r42_mutants.rst`` and ``runs/r43_release.rst``.
+
 Release 1.4.1
 -------------
 
@@ -137,4 +152,6 @@ RTL changes
 
 The RTL was frozen at commit 20b9169. It changed at 513b057 for the bank
 clock gates, at 49ddfc7 for the revision field, and at 2adcb62 for the 1.3.1
-function, which release 1.3.1 had made in metal.
+function, which release 1.3.1 had made in metal. It changed at 160ce02 for
+the enables of the queue and prune registers of release 1.5, whose function
+at the ports is that of 1.4.1.

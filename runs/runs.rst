@@ -456,3 +456,44 @@ unchanged.
      - 0
      - 0
      - the layouts of 1.4 (tag v1.4 built on the same machine), byte for byte
+
+   * - r40
+     - 332b5d9
+     - slice, top
+     - power of the 1.4.1 layouts by field with clock tree share, and enable duty on the workload, before gating
+     -
+     -
+     -
+     -
+     -
+     - 2.63 mW own and 1.26 mW tree in the slice's queue and prune registers
+   * - r41
+     - 7e4258b
+     - slice, top
+     - register clock gates, four slice layouts; make signoff --record on the last: SIGNOFF PASS at both levels, runs/signoff.csv renewed at 531aa61
+     - +52.7 / +73.5
+     - 0
+     - +7.8 / +7.3
+     - 0
+     - 0
+     - 108 inserted gates a slice, 40.08 mW a slice, 324.16 mW the strip
+   * - r42
+     - 160ce02
+     - slice, top
+     - mutants at the default draw, seed 2 and seed 3 with the 1.5 RTL and the locked benches
+     -
+     -
+     -
+     -
+     -
+     - default slice 28/18, top 30/17; five observable survivors on the new enables
+   * - r43
+     - 531aa61
+     - slice, top
+     - make signoff with the release bars from a clean checkout: SIGNOFF PASS at both levels (29 and 30 checks), nothing pending, every project check passed (release 1.5, tag v1.5)
+     - +52.7 / +73.5
+     - 0
+     - +7.8 / +7.3
+     - 0
+     - 0
+     - the layouts of r41, byte for byte
