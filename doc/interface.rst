@@ -206,15 +206,18 @@ makes the whole result a timeout.
 
 The design guarantees the following.
 
-* A key whose search examines at most two edges at each level, and at most two
-  rule words, does not time out when keys arrive at most every two cycles and
-  every other key also keeps to that limit. This gives 500 M lookups/s.
+* At the reset budget of 38, a key whose search examines at most two edges at
+  each level, and at most two rule words, does not time out when keys arrive
+  at most every two cycles and all other keys also keep to that limit. A word
+  that stops a visit counts as examined. This gives 500 M lookups/s.
 * With no other key in flight, such a search finishes within 30 slice cycles,
   so it is answered without timeout when the search budget is set to 30. At
   that budget the result is ready 40 cycles after the key (see the plan).
 * A search that holds one level's bank for ``n`` cycles makes at most
-  ``ceil(n/2) + 2`` later keys of that slice time out. Keys after those are
-  answered as usual while the rest of the traffic keeps to the limit above.
+  ``ceil(n/2) + 2`` later keys of that slice time out. The keys that time out
+  are among the next ``ceil(n/2) + 2`` keys of that slice, and the keys after
+  those are answered as usual while the rest of the traffic keeps to the limit
+  above.
 * A key withheld from a slice because of a table write (see below) times out.
 
 Search tables
@@ -296,7 +299,8 @@ collect edge of a key is slice edge ``b``, where slice edge 0 is the edge at
 which the slice's input register takes the key. The result is final at the
 collect edge and leaves the slice at slice edge 40 whatever ``b`` is.
 
-Below a budget of 29 every key that needs a leaf times out. A path at level
+Below a budget of 29 every key that needs a leaf times out, and a key that
+needs no leaf may end as a miss or as a timeout. A path at level
 ``L`` (the leaf stage counts as level 8) is dropped as stale at slice edge
 ``b - 3(9 - L)``, and the root path is first held at slice edge 1, so it
 starts ``b - 27 - 1 = b - 28`` edges ahead of its limit. A level takes a path
@@ -307,14 +311,15 @@ hit therefore needs a budget of at least 29, the floor that run r15 also
 measured (every key of its ready sweep was answered at 29 and none at 28).
 
 A written budget (bits 5:0 of the word) is clamped to the range 2 to 38 and
-held as pending. The pending value is copied into the budget at every slice
-edge ``n`` such that no key was taken at slice edges ``n-42`` to ``n-2``, so a
-key taken at edge ``n-1`` or later is collected with the new budget and every
-key taken before the gap is collected with the old one. A later write replaces
-a pending value. Software must therefore pause the keys of that slice for at
-least 42 cycles after changing the budget. For example, with the last key
-taken at slice edge 100 and the next at 142, the key at 142 uses the new
-budget; a key at 141 would still use the old one.
+held as pending. The written value becomes pending at the write's slice edge 1.
+The pending value is copied into the budget at every slice edge ``n`` such that
+no key was taken at slice edges ``n-42`` to ``n-2``, so a key taken at edge
+``n-1`` or later is collected with the new budget and every key taken before
+the gap is collected with the old one. A later write replaces a pending value.
+Software must therefore pause the keys of that slice for at least 42 cycles
+after changing the budget. For example, with the last key taken at slice edge
+100 and the next at 142, the key at 142 uses the new budget; a key at 141 would
+still use the old one.
 
 APB registers
 -------------
@@ -358,12 +363,16 @@ addresses end with ``apb_pslverr`` and change nothing; reads then return 0.
      - bits 7:0 address, 11:8 bank, 14:12 slice, 15 all slices; writing it
        starts a table write
 
+Bits not listed read as 0 and are ignored when written. A write to ``ID`` or
+``STATUS`` changes nothing and ends without error in its first access cycle.
+
 The revision field is 0x02, so ``ID`` reads 0x41434C02, in releases 1.3.1 and
 1.4, which share the function. It was 0x01 in release 1.3.
 
 ``clk_reset`` is 1 while the ``clk`` domain is in reset, as seen through a
 two-stage synchronizer on ``pclk``. ``busy`` is 1 from the first access cycle
-of a started table write until its handshake has returned to idle.
+of a started table write until its handshake has returned to idle, and falls
+within four ``pclk`` cycles after the transfer ends.
 ``dropped`` is 1 when the last table write ended with ``apb_pslverr``, and is
 cleared by the next write of ``WTARGET``. ``presetn`` clears ``busy`` and
 ``dropped``. The staging registers ``WDATA_LO``, ``WDATA_HI`` and ``WTARGET``
@@ -393,8 +402,8 @@ rule list (8) or the slice registers (15). Banks 9 to 14 are not used: a
      - 38
      - bits 5:0, the search budget
 
-Other addresses of bank 15 are ignored. Bank 15 is write-only, and so are the
-tables: software checks them by searching.
+Other bits of the word are ignored, and so are other addresses of bank 15. Bank
+15 is write-only, and so are the tables: software checks them by searching.
 
 A ``WTARGET`` write whose first access cycle finds the ``clk`` domain in reset
 (``clk_reset`` is 1) ends at once with ``apb_pslverr`` and starts nothing. A
@@ -402,9 +411,11 @@ refused ``WTARGET`` write (for this reason or for its bank) keeps the register's
 old contents and sets ``dropped``.
 Otherwise its access phase is held (``apb_pready`` low) while it crosses to
 ``clk`` by a four-phase request and acknowledge, and ends when the acknowledge
-has returned, usually three to five ``pclk`` cycles. It ends with
-``apb_pslverr`` if ``rst_n`` dropped the write before it was sent, and without
-error if the write was sent. A sent write always lands.
+has returned. A write that is not held ends in its fourth or fifth access
+cycle at the rated clocks. It ends with ``apb_pslverr`` if ``rst_n`` dropped
+the write before it was sent, and without error if the write was sent. A sent
+write always lands. A write that starts loads ``WTARGET``, even if ``rst_n``
+then drops it.
 
 While ``busy`` is 1, a write of ``WDATA_LO``, ``WDATA_HI`` or ``WTARGET`` is
 held with ``apb_pready`` low until ``busy`` falls, and then proceeds as if it
@@ -431,22 +442,27 @@ Resets
 
 ``rst_n`` and ``presetn`` may be asserted at any time and must stay low for
 at least 16 cycles of their own clock. Each is synchronized at the west end by
-two flip-flops; the description below assumes that the rising edge meets setup
-at the first edge named.
+two flip-flops, and the east output register has a two-flip-flop synchronizer
+of its own for ``rst_n``. The description below assumes that the rising edge
+meets setup at the first edge named.
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
 
-Let F be the first ``clk`` edge that samples ``rst_n`` low. The east output
-register has its own synchronizer, so the last result that can leave is
-sampled by the receiver at edge F+2, and ``res_valid`` stays low from then on
-until keys accepted after the reset are answered. Results of keys accepted
-before the reset are never sent after it.
+Let F be the first ``clk`` edge at which the west synchronizer samples
+``rst_n`` low. The path from the port to the east synchronizer is bounded only
+to one ``clk`` period, so that synchronizer can take the fall one edge later.
+The last result that can leave is therefore sampled by the receiver at edge
+F+2 or F+3, and every result due up to F+2 is delivered. Such a result is the
+correct one for its key. ``res_valid`` then stays low until keys accepted
+after the reset are answered.
 
 The reset clears the fan-out queues, the slot tables, the stations, the key
 spacing and write-withholding state, the timestamp counter, and each slice's
-``ROOT_COUNT`` (to 0) and ``BUDGET`` (to 38). SRAM contents are kept. Lookups
-after ``rst_n`` therefore miss until software writes the root counts again.
+``ROOT_COUNT`` (to 0) and ``BUDGET`` (to 38). A ``ROOT_COUNT`` or ``BUDGET``
+write sent up to edge F+1 is cleared by the reset. SRAM contents are kept.
+Lookups after ``rst_n`` therefore miss until software writes the root counts
+again.
 
 Let E be the first ``clk`` edge that samples ``rst_n`` high. The first key
 accepted is one sampled at edge E+2; a key offered at edge E+1 or earlier is
@@ -468,6 +484,7 @@ Let P be the first ``pclk`` edge that samples ``presetn`` high. ``presetn``
 clears the request, ``busy``, ``dropped`` and the APB control state; the
 staging registers keep their contents, so a write already requested either
 lands whole or not at all and is never repeated or taken from cleared data.
+It is sent, if at all, within five ``pclk`` cycles after ``presetn`` falls.
 Lookups go on undisturbed. The first APB transfer taken has its setup phase
 sampled at edge P+2, so its access phase begins just after P+2. A new table
 write waits, with ``apb_pready`` low, until the acknowledge of any write in
@@ -494,7 +511,9 @@ are registered in the slice at slice edge 0 and outputs leave registers.
      - in
      - 1
      - Synchronous reset, active low, from the top's reset pipeline; it acts
-       directly on the slice's registers
+       directly on the slice's registers. A key may come at the first edge that
+       samples ``rst_n`` high. ``res_valid`` is 0 from the first edge that
+       samples it low, and no key taken before the reset is answered.
    * - ``key_valid``
      - in
      - 1
@@ -541,7 +560,8 @@ A key taken at slice edge 0 gets ``res_valid`` at slice edge 40 (sampled by
 the top at edge 41). Keys must reach a slice at least two edges apart, with
 timestamps that follow the slice's edges (a key taken ``k`` edges after
 another has a timestamp ``k`` larger, modulo 64). The slice registers the key
-chunks at slice edge 1 and starts the root visit then.
+chunks at slice edge 1 and starts the root visit then. ``key_valid`` and
+``wr_valid`` are never high at the same edge (the top withholds that key).
 
 In the top's schedule the key reaches the slice of pair ``i`` (slices ``2i``
 north and ``2i+1`` south) at edge ``2+i``, its result is merged with the
