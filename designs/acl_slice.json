@@ -50,7 +50,7 @@
       "+test=handover",
       "+test=reset",
       "+test=ready +case=tests/cases/ready.txt",
-      "+test=forked +case=tests/cases/forked.txt",
+      "+test=forked,stops +case=tests/cases/forked.txt",
       "+test=prune +case=tests/cases/prune.txt",
       "+test=holders +case=tests/cases/slice_holders.txt"
     ]

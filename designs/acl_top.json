@@ -64,7 +64,7 @@
       "+test=reset",
       "+test=ready",
       "+test=groups",
-      "+test=timeouts",
+      "+test=timeouts,stops",
       "+test=snoops",
       "+test=limits"
     ]

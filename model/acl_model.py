@@ -107,14 +107,20 @@ def _visit(tables, key, level, addr, count, best, reads):
 
 
 def _count(tables, key, level, addr, count, floor, reads):
-    """Words read when the key's best stays at floor for the whole search."""
+    """Words read when the best found on other paths stays at floor for the whole search.
+
+    A rule list is read in order, so within it the best rises from its own
+    earlier rules whatever the other paths do.
+    """
+    best = floor
     for offset in range(count):
         reads[level] += 1
         word = tables.word(level, (addr + offset) & 0xFF)
         if level == RULE_BANK:
             rule = decode_rule(word)
-            if not rule["valid"] or rule["priority"] <= floor:
+            if not rule["valid"] or rule["priority"] <= best:
                 break
+            best = rule["priority"]
             continue
         edge = decode_edge(word)
         if not edge["valid"] or edge["bound"] <= floor:
@@ -131,7 +137,7 @@ def walk(tables, key):
     priority, action = _visit(tables, key, 0, 0, tables.root_count, (0, 0), None)
     result = Result(1, priority, action) if priority else MISS
     found = Walk(result)
-    # most words: the best never rises; least: it sits just below the final best
+    # most words: no other path raises the best; least: it sits just below the final best
     _count(tables, key, 0, 0, tables.root_count, 0, found.reads)
     _count(tables, key, 0, 0, tables.root_count, max(priority - 1, 0), found.least_reads)
     return found

@@ -4,7 +4,7 @@ module acl_slice_tb;
   localparam int LATENCY = 41;
   localparam int MAX_KEYS = 8192;
   localparam int MAX_CASE_KEYS = 256;
-  localparam int MAX_VERSIONS = 32;
+  localparam int MAX_VERSIONS = 64;
   localparam logic [31:0] MAY_TIMEOUT = 32'h4000_0000;
   localparam logic [31:0] MUST_TIMEOUT = 32'h2000_0000;
   localparam logic [31:0] NO_EXPECT = 32'hFFFF_FFFF;
@@ -692,13 +692,33 @@ module acl_slice_tb;
     idle(50);
   endtask
 
-  initial begin
+  // Keys every two edges on each version of a stop case, whose visits stop at
+  // word 1 of a longer node. Version 0 takes 100 keys and every later version
+  // 40, enough to back up a queue that loses a cycle at each stop.
+  task automatic stop_versions(input string name);
+    int first;
+    int late;
+    next_case(name);
+    for (int version = 0; version < case_versions; version++) begin
+      apply_version(version);
+      idle(4);
+      first = key_count;
+      for (int number = 0; number < (version == 0 ? 100 : 40); number++) begin
+        offer(0, 0, version, NO_EXPECT, NO_EXPECT);
+        idle(2);
+      end
+      idle(LATENCY + 4);
+      late = 0;
+      for (int number = first; number < key_count; number++) late += key_seen_timeout[number];
+      $display("%s version %0d: %0d of %0d keys timed out", name, version, late, key_count - first);
+    end
+  endtask
+
+  task automatic run_test(input string name);
     int first;
     int late;
     int changed;
-    #(0.01);
-    start_up();
-    case (test_name)
+    case (name)
       "workload": begin
         for (int number = 0; number < 4 * set_size[0]; number++) begin
           offer(0, (number * 41) % set_size[0], 0, NO_EXPECT, NO_EXPECT);
@@ -961,8 +981,30 @@ module acl_slice_tb;
         idle(2);
         traffic(60, 1, 0);
       end
-      default: fail($sformatf("unknown test %s", test_name));
+      "stops": begin
+        budget(38);
+        idle(50);
+        stop_versions("tests/cases/stops.txt");
+        stop_versions("tests/cases/rule_stops.txt");
+      end
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test may name several tests, separated by commas, which run in turn
+  initial begin
+    string names[$];
+    int from;
+    #(0.01);
+    from = 0;
+    for (int position = 0; position <= test_name.len(); position++) begin
+      if (position == test_name.len() || test_name[position] == ",") begin
+        names.push_back(test_name.substr(from, position - 1));
+        from = position + 1;
+      end
+    end
+    start_up();
+    foreach (names[number]) run_test(names[number]);
     finish_run();
   end
 

@@ -34,6 +34,7 @@ module acl_top_tb;
   // over the design's clock gates in the simulator.
   real pclk_phase_ns = 0.5;
   string test_name;
+  string current_test;
   string case_file;
   string case_dir = "tests/cases";
 
@@ -191,6 +192,11 @@ module acl_top_tb;
     int index;
     logic [127:0] key;
     logic [63:0] word;
+    load_count = 0;
+    update_count = 0;
+    pattern_count = 0;
+    case_versions = 1;
+    foreach (set_size[set]) set_size[set] = 0;
     fd = $fopen(name, "r");
     if (fd == 0) begin
       fail($sformatf("cannot open %s", name));
@@ -441,7 +447,7 @@ module acl_top_tb;
 
   // no key in flight and none to come from a process beside the caller
   function automatic bit quiet();
-    if (test_name == "workload" || traffic_run) return 0;
+    if (current_test == "workload" || traffic_run) return 0;
     return key_count == 0 || edge_now > key_edge[key_count - 1] + LATENCY + 2;
   endfunction
 
@@ -727,8 +733,12 @@ module acl_top_tb;
     else $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
+  // set while a later test of the run is still to come
+  bit more_tests = 0;
+
   task automatic finish_run();
     drain();
+    if (more_tests) return;
     for (int number = 0; number < key_count; number++) begin
       if (key_mode[number] == MODE_CHECK && !key_seen[number]) fail($sformatf("key %0d never answered", number));
     end
@@ -930,10 +940,6 @@ module acl_top_tb;
 
   // switch to another case file between tests of one run
   task automatic next_case(input string name);
-    load_count = 0;
-    update_count = 0;
-    case_versions = 1;
-    foreach (set_size[set]) set_size[set] = 0;
     read_case(name);
     forget_staging();
     load_tables();
@@ -2188,10 +2194,11 @@ module acl_top_tb;
     wait_not_busy();
     settle(60);
 
-    // The leaf reader frees after it has evaluated the second of A's three
-    // rules, and B, which waits in the head register, is selected at edge 35
-    // for the late key. That is B's stale edge at budget 38 (b - 3), so the
-    // late key must time out. The early key runs one edge ahead and is answered.
+    // A's visit stops at the second of its three rules, and B, which waits in
+    // the head register, takes the leaf bank in that same cycle. Behind 15
+    // misses at level 7 it is selected at edge 35 for the late key, which is
+    // B's stale edge at budget 38 (b - 3), so the late key must time out. The
+    // early key runs one edge ahead and is answered.
     for (int late = 0; late < 2; late++) begin
       for (int group = 0; group < 8; group++) begin
         offer_key(late, group, 0, late ? MUST_TIMEOUT : NO_EXPECT);
@@ -2263,27 +2270,72 @@ module acl_top_tb;
     finish_run();
   endtask
 
-  initial begin
-    #(0.01);
-    case (test_name)
-      "workload": run_workload();
-      "merge": run_merge();
-      "trie": run_trie();
-      "writes": run_writes();
-      "budget": run_budget();
-      "paths": run_paths();
-      "reset": run_reset();
-      "ready": run_ready();
-      "groups": run_groups();
-      "timeouts": run_timeouts();
-      "snoops": run_snoops();
-      "limits": run_limits();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        $display("BENCH FAIL");
-        $finish;
+  //--------------------------------------------------------------------------
+  // stops: keys every two edges whose visits stop before the last word of a
+  // node. Every key stops at the second of three rules in slice 2, and the
+  // keys of set 1 also at word 1 of a level-4 node of three words in slice 5.
+
+  int stop_keys[2] = '{200, 100};
+
+  task automatic run_stops();
+    int first;
+    int late;
+    read_case(case_path("top_stops.txt"));
+    start_up();
+    load_tables();
+    wait_not_busy();
+    settle(60);
+    foreach (stop_keys[set]) begin
+      first = key_count;
+      for (int number = 0; number < stop_keys[set]; number++) begin
+        offer_key(set, number % set_size[set], 0, NO_EXPECT);
+        idle(2);
       end
-    endcase
+      drain();
+      late = 0;
+      for (int number = first; number < key_count; number++) late += key_seen_timeout[number];
+      $display("stops, set %0d: %0d of %0d keys timed out", set, late, key_count - first);
+    end
+    finish_run();
+  endtask
+
+  // +test may name several tests, separated by commas, which run in turn,
+  // each from its own reset
+  initial begin
+    string names[$];
+    int from;
+    #(0.01);
+    from = 0;
+    for (int position = 0; position <= test_name.len(); position++) begin
+      if (position == test_name.len() || test_name[position] == ",") begin
+        names.push_back(test_name.substr(from, position - 1));
+        from = position + 1;
+      end
+    end
+    foreach (names[number]) begin
+      current_test = names[number];
+      more_tests = number < names.size() - 1;
+      case (current_test)
+        "workload": run_workload();
+        "merge": run_merge();
+        "trie": run_trie();
+        "writes": run_writes();
+        "budget": run_budget();
+        "paths": run_paths();
+        "reset": run_reset();
+        "ready": run_ready();
+        "groups": run_groups();
+        "timeouts": run_timeouts();
+        "snoops": run_snoops();
+        "limits": run_limits();
+        "stops": run_stops();
+        default: begin
+          fail($sformatf("unknown test %s", current_test));
+          $display("BENCH FAIL");
+          $finish;
+        end
+      endcase
+    end
   end
 
 endmodule

@@ -17,8 +17,9 @@ MISS_WORD = 0x7777
 # leaf: a level-7 node of misses and then the edges A and B. A leads to a
 # three-rule list whose first rule wins, B to one rule below it. The late key
 # takes the second word of the level-1 node, so its paths run one cycle
-# behind the early key's, and its B path meets the leaf's stale edge.
-LEAF_MISSES = 14
+# behind the early key's. With 15 misses the late key's B path is selected at
+# the leaf's stale edge and the early key's one edge before it.
+LEAF_MISSES = 15
 LEAF_RULES = (3000, 2999, 2998)
 LEAF_OTHER = 2990
 EARLY_CHUNK = 0xEA41
