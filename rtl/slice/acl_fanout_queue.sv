@@ -126,7 +126,8 @@ module acl_fanout_queue
 
   // The head register loads only when a token can arrive, from the ring or
   // from a request of the stage before, so an idle stage holds it still. The
-  // request is early, and the late push decision only sets head_valid.
+  // request is early and the late push decision only sets head_valid, but
+  // head_free is late, because pull follows the issue decision.
   assign head_load = head_free && (ring_live || push_request);
 
   always_ff @(posedge clk) begin

@@ -102,7 +102,7 @@ module acl_leaf_stage
     .eval_live    (eval_live),
     .eval_ts      (eval_ts),
     .eval_best    (eval_best),
-    .eval_load    (),
+    .chunk_load   (),
     .reader_lost  (reader_lost),
     .reader_stale (reader_stale),
     .reader_slot  (reader_slot),

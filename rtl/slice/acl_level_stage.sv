@@ -51,7 +51,7 @@ module acl_level_stage
   logic                  eval_live;
   logic [TS_BITS-1:0]    eval_ts;
   logic [PRIO_BITS-1:0]  eval_best;
-  logic                  eval_load;
+  logic                  chunk_load;
   logic                  reader_lost;
   logic                  reader_stale;
   logic [SLOT_BITS-1:0]  reader_slot;
@@ -111,7 +111,7 @@ module acl_level_stage
     .eval_live    (eval_live),
     .eval_ts      (eval_ts),
     .eval_best    (eval_best),
-    .eval_load    (eval_load),
+    .chunk_load   (chunk_load),
     .reader_lost  (reader_lost),
     .reader_stale (reader_stale),
     .reader_slot  (reader_slot),
@@ -130,7 +130,7 @@ module acl_level_stage
   );
 
   always_ff @(posedge clk) begin
-    if (eval_load) begin
+    if (chunk_load) begin
       eval_chunk <= read_chunk;
     end
   end

@@ -1,8 +1,9 @@
 // Issue side of one search stage: picks the path to read, prunes it, and
 // runs multi-word visits. The reader register holds a visit that still has
 // words to read and takes priority over the queue head. A path whose bound no
-// longer beats its key's best is dropped without a read, and the evaluate
-// cycle can stop a visit, which also squashes the read issued behind it.
+// longer beats its key's best is dropped without a read. A word that stops
+// its visit withholds the reader's next read, so the queue head can take the
+// bank in that same cycle.
 module acl_visit_control
   import acl_pkg::*;
 (
@@ -29,7 +30,7 @@ module acl_visit_control
   output logic                 eval_live,
   output logic [TS_BITS-1:0]   eval_ts,
   output logic [PRIO_BITS-1:0] eval_best,
-  output logic                 eval_load,
+  output logic                 chunk_load,
 
   output logic                 reader_lost,
   output logic                 reader_stale,
@@ -43,75 +44,97 @@ module acl_visit_control
   logic                 eval_snoop;
   logic [PRIO_BITS-1:0] eval_best_held;
 
-  token_t               selected;
-  logic                 selected_valid;
-  logic                 selected_snoop;
-  logic [PRIO_BITS-1:0] selected_best;
-  logic                 selected_retire;
-  logic                 selected_stale;
-  logic                 selected_wins;
-  logic                 selected_ready;
-  logic                 prune;
+  logic                 reader_snoop;
+  logic [PRIO_BITS-1:0] reader_best;
+  logic                 reader_retire;
+  logic                 reader_wins;
+  logic                 reader_ready;
+  logic                 reader_read;
+
+  logic                 head_snoop;
+  logic [PRIO_BITS-1:0] head_best;
+  logic                 head_retire;
+  logic                 head_stale;
+  logic                 head_wins;
+  logic                 head_ready;
+
   logic                 stop_visit;
-  logic                 reader_keep;
+  logic                 load;
   logic                 eval_retire;
-  token_t               advanced;
+  logic                 head_read;
+  logic                 reader_more;
+  logic                 head_more;
+  token_t               reader_next;
+  token_t               head_next;
 
-  // selection
-  assign selected = reader_valid ? reader : head_token;
-  assign selected_valid = reader_valid || head_valid;
+  // reader checks
+  assign reader_snoop = broadcast.valid && reader.ts == broadcast.ts;
+  assign reader_best = reader_snoop ? broadcast.prio : reader.best;
+  assign reader_retire = retire_valid && reader.ts == retire_ts;
+  assign reader_stale = reader_valid && reader.ts == reader_stale_ts;
+  assign reader_wins = reader_snoop ? (reader.bound > broadcast.prio) : (reader.bound > reader.best);
+  assign reader_ready = reader_valid && !reader_retire && !reader_stale && !stall;
 
-  // prune check
-  assign selected_snoop = broadcast.valid && selected.ts == broadcast.ts;
-  assign selected_best = selected_snoop ? broadcast.prio : selected.best;
-  assign selected_retire = retire_valid && selected.ts == retire_ts;
-  assign selected_stale = selected.ts == (reader_valid ? reader_stale_ts : stale_ts);
-  assign selected_wins = selected_snoop ? (selected.bound > broadcast.prio) : (selected.bound > selected.best);
-  assign selected_ready = selected_valid && !selected_retire && !selected_stale && !stall;
+  // head checks
+  assign head_snoop = broadcast.valid && head_token.ts == broadcast.ts;
+  assign head_best = head_snoop ? broadcast.prio : head_token.best;
+  assign head_retire = retire_valid && head_token.ts == retire_ts;
+  assign head_stale = head_token.ts == stale_ts;
+  assign head_wins = head_snoop ? (head_token.bound > broadcast.prio) : (head_token.bound > head_token.best);
+  assign head_ready = head_valid && !head_retire && !head_stale && !stall;
 
-  assign read = selected_ready && selected_wins;
-  assign prune = selected_ready && !selected_wins;
-  assign read_addr = selected.addr;
-  assign read_slot = selected.ts[TS_BITS-1:1];
+  // issue
+  // The reader reads only while its visit goes on. A word under evaluation
+  // that stops the visit, or a pruned, stale or retired reader, hands the
+  // cycle to the queue head unless a table write holds the bank, so a visit
+  // costs one cycle a word it reads.
+  assign stop_visit = eval_valid && eval_more && eval_stop;
+  assign reader_read = reader_ready && reader_wins && !stop_visit;
+  assign pull = !stall && !reader_read;
 
-  // A live head is always read or pruned when the reader is idle and the bank
-  // is free, so the queue frees its head without waiting for the prune check.
-  assign pull = !reader_valid && !stall;
+  assign head_read = head_ready && head_wins;
+  assign read = reader_read || head_read;
+  assign read_addr = reader_read ? reader.addr : head_token.addr;
+  assign read_slot = head_token.ts[TS_BITS-1:1];
+
+  // Both candidates' next reader values are formed ahead of the issue
+  // decision, which then only selects one.
+  assign reader_more = reader.count != '0;
+  assign head_more = head_token.count != '0;
+  assign reader_next = '{ts: reader.ts, addr: reader.addr + 1'b1, count: reader.count - 1'b1,
+                         bound: reader.bound, best: reader_best};
+  assign head_next = '{ts: head_token.ts, addr: head_token.addr + 1'b1, count: head_token.count - 1'b1,
+                       bound: head_token.bound, best: head_best};
 
   // reader
-  assign stop_visit = eval_valid && eval_more && eval_stop;
-  assign reader_keep = reader_valid && !selected_retire && !selected_stale && !prune;
-
-  assign advanced = '{ts: selected.ts, addr: selected.addr + 1'b1, count: selected.count - 1'b1,
-                      bound: selected.bound, best: selected_best};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reader_valid <= 1'b0;
-    end else if (stop_visit) begin
-      reader_valid <= 1'b0;
-    end else if (read) begin
-      reader_valid <= selected.count != '0;
+    end else if (reader_read) begin
+      reader_valid <= reader_more;
+    end else if (head_read) begin
+      reader_valid <= head_more;
     end else begin
-      reader_valid <= reader_keep;
+      reader_valid <= stall && reader_valid && !reader_retire && !reader_stale && !stop_visit;
     end
   end
 
-  // The reader loads on every path that passes the early checks, read or
-  // pruned, so its enable stays off the prune compare. A pruned path leaves
-  // the reader invalid.
+  // The reader and evaluate registers load whenever either holder passes the
+  // early checks, and the late issue decision only picks their data, so the
+  // enables stay off the bank's read data and the prune compare.
+  assign load = reader_ready || head_ready;
+
   always_ff @(posedge clk) begin
-    if (selected_ready) begin
-      reader <= advanced;
+    if (load) begin
+      reader <= reader_read ? reader_next : head_next;
     end else if (reader_valid) begin
-      reader.best <= selected_best;
+      reader.best <= reader_best;
     end
   end
 
   // A stale reader loses its path unless the word under evaluation ends the
   // visit anyway, because then the words it would still read cannot matter.
-  assign reader_lost = reader_valid && selected_stale && !selected_retire && !stop_visit;
-  assign reader_stale = reader_valid && selected_stale;
+  assign reader_lost = reader_stale && !reader_retire && !stop_visit;
   assign reader_slot = reader.ts[TS_BITS-1:1];
 
   // evaluate register
@@ -119,25 +142,28 @@ module acl_visit_control
     if (!rst_n) begin
       eval_valid <= 1'b0;
     end else begin
-      eval_valid <= read && !stop_visit;
+      eval_valid <= read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (selected_ready) begin
-      eval_ts <= selected.ts;
-      eval_best_held <= selected_best;
-      eval_more <= selected.count != '0;
+    if (load) begin
+      eval_ts <= reader_read ? reader.ts : head_token.ts;
+      eval_best_held <= reader_read ? reader_best : head_best;
+      eval_more <= reader_read ? reader_more : head_more;
     end
   end
 
-  assign eval_load = selected_ready;
+  // The key chunk is read for the head alone, because a reading reader's
+  // visit already has its chunk under evaluation. Its enable therefore holds
+  // the late issue decision, as the head token's does through pull.
+  assign chunk_load = head_ready && !reader_read;
 
   assign eval_snoop = broadcast.valid && eval_ts == broadcast.ts;
   assign eval_best = eval_snoop ? broadcast.prio : eval_best_held;
   assign eval_retire = eval_valid && retire_valid && eval_ts == retire_ts;
   assign eval_live = eval_valid && !eval_retire;
 
-  assign retire_alive = (reader_valid && selected_retire) || eval_retire;
+  assign retire_alive = (reader_valid && reader_retire) || eval_retire;
 
 endmodule
