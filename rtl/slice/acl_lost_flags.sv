@@ -36,11 +36,13 @@ module acl_lost_flags
   // stale terms, of which the late set terms are a part.
   assign update = stale || reader_stale || overflow_request || (clear && flags[clear_slot]);
 
+  // A set wins over the clear of its slot, because the only set that can meet
+  // a key's clear is the key's own root path overflowing a full level-0 queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flags <= '0;
     end else if (update) begin
-      flags <= (flags | set) & ~cleared;
+      flags <= (flags & ~cleared) | set;
     end
   end
 
