@@ -52,7 +52,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Resets
 # rst_n and presetn are asserted asynchronously and reach only the first stage
-# of their own two-flop synchronizers at the west end.
+# of their own two-flop synchronizers at the west end. rst_n also reaches the
+# first stage of the east output register's own synchronizer.
 
 # A zero input delay gives each raw reset a clock, so that the first stage
 # of its synchronizer is not left unconstrained in the flow.

@@ -49,7 +49,7 @@ reason = "scan flops are swapped in and stitched by the layout flow after synthe
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and synchronized at the west end"
+reason = "both resets are asserted asynchronously and synchronized at the west end, and rst_n also by the east output register's own synchronizer"
 
 # Table write handshake between pclk and clk
 [[crossing]]
