@@ -249,9 +249,11 @@ power-report:
 # each level's workload run of the RTL by the modules that
 # flow/checks/enable_duty.sv binds into it. The run follows the sign-off's
 # activity run (seed 1, 1 ns clk). DUTY_RELEASE names a tag whose tree is
-# unpacked into DUTY_OUT and run in place of DUTY_SRC.
+# unpacked into DUTY_OUT and run in place of DUTY_SRC. The binds name the
+# visit control's signals of releases 1.4.1 and 1.5, so the run takes the 1.5
+# tree unless told otherwise.
 DUTY_OUT ?= build/duty
-DUTY_RELEASE ?=
+DUTY_RELEASE ?= v1.5
 DUTY_RELEASE_DIR = $(abspath $(DUTY_OUT))/$(DUTY_RELEASE)
 DUTY_SRC ?= $(if $(DUTY_RELEASE),$(DUTY_RELEASE_DIR),$(CURDIR))
 DUTY_TREE ?= $(or $(DUTY_RELEASE),work)

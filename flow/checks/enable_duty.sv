@@ -252,8 +252,8 @@ endmodule
 
 // The ports take the names of the signals they watch, so that a name missing
 // from the RTL stops the build instead of leaving an implicit net. Proposed
-// enables are built from signals of release 1.4.1, which the working tree
-// keeps, and a bind to a module that the level lacks is ignored.
+// enables are built from signals of releases 1.4.1 and 1.5, and a bind to a
+// module that the level lacks is ignored.
 bind acl_fanout_queue duty_queue #(.DEPTH(DEPTH)) duty (.*);
 bind acl_visit_control duty_visit duty (.*);
 bind acl_level_stage duty_stage duty (.clk, .rst_n, .selected_ready(u_visit.selected_ready));
