@@ -120,8 +120,9 @@ module acl_visit_control
   end
 
   // The reader and evaluate registers load whenever either holder passes the
-  // early checks, and the late issue decision only picks their data, so the
-  // enables stay off the bank's read data and the prune compare.
+  // early checks, and the late issue decision only picks their data. The
+  // reader's time stamp and bound keep their value when the reader reads, so
+  // synthesis narrows their enable to the late decision.
   assign load = reader_ready || head_ready;
 
   always_ff @(posedge clk) begin
