@@ -51,7 +51,7 @@
       "+test=reset",
       "+test=ready +case=tests/cases/ready.txt",
       "+test=forked,stops +case=tests/cases/forked.txt",
-      "+test=prune +case=tests/cases/prune.txt",
+      "+test=prune,lost +case=tests/cases/prune.txt",
       "+test=holders +case=tests/cases/slice_holders.txt"
     ]
   },

@@ -642,6 +642,28 @@ module acl_slice_tb;
     idle(50);
   endtask
 
+  // Key H forks at level 5 and holds level 6 with a long visit while seven
+  // more of its paths fill the level-6 queue. Key A, two edges later, pushes
+  // the path to its only rule into that full queue, so it must time out even
+  // though the later keys, which miss at the root, clear their own slots of
+  // the stage's lost flags while A's flag is set. The two rounds take A at
+  // timestamps 28 and 29, both parities of slot 14.
+  task automatic lost_path();
+    next_case("tests/cases/slice_lost.txt");
+    for (int round = 0; round < 2; round++) begin
+      while (edge_now[5:0] != 6'(26 + round)) idle(1);
+      offer(0, 0, 0, NO_EXPECT, NO_EXPECT);
+      idle(2);
+      offer(0, 1, 0, MUST_TIMEOUT, NO_EXPECT);
+      idle(2);
+      for (int number = 0; number < 18; number++) begin
+        offer(1, number % set_size[1], 0, NO_EXPECT, NO_EXPECT);
+        idle(2);
+      end
+    end
+    idle(LATENCY);
+  endtask
+
   // switch to another case file between tests of one run
   task automatic next_case(input string name);
     load_count = 0;
@@ -966,6 +988,7 @@ module acl_slice_tb;
           alone(0, version, version);
         end
       end
+      "lost": lost_path();
       "reset": begin
         traffic(30, 0, 0);
         rst_n = 1'b0;
