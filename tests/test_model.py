@@ -226,3 +226,17 @@ def test_limits_case_is_written_by_its_generator():
         codes.setdefault(key_set, []).append(code)
     assert codes[2] == codes[5] == [MUST_TIMEOUT] * 8
     assert codes[6] == [MISS.code()] * 4
+
+
+@pytest.mark.parametrize("name", ["stops.txt", "rule_stops.txt", "top_stops.txt", "slice_lost.txt"])
+def test_case_file_is_written_by_its_generator(name, tmp_path):
+    import shlex
+    import subprocess
+    root = Path(__file__).resolve().parents[1]
+    stored = (root / "tests" / "cases" / name).read_text().splitlines(keepends=True)
+    command = shlex.split(stored[0].lstrip("# ").strip())
+    output = command.index("-o") + 1
+    command[output] = str(tmp_path / name)
+    subprocess.run([sys.executable] + command[1:], cwd=root, check=True)
+    written = (tmp_path / name).read_text().splitlines(keepends=True)
+    assert written[1:] == stored[1:]
