@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=merge",
-      "+test=trie",
+      "+test=trie,lost",
       "+test=writes",
       "+test=budget",
       "+test=paths",

@@ -2271,6 +2271,38 @@ module acl_top_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // lost: keys whose only path is lost at level 7, while other flags of that
+  // stage change before their collect
+
+  // Key A holds the level-7 reader of slice 2 until its stale edge, and its
+  // other seven paths fill the queue. The four B keys after it each lose
+  // their level-7 path there, and each loss, A's stale paths and A's collect
+  // change the stage's flags before the next B is collected. A pass of 40
+  // edges moves the slots on by 20, so eight passes give every slot a B.
+  localparam int LOST_FOLLOWERS = 4;
+  localparam int LOST_PASSES = 8;
+  localparam int LOST_PASS_EDGES = 40;
+
+  task automatic run_lost();
+    read_case(case_path("top_lost.txt"));
+    start_up();
+    load_tables();
+    wait_not_busy();
+    settle(10);
+    alone(1, 0, 0);
+    for (int pass = 0; pass < LOST_PASSES; pass++) begin
+      offer_key(0, 0, 0, MUST_TIMEOUT);
+      idle(2);
+      for (int follower = 0; follower < LOST_FOLLOWERS; follower++) begin
+        offer_key(1, 0, 0, MUST_TIMEOUT);
+        idle(2);
+      end
+      idle(LOST_PASS_EDGES - 2 * (LOST_FOLLOWERS + 1));
+    end
+    finish_run();
+  endtask
+
+  //--------------------------------------------------------------------------
   // stops: keys every two edges whose visits stop before the last word of a
   // node. Every key stops at the second of three rules in slice 2, and the
   // keys of set 1 also at word 1 of a level-4 node of three words in slice 5.
@@ -2329,6 +2361,7 @@ module acl_top_tb;
         "snoops": run_snoops();
         "limits": run_limits();
         "stops": run_stops();
+        "lost": run_lost();
         default: begin
           fail($sformatf("unknown test %s", current_test));
           $display("BENCH FAIL");

@@ -228,7 +228,7 @@ def test_limits_case_is_written_by_its_generator():
     assert codes[6] == [MISS.code()] * 4
 
 
-@pytest.mark.parametrize("name", ["stops.txt", "rule_stops.txt", "top_stops.txt", "slice_lost.txt"])
+@pytest.mark.parametrize("name", ["stops.txt", "rule_stops.txt", "top_stops.txt", "slice_lost.txt", "top_lost.txt"])
 def test_case_file_is_written_by_its_generator(name, tmp_path):
     import shlex
     import subprocess
