@@ -183,17 +183,23 @@ bank wanted in that cycle waits one cycle.
 
 Each stage is a two-cycle pipeline:
 
-* Issue. The stage's reader (when it is in the middle of a node) or else the
-  queue's pre-selected head is compared with max(carried best, broadcast of
-  the same cycle). Both compares run in parallel and the broadcast's
-  timestamp match selects one, to keep the path to the SRAM's enable short. A
-  token that can still win sends its address to the bank, and its key chunk
-  is read from the chunk store and registered.
+* Issue. The stage's reader (when it is in the middle of a node) and the
+  queue's pre-selected head are both compared with max(carried best,
+  broadcast of the same cycle). The compares run in parallel and the
+  broadcast's timestamp match selects one of each pair, to keep the path to
+  the SRAM's enable short. The reader reads its next word unless it is
+  pruned, stale or retired, or the word under evaluation stops its visit. In
+  every other cycle without a table write the head has the bank: a head that
+  can still win sends its address to the bank, and its key chunk is read from
+  the chunk store and registered.
 * Evaluate. The edge word arrives 218 ps after the clock (typical view). A
   matching edge whose bound beats the best so far pushes its child straight
   into the next stage's head register when that stage is idle, else into its
-  queue. A word that cannot win stops the visit and squashes the read already
-  issued for the next word.
+  queue. A word that cannot win stops the visit, and in the same cycle the
+  head is read in place of the reader's next word, so a visit costs one cycle
+  for each word it reads, the stopping word included. The bank's read data,
+  the stop compare and the issue select therefore lie ahead of the next read
+  address in one cycle.
 
 Without contention a path whose first edge matches at every level reaches the
 leaf at edge 17 and records its hit at edge 19. The worst case without
@@ -1038,9 +1044,10 @@ From release 1.5 these registers are gated. The RTL writes each one as a
 register with an enable, and synthesis inserts the gate (the cell of the bank
 gates, ``ICGx1``), one for each distinct enable of a stage. Registers that
 share an enable share a gate, up to 64 bits, and the tree builder buffers
-behind it. The reader, the evaluate registers and the key chunk share
-``selected_ready`` (69 bits), so each stage has two gates on it, of 51 and
-18 bits. We did not instantiate the clock gate wrapper for these groups,
+behind it. A level stage has four gates on its reader, evaluate and key chunk
+registers (35, 18, 12 and 16 bits, by the table below) and the leaf three,
+since it has no key chunk. With the queue and flag gates that makes 116
+inserted gates a slice. We did not instantiate the clock gate wrapper for these groups,
 because every instantiated gate is a clock domain of its own in the
 simulator (run r37), so the RTL bench would slow down again. Inserted gates
 exist only in the netlists.
@@ -1068,21 +1075,26 @@ exist only in the netlists.
      - ``(push_request && free_tail[i]) || (valid[i] && snoop_hit[i])``
      - 17.7%
      - 9.3%
-   * - reader (time stamp, address, count, bound)
-     - 34
-     - ``selected_ready``
+   * - reader address and count, with the evaluate registers
+     - 35
+     - ``reader_ready || head_ready``
      - 55.1%
      - 55.1%
+   * - reader time stamp and bound
+     - 18
+     - ``head_ready && !reader_read`` (synthesis)
+     - 55.1%
+     - 31 to 38% (r44)
    * - reader best
      - 12
-     - ``selected_ready || reader_valid``
+     - ``reader_ready || head_ready || reader_valid``
      - 100%
      - 55.1%
-   * - evaluate registers and key chunk
-     - 35
-     - ``selected_ready``
+   * - key chunk
+     - 16
+     - ``head_ready && !reader_read``
      - 100%
-     - 55 to 58%
+     - 31 to 38% (r44)
    * - lost-path flags
      - 32
      - ``stale || reader_stale || overflow_request || (clear && flags[clear_slot])``
@@ -1096,14 +1108,23 @@ an invalid head or entry is never read. The reader and the evaluate registers
 load on every path that passes the early checks, read or pruned, so a pruned
 path leaves them changed but invalid. The lost-path flags change only on a set
 or on the clear of a flag that is set, because a clear of a clear flag does
-nothing. Every enable takes only early terms: ``push_request`` and
+nothing. The enables take early terms where they can: ``push_request`` and
 ``overflow_request`` in place of the late push decision, which depends on the
 word read from the bank, and ``reader_stale`` in place of ``reader_lost``,
 which waits for the evaluate cycle. The data inputs keep their exact terms.
+Three enables of each stage are late, because they follow the issue
+decision, which takes the stop compare on the bank's read data and the
+reader's prune compare. The head token's enable takes it through ``pull`` in
+``head_free``. The key chunk is read for the head alone, since a reader that
+reads keeps the chunk of its visit, so the chunk loads only when the head
+takes the cycle. The reader's time stamp and bound keep their value when the
+reader reads, and synthesis narrows their enable to the cycles in which the
+head takes the bank.
 
 The prune feedback (a leaf hit's priority reaching every prune check on the
-next cycle) takes no enable onto its path: the broadcast priority reaches no
-gate's enable. ``selected_ready`` holds no broadcast term at all. The snoop
+next cycle) reaches these three enables of a stage through the reader's
+prune compare. ``reader_ready || head_ready``
+holds no broadcast term at all. The snoop
 terms of the head and entry best fields do compare the broadcast's valid bit
 and time stamp, and synthesis narrows the reader best's enable to the same
 kind of term, since that field changes only on a snoop. These paths were read
