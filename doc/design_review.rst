@@ -894,3 +894,83 @@ row.
        the two gates on ``selected_ready`` at each level, and the tools
        notes give 108 gates.
      - ``make enable-duty`` for the duties, and r41 for each gate's power.
+
+Stop-word mend
+--------------
+
+The mend of the visit control (a visit that stops hands its bank cycle to
+the queue head) was reviewed apart from its design, against the interface
+and the plan's "Slice pipeline" and "Register clock gates". The review read
+the change and ran the slice bench on the RTL at queue depths 4 to 12 with
+monitors of its own: the queue's path count, the key chunk under evaluation
+against the bench's keys, and a four-state watch on every enable and control
+output after reset. It also ran 1.5 and the mend side by side on the same
+key streams and compared every result. No path was lost, read twice or read
+with the wrong chunk, no enable was unknown after reset, and within the rate
+promise the mend never timed out a key that 1.5 answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Entry
+     - Finding
+     - Severity
+     - Fix or answer
+     - Covered by
+   * - DR-60
+     - Lost flag cleared by its own key. At queue depth 4 the level-0 queue
+       can be full at a key's slice edge 1. The root path's overflow then
+       sets the flag of the key's slot in the cycle in which the key's clear
+       removes it, and the key ends as a miss without a timeout. The slice
+       bench's ``stress`` run gave 25 wrong misses at depth 4, on 1.5 and on
+       the mend alike. Depth 6 cannot fill that queue with root paths,
+       because they go stale at age 11.
+     - medium
+     - A set wins over the clear of its slot (e181db7). No other set can
+       meet the clear, since the slot's earlier key retired at least 24
+       edges before. ``stress`` then passes at depths 4, 8 and 12.
+     - The slice bench at depth 6 only. The runs at other depths are not
+       part of any project check.
+   * - DR-61
+     - Timing of the new paths. The bank's read data now reaches, in one
+       cycle, the bank address, the bank gate's enable, ``pull`` and through
+       it the head token's gate enable, and the key chunk's gate enable.
+     - medium
+     - Laid out and timed in r44. At SS the slice's setup is +66.9 ps
+       (+52.7 at 1.5), the bank gate enables +89.7 ps and the inserted gate
+       enables +87.1 ps, flat timing +43.9 ps.
+     - Sign-off setup at SS, ``make gate-enables`` and flat timing (r44).
+   * - DR-62
+     - Late enables. The RTL comment and the plan named the key chunk's as
+       the one late enable of an inserted gate. The head token's enable is
+       late too, through ``pull``. Reading the synthesized netlist showed a
+       third: the reader's time stamp and bound keep their value when the
+       reader reads, and synthesis narrows their enable to the late issue
+       decision.
+     - low
+     - The plan and the comments name all three. Their slack is in DR-61.
+     - ``make gate-enables``.
+   * - DR-63
+     - Key chunk duty. The plan gave the key chunk the duty of the other
+       evaluate registers. Its enable is a part of theirs, and the review
+       counted 32 to 38% on the workload against 36 to 76% for them.
+     - low
+     - The plan's table takes each gate's duty from r44's power report.
+     - ``make power-report``.
+   * - DR-64
+     - Stall cycles. The comments and the plan said that the head has the
+       bank in every cycle that the reader does not use. A table write holds
+       the bank in its cycle.
+     - low
+     - Reworded.
+     - None needed.
+   * - DR-65
+     - Depth-tuned bench run. The slice bench's ``holders`` run fails at
+       depths 4 and 5 because its tables are tuned to depth 6 and overflow
+       there. The simulator's exit status is 0 on a failed bench run, so a
+       run must be judged by its log.
+     - low
+     - None. The benches run at the shipped depth of 6, and the project's
+       own bench runs read the logs (``BENCH PASS``).
+     - Not covered at other depths.
