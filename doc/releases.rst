@@ -57,8 +57,7 @@ Release 1.3.1
 
 Tag ``v1.3.1`` on commit 4e22bf2 (run r33). A timed-out result carries the
 action 0xFFFF and ``ID`` reads 0x41434C02, made as a metal-only ECO on the
-1.3 base (``eco/``, ``flow/scripts/top_metal_eco.tcl``,
-``signoff/acl_top_eco.toml``, all at the tag). The sign-off command's release
+1.3 base by the files kept under ``eco/``, which run at the tag. The sign-off command's release
 runs end SIGNOFF PASS at the slice and at the ECO top. See
 ``runs/r33_release.rst``.
 
@@ -154,4 +153,7 @@ The RTL was frozen at commit 20b9169. It changed at 513b057 for the bank
 clock gates, at 49ddfc7 for the revision field, and at 2adcb62 for the 1.3.1
 function, which release 1.3.1 had made in metal. It changed at 160ce02 for
 the enables of the queue and prune registers of release 1.5, whose function
-at the ports is that of 1.4.1.
+at the ports is that of 1.4.1. It changed at 1c7cbac, where a visit that
+stops hands its bank cycle to the queue head, so that keys within the rate
+promise no longer time out, and at e181db7, where a lost-path flag that is
+set in the cycle of its slot's clear stays set (run r44).
