@@ -1123,9 +1123,8 @@ head takes the bank.
 
 The prune feedback (a leaf hit's priority reaching every prune check on the
 next cycle) reaches these three enables of a stage through the reader's
-prune compare. ``reader_ready || head_ready``
-holds no broadcast term at all. The snoop
-terms of the head and entry best fields do compare the broadcast's valid bit
+prune compare. ``reader_ready || head_ready`` holds no broadcast term at
+all. The snoop terms of the head and entry best fields do compare the broadcast's valid bit
 and time stamp, and synthesis narrows the reader best's enable to the same
 kind of term, since that field changes only on a snoop. These paths were read
 from the placed 1.4.1 slice first, where the worst path from a broadcast
@@ -1135,7 +1134,8 @@ their clock passes the gate and the buffers behind it, so the snoop terms
 were expected to stay positive but thin. On the first layout with the gates
 the worst broadcast path into an enable kept +239.6 ps, because the new
 enables start from the registers' own early compares, and the worst enable of
-any inserted gate +81.5 ps (run r41).
+any inserted gate +81.5 ps (run r41). With the late enables of the mended
+visit control the worst inserted gate enable keeps +87.1 ps (run r44).
 
 A gate costs its own power on every edge, 0.4 to 1.3 uW at TT by the 1.4.1
 report, and it adds a branch to the tree. A free register costs 1.1 uW and
