@@ -9,9 +9,7 @@ count of global-route edges over their adjusted capacity in the congestion
 estimate after placement, and for the top from r08 on the tracks over the
 adjusted capacity at the end of global routing (no edge was short of real
 tracks). ``runs/signoff.csv`` holds the main figures of the last record
-runs as the sign-off command wrote them with ``--record`` (r35 for both
-levels of release 1.4), and the release runs r36 and r39 found them
-unchanged.
+run as the sign-off command wrote them with ``--record`` (r44).
 
 .. list-table::
    :header-rows: 1
@@ -497,3 +495,23 @@ unchanged.
      - 0
      - 0
      - the layouts of r41, byte for byte
+   * - r44
+     - 77645bf
+     - slice, top
+     - make signoff --record on the stop-word mend, laid out again: SIGNOFF PASS at both levels (28 and 29 checks), every project check passed, runs/signoff.csv renewed
+     - +66.9 / +49.8
+     - 0
+     - +10.5 / +9.6
+     - 0
+     - 0
+     - slice 40.20 mW, strip 325.28 mW; mutants slice 27/19, top 27/16
+   * - r45
+     - 5f11908
+     - slice
+     - bench, coverage, gate simulation and mutants again with the lost test
+     -
+     -
+     -
+     -
+     -
+     - mutants 28/19

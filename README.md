@@ -12,62 +12,66 @@ ASAP7 with 72 SRAMs.
 
 ## Status
 
-Release 1.5 gates the slice's queue and prune registers on their RTL
-enables, with 108 clock gates a slice that synthesis inserts, and lays out
-both levels again. Both levels pass sign-off under the release bars (run
-r43, commit 531aa61). Figures that involve an SRAM pin rest on the SRAMs'
-typical-only views (derated by 10% at SS and FF), so they are estimates, as
-is the banks' power. See
-[Release history and per-release detail](doc/releases.rst).
+Since release 1.5 the RTL mends a lost bank cycle. A visit that stopped at a
+word before its node's last word cost its bank one cycle more, so at 500 M
+lookups/s keys within the rate promise of the interface timed out (most
+often where a rule list holds three rules of one pattern). The queue head
+now takes the bank in the cycle in which a visit stops. Both levels were
+laid out again and pass sign-off (run r44, commit 77645bf). Later commits
+change a comment (the synthesized netlist is byte for byte the same), the
+benches, the model tests and the documents. This state has no release tag.
+Figures that involve an SRAM pin rest on the SRAMs' typical-only views
+(derated by 10% at SS and FF), so they are estimates, as is the banks'
+power. See [Release history and per-release detail](doc/releases.rst) and
+[r44](runs/r44_stop_words.rst).
 
-| Target | 1.4.1 (r39, commit 53149ec) | 1.5 (r43, commit 531aa61) |
+| Target | 1.5 (r43, commit 531aa61) | now (r44, commit 77645bf) |
 | --- | --- | --- |
-| Workload power at TT at most 40.8 mW a slice, 330.0 mW the strip | slice 41.82 mW, strip 338.13 mW | slice 40.08 mW, strip 324.16 mW |
-| 1.0 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | slice +51.9 ps, top +92.9 ps, flat +42.5 ps, bank gate enables +66.6 ps | slice +52.7 ps, top +73.5 ps, flat +41.9 ps, bank gate enables +71.8 ps, inserted gate enables +78.9 ps |
-| Hold at FF, 10 ps uncertainty, both modes, and scan shift at 100 MHz | hold slice +10.1, top +10.0, flat +10.1 ps; all chains shift in simulation | hold slice +7.8, top +7.3, flat +7.5 ps; all chains shift in simulation |
-| Scan-only hold buffers at most 20% of r34 (slice 1,722, top 926) | slice 30, top 49 | slice 48, top 65 (functional 1,334 and 1,471) |
-| Each result 48 cycles after its key, 500 M lookups/s, ready within 40 cycles | 48, 500.0 per us, 39 cycles (lowest budget 29) | the same |
-| Port budgets; port register clocks within 50 ps of the mean | met; spread slice 21.2 ps, top 14.4 ps | met; spread slice 31.6 ps, top 21.2 ps |
-| Static IR drop 3% per rail (1% slice, 2% top) | slice 0.21%, top 0.94% | within both shares (sign-off `ir`) |
+| Workload power at TT at most 40.8 mW a slice, 330.0 mW the strip | slice 40.08 mW, strip 324.16 mW | slice 40.20 mW, strip 325.28 mW |
+| 1.0 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps setup uncertainty | slice +52.7, top +73.5, flat +41.9 ps; gate enables: bank +71.8, inserted +78.9 ps | slice +66.9, top +49.8, flat +43.9 ps; gate enables: bank +89.7, inserted +87.1 ps |
+| Hold at FF, 10 ps uncertainty, both modes, and scan shift at 100 MHz | slice +7.8, top +7.3, flat +7.5 ps; all chains shift in simulation | slice +10.5, top +9.6, flat +10.3 ps; all chains shift in simulation |
+| Scan-only hold buffers at most 20% of r34 (slice 1,722, top 926) | slice 48, top 65 | slice 60, top 51 (functional 1,428 and 1,505) |
+| Each result 48 cycles after its key, 500 M lookups/s, ready within 40 cycles | 48, 500.0 per us, 39 cycles (lowest budget 29) | the same, on the RTL and the netlists |
+| No timeout for keys within the rate promise (interface, "Which keys time out") | missed: a stop word before a node's last word lost a cycle (45 of 100 keys) | met on the stops test at both levels |
+| Port budgets; port register clocks within 50 ps of the mean | met; spread slice 31.6 ps, top 21.2 ps | met; spread slice 21.2 ps, top 12.8 ps |
+| Static IR drop 3% per rail (1% slice, 2% top) | within both shares (sign-off `ir`) | the same |
 | Slice outline 251.0 x 97.2 um, 5:1 strip, channels at most 10 um | 1,078.7 x 214.65 um, channels 8.21 um | the same |
 | Slices to M5, top to M7, power on M8 and M9, no global-route overflow | as built, 0 overflow | the same |
-| Spine buses on M4 and M6, every segment with positive slack | worst segment +138.0 ps | worst segment +141.5 ps |
-| About 210,000 cells, 25,000 a slice | 209,372 after synthesis | 199,060 after synthesis (24,217 a slice) |
+| Spine buses on M4 and M6, every segment with positive slack | worst segment +141.5 ps | worst segment +152.1 ps |
+| About 210,000 cells, 25,000 a slice | 199,060 after synthesis (24,217 a slice) | 208,474 after synthesis (25,394 a slice) |
 | Spare cells, chain reports, 72 SRAMs behind gates, SLVT at most 25% | as built, 0% SLVT | the same |
-| Mutants: 26 of 30 and 14 of 20; goal 28 and 18 at the default draw | default slice 29/18, top 30/19 | default slice 28/18, top 30/17 (goal missed, r42) |
+| Mutants: 26 of 30 and 14 of 20; goal 28 and 18 at the default draw | slice 28/18, top 30/17 | slice 28/19, top 28/16 (CI at 6966bc9) |
 | Line and branch coverage 90% | 100% at both levels | the same |
-| Bench runs under 40 s together, no time note; goal 25 s alone | top 33.1 s, slice 5.3 s, no note | no note at either level; top 25.0 s alone (1.4.1 RTL 23.3 s), r43 |
+| Bench runs under 40 s together, no time note; goal 25 s alone | no note; top 25.0 s alone | no note (r44, CI); top about 7% longer than 1.5 alone (29.2 to 32.4 s against 26.7 to 30.5 s here), so about 26.8 s against r43's 25.0 s: goal missed by estimate |
 
 Closed: synthesis to GDS, LVS, sampled DRC, timing and electrical checks at
 every corner and mode, IR drop, power (both goals met), equivalence with the
 inserted gates, crossings, gate simulation, coverage, flat timing, bus plan,
-slice budgets on the new insertion, floorplan targets, spares, chain
-reports, gate placement and gate enable checks.
+slice budgets, floorplan targets, spares, chain reports, gate placement and
+gate enable checks, and the rate promise on the new stops test.
 
 Open:
 
-- Mutants (r42): the top's default draw catches 17 of 20 in control logic,
-  under the goal of 18. Five survivors on the new enables (slice seed 3 109,
-  top seed 2 106, seed 3 102, default 105 and 106) can be seen at the ports
-  by traffic that the interface allows, but the locked benches never send
-  it. Slice seed 2 mutant 7, caught at 1.4.1, now survives for the same
-  reason. The other survivors rest on arguments, not proofs.
+- The top bench grew by the `stops` and `lost` tests (about 2,500 clk
+  cycles), and the 25 s goal alone, which 1.5 reached with no margin, is
+  missed by estimate ([r44](runs/r44_stop_words.rst)).
+- Mutants: the goal of 18 of 20 in control logic is missed at the top. The
+  other survivors of the default draws rest on arguments, not proofs.
+- The full sign-off ran before the benches gained the `lost` tests. Their
+  bench checks ran again in r45 (slice) and in CI (both levels).
+- The slice bench runs only at the shipped queue depth of 6. Its `holders`
+  run fails at depths 4 and 5, whose queues its tables overflow.
 - DRC is sampled (52 of 260 slice windows and 476 of 2,376 top windows a
-  draw), and 1.5 was judged at the default draw only.
-- The top bench took 25.0 s alone on a quiet machine with the 1.5 RTL (23.3 s
-  with 1.4.1's), at the 25 s goal with no margin. Gate simulation times were
-  not measured alone.
-- Hold margins fell by 2 to 3 ps and the functional hold buffers grew by
-  half, because the gated branches reach their registers later.
+  draw), and this layout was judged at the default draw only.
 - The top's chains 4 and 5 end on data registers, so `scan_out[4]` and
   `scan_out[5]` are unknown after reset until the first shift.
 - 78 of the 1,110 cells that the slice lost from 1.2 to 1.3 were not
   classified ([r34](runs/r34_hold_buffers.rst)).
 
-CI: `.ci/run` (installs what it uses, then runs `make ci`) passed all its
-steps in 996 s on 15 cores from an empty build folder and HOME at commit
-197fd91, after the release run r43. Later commits change only run records
-and documents.
+CI: `.ci/run` (installs what it uses, then runs `make ci`) passed all 13
+steps in 1,077 s on 15 cores from an empty build folder and HOME at commit
+6966bc9, with the final benches. Later commits change only documents and run
+records.
 
 ## Documents
 
