@@ -82,6 +82,7 @@ records.
 - [doc/integration.rst](doc/integration.rst): chip integration notes
 - [runs/runs.rst](runs/runs.rst): run records (verdicts in `runs/signoff/`)
 - [tools/README.rst](tools/README.rst): tools, versions and the step each runs
+- [eco/README.rst](eco/README.rst): the metal-only ECO of release 1.3.1, kept outside the build and CI; it runs at commit 4e22bf2 (tag v1.3.1)
 
 ## Building and testing
 
