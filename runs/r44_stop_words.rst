@@ -195,8 +195,11 @@ What was not done
 -----------------
 
 - The full sign-off was not run again after the benches gained the
-  ``lost`` tests. The slice's bench checks were (r45), and CI runs both
-  benches with coverage and mutants at the last commit.
+  ``lost`` tests. Their bench checks were: r45 ran the bench, gate
+  simulation and mutants of the slice at 5f11908 and the bench and gate
+  simulation of the top at 6966bc9 (``runs/signoff/acl_top_r45.txt``, the
+  workload and ready runs on both netlists with 48 cycles and 500 lookups
+  per us), and CI ran both benches with coverage and mutants at 6966bc9.
 - No release run: this state has no tag.
 - DRC was judged at the default draw only, as before.
 - The slice bench runs at the shipped queue depth of 6 only. The mend and

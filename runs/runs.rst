@@ -506,9 +506,9 @@ run as the sign-off command wrote them with ``--record`` (r44).
      - 0
      - slice 40.20 mW, strip 325.28 mW; mutants slice 27/19, top 27/16
    * - r45
-     - 5f11908
-     - slice
-     - bench, coverage, gate simulation and mutants again with the lost test
+     - 5f11908, 6966bc9
+     - slice, top
+     - bench, coverage, gate simulation and mutants of the slice again with its lost test, and bench and gate simulation of the top with its own
      -
      -
      -

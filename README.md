@@ -58,7 +58,8 @@ Open:
 - Mutants: the goal of 18 of 20 in control logic is missed at the top. The
   other survivors of the default draws rest on arguments, not proofs.
 - The full sign-off ran before the benches gained the `lost` tests. Their
-  bench checks ran again in r45 (slice) and in CI (both levels).
+  bench, gate simulation, coverage and mutant checks ran again in r45 and
+  in CI.
 - The slice bench runs only at the shipped queue depth of 6. Its `holders`
   run fails at depths 4 and 5, whose queues its tables overflow.
 - DRC is sampled (52 of 260 slice windows and 476 of 2,376 top windows a
